@@ -1,0 +1,808 @@
+Cowbridge-RTR slice specification
+=================================
+
+Cowbridge-RTR is one slice of a torus switch chip. It routes 272-bit flits between four link ports and a host port
+at 1.125 GHz in ASAP7. The chip carries four slices, one per network plane, and each slice sits in a strip between the
+chip's PHY adapters and its host interface. The slice is a top level, ``rtr_slice``, that holds four copies of one
+hardened port partition, ``rtr_port``, and 16 SRAM macros. Flits that change direction or leave for the host cross a
+ring of registers into turn buffers at the top. The ring of buffers follows the "Cellular Router" thesis, Chapter 6
+(sections 6.2.1 and 6.2.2 for the ring, 6.4.4 and 6.4.5 for deadlock in the ring and adaptive routing).
+
+Ports, protocols and registers are specified in ``doc/interface.rst``. The review of this plan and the tests that cover
+it are listed in ``doc/design_review.rst``.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Estimated cells
+   * - top
+     - ``rtr_slice``
+     - one
+     - 20,000 of its own, nearer 30,000 likely
+   * - port partition
+     - ``rtr_port``
+     - ``u_port_xpos``, ``u_port_xneg``, ``u_port_ypos``, ``u_port_yneg``
+     - 23,000 each
+
+The design is about 112,000 placed cells in all. A partition serves one direction of travel. For example
+``u_port_xpos`` receives flits that travel in +X from the -X neighbour and sends them on to the +X neighbour. Ports are
+numbered as follows, so that bit 1 of the index selects the Y dimension and bit 0 the negative direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Port
+   * - 0
+     - ``xpos``
+   * - 1
+     - ``xneg``
+   * - 2
+     - ``ypos``
+   * - 3
+     - ``yneg``
+
+The host is not a port index and has signals of its own. The partition has one parameter, ``STAGING_DEPTH`` (2 to 6),
+whose default in the RTL is the project's value. The top never overrides it. The value is set after the first
+synthesis and is recorded in the README. Every figure below that depends on it names it.
+
+Flit
+----
+
+Every flit is a whole packet of 272 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 271:270
+     - type
+     - 0 data, 1 poisoned, 2 and 3 reserved (carried unchanged)
+   * - 269:268
+     - virtual network (VN)
+     - 0 request adaptive, 1 request escape, 2 response adaptive, 3 response escape
+   * - 267
+     - X direction
+     - 1 is +X
+   * - 266:262
+     - X hops
+     - hops left in X
+   * - 261
+     - Y direction
+     - 1 is +Y
+   * - 260:256
+     - Y hops
+     - hops left in Y
+   * - 255:0
+     - data
+     -
+
+Bits 271:256 are the sideband, and bits 267:256 are the routing header. Bit 269 of the flit is the class (request or
+response) and bit 268 marks the escape VN.
+
+The host writes the direction bits and hop counts at injection, and no router changes a direction bit. A flit with hops
+left in a dimension travels in that dimension in the direction of its bit. Its X output is ``xpos`` when the X direction
+bit is 1 and ``xneg`` otherwise, and likewise for Y. A partition decrements the hop count of its own dimension when it
+loads a flit into its output register, so a flit that leaves port *p* carries one hop fewer in *p*'s dimension than
+when it was routed. A flit whose two counts are zero ejects to the host. The top never addresses a flit to a partition
+whose dimension count is zero, so a partition never sends one.
+
+Port partition
+--------------
+
+A flit crosses the partition by one of two paths. A flit that continues in the partition's dimension normally goes
+straight from the receive FIFO to the output register. Every other flit is ring-bound. It is inserted into the ring and
+reaches the top, and flits for this port come back from the ring into the staging queue, which shares the output
+register with the straight path.
+
+.. list-table:: Fixed latencies
+   :header-rows: 1
+
+   * - Step
+     - Latency
+   * - straight path, receive FIFO read to transmit FIFO write
+     - at most 4 core cycles
+   * - output register booking ahead of its load
+     - 2 core cycles
+   * - one ring hop
+     - 1 core cycle
+   * - clock-domain synchronizer
+     - 2 flops
+   * - first staging grant after the partition's core reset is released
+     - 4 core cycles, then one grant a cycle
+
+Receive FIFO
+^^^^^^^^^^^^
+
+The receive FIFO holds 16 flits. It is written on ``rx_clk``, each entry behind its own clock gate, and read on the
+core clock. Its pointers are Gray coded and cross through two-flop synchronizers. ``rx_ready`` is registered and is high
+only while at least 3 entries are free, the link is up and neither side is in reset. A registered ready that falls at
+that level can never let a flit in without room.
+
+Route stage
+^^^^^^^^^^^
+
+The route stage looks at the FIFO head. Let *v* be its VN and *h* its hop count in the partition's own dimension.
+
+* *h* is not zero, no diverted flit of *v* is outstanding (``divert_out[v]`` is zero) and an uncommitted downstream
+  credit of *v* is free (``cnt[v]`` at least 1). The flit goes straight. It consumes one credit of ``cnt[v]`` and its
+  upstream credit is returned at once. The FIFO is read only once the output register has been booked for it. When the
+  booking is not available the head waits. Output contention never diverts a flit.
+* *h* is not zero and ``cnt[v]`` is zero or ``divert_out[v]`` is not zero. The flit is diverted onto the ring with the
+  diverted mark and ``divert_out[v]`` is incremented. It keeps its output, which is the port it came in on.
+* *h* is zero. The flit is ring-bound (turning or ejecting) without the diverted mark.
+
+A ring-bound or diverted flit is read from the FIFO only when the insertion queue has a free entry. It is given the next
+entry of this input's turn-buffer queue for its VN, ``tail[v]`` (0 to 23, wrapping), and ``tail[v]`` is incremented.
+The link credit that the upstream spent on the flit guarantees that the entry is free.
+
+``divert_out[v]`` is decremented when a flit with the diverted mark leaves the output register, and on a
+``divert_clear[v]`` pulse from the top (see Adaptive-to-escape move).
+
+Insertion queue and inbound station
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The insertion queue holds 4 ring-bound flits with their entry and diverted mark, so a wait for a ring slot does not
+stop straight traffic. The inbound station takes the slot arriving from the far side. It inserts the queue head when
+that slot is empty, insertion is allowed (see Ring-awake) and no hold from the nearer station is asserted. The inserted
+slot is valid, inbound, carries this port as source, the entry and the diverted mark.
+
+Outbound station and staging queue
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The outbound station takes the slot arriving from the centre side. A valid outbound slot addressed to this port is
+removed into the staging queue and leaves the station empty. Every other slot passes unchanged. The staging queue is a
+FIFO of ``STAGING_DEPTH`` entries. The top sends a flit only against a staging grant, so the queue never overflows.
+
+Output register and transmit FIFO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The output register takes at most one flit a cycle, from the straight path or from the staging head. When both want
+the same cycle they alternate (round robin). A cycle is booked two cycles ahead and only when the transmit FIFO has room
+counting the flits already booked. Each staging entry freed by the output register sends one ``stage_grant`` pulse to
+the top.
+
+The transmit FIFO holds 8 flits. It is written on the core clock with a clock gate per entry and read on ``tx_clk``
+with Gray pointers. The transmit output register (``tx_valid``, ``tx_flit``) is on ``tx_clk`` and is clock-gated by its
+load. A flit stays on ``tx_flit`` with ``tx_valid`` high until ``tx_ready`` takes it.
+
+Ring
+----
+
+The ring is one cycle of 14 registers. Each partition holds two stations, an outbound station on the lane that runs
+away from the centre and an inbound station on the lane that runs back. At the end partitions (``xneg`` and ``yneg``)
+the outbound lane loops back into the inbound lane at the top level. The top holds two passes of three stages each. A
+slot moves one register a cycle, in this order:
+
+#. top pass 0 (west to east): ejection E0, buffer B0, injection I0
+#. ``ypos`` outbound station
+#. ``yneg`` outbound station, then the loop
+#. ``yneg`` inbound station
+#. ``ypos`` inbound station
+#. top pass 1 (east to west): ejection E1, buffer B1, injection I1
+#. ``xpos`` outbound station
+#. ``xneg`` outbound station, then the loop
+#. ``xneg`` inbound station
+#. ``xpos`` inbound station, then back to E0
+
+Pass 0 receives inbound flits from the west partitions (``xpos``, ``xneg``) and injects flits for the east partitions
+(``ypos``, ``yneg``). Pass 1 receives from the east partitions and injects for the west ones. The ejection and buffer
+stages of both passes accept an inbound flit from any source, since a circulating flit reaches the other pass. Outbound
+flits are always removed at their destination and never reach a top stage.
+
+.. list-table:: Ring slot, 283 bits (``rtr_pkg::slot_t``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 282
+     - valid
+     - the slot holds a flit
+   * - 281
+     - outbound
+     - 1 travelling to a partition's staging queue, 0 travelling to the top
+   * - 280:279
+     - port
+     - outbound: destination port, inbound: source port
+   * - 278:274
+     - entry
+     - inbound: the flit's entry (0 to 23) in its source's queue of its VN
+   * - 273
+     - diverted
+     - inbound: a straight flit diverted for lack of credit, outbound: the same mark from the turn buffer
+   * - 272
+     - declined
+     - inbound: a host-bound flit that an ejection stage has declined once
+   * - 271:0
+     - flit
+     -
+
+Fields that an outbound slot does not use (entry, declined) are zero.
+
+Stations on the inbound lane compete for empty slots, and the station farther from the centre sees each slot first. To
+avoid starving the nearer station, a station whose insertion queue head has waited 4 cycles or more raises
+``ring_hold_out`` (registered) and keeps it high while the head waits. It drives ``ring_hold_in`` of the farther station
+on the same lane, which then leaves every empty slot alone while its ``ring_hold_in`` is high. The near partitions'
+``ring_hold_in`` is tied low, and the end partitions' ``ring_hold_out`` is unused.
+
+Top
+---
+
+Ejection stage
+^^^^^^^^^^^^^^
+
+A slot is host-bound when it is valid, inbound, both hop counts are zero and it is not declined. Its class *c* is the
+flit's bit 269. The ejection stage of a pass takes a host-bound flit directly into host ejection queue *c* when all of
+the following hold:
+
+* the queue has room for it counting reservations (``host_room_ok[c]``, below)
+* the other pass's ejection stage does not take class *c* in the same cycle (priority between the passes alternates
+  every cycle)
+* no earlier host-bound flit of the same input and VN waits in the turn buffer (``pending_host[src][vn]`` is zero)
+
+A direct ejection empties the slot and marks the flit's turn-buffer entry SKIPPED. Otherwise the flit is declined. It
+keeps the declined mark, ``pending_host[src][vn]`` is incremented, and it is written into the turn buffer like a
+turning flit. ``pending_host[src][vn]`` is decremented when a turn-buffer read of that input and VN lands in the host
+ejection queue.
+
+Each pass has one SEC-DED encoder, which computes the check bits of the slot in the ejection stage cycle and carries
+them to the buffer stage in a register beside the slot.
+
+Buffer stage
+^^^^^^^^^^^^
+
+Every valid inbound slot in a buffer stage requests the write port of its VN's turn buffer, for the entry named in the
+slot. Pass 0, pass 1 and the host injection register compete for each VN's write port by round robin. The winner's slot
+becomes empty. A losing pass leaves the slot unchanged, and the flit circulates to the other pass's stages and tries
+again there. The source assigned the entry, so a late write cannot reorder a queue.
+
+Injection stage
+^^^^^^^^^^^^^^^
+
+Each pass has a 4-entry injection queue filled by turn-buffer reads for the ports on its side. The stage inserts the
+queue head into the slot arriving there when that slot is empty, as a valid outbound slot addressed to the destination
+port. The slot carries the diverted mark of a diverted flit that was not moved, so that its partition can retire it. A
+moved flit leaves without the mark, since its ``divert_clear`` pulse retires it.
+
+Turn buffers
+^^^^^^^^^^^^
+
+Each VN has one turn buffer of 128 entries in four single-port SRAMs: two 64x256 data banks (even and odd) and two
+64x28 side banks. Entry *n* is in bank *n* mod 2 at address *n* / 2. The side word holds the sideband in bits 15:0, the
+10 check bits in bits 25:16 and zeros in bits 27:26. The check bits are a Hsiao (272, 10) SEC-DED code over all 272
+flit bits.
+
+A turn buffer holds five FIFO queues in fixed regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Entries
+   * - input port *p*
+     - 24 *p* to 24 *p* + 23
+   * - host injection
+     - 96 to 127
+
+A queue per source keeps one input's flits in order and stops a flit that waits for one output from blocking another
+input. The partition is the only writer of its queues, so it assigns the entry of each of its ring-bound flits.
+
+The write port winner is registered into the VN's write register, which writes the SRAM in the next cycle. When the read
+of that cycle uses the same bank, the read goes first. The write then waits one cycle in the write register (holding),
+and the read side avoids that bank in the following cycle. While the write register is full and holding, the VN accepts
+no new write. The entry becomes WRITTEN in the cycle the SRAM write happens, and the control copy of its header (12
+routing bits, the diverted mark and a parity bit) is written with it.
+
+Each entry of the input queues is EMPTY, WRITTEN or SKIPPED. Each queue has a head pointer, which advances by at most
+one entry a cycle. A SKIPPED head advances and sends one ``release`` pulse for its input and VN. A WRITTEN head advances
+when the selector reads it, with a ``release`` pulse for an input queue or a freed host entry for the host queue. A
+queue's head is read only once its entry is WRITTEN.
+
+Output selection
+^^^^^^^^^^^^^^^^
+
+The selector picks queue heads for three consumers: injection pass 0 (outputs ``ypos`` and ``yneg``), injection pass 1
+(``xpos`` and ``xneg``) and the host ejection queues. Each cycle it reads at most one head per VN and serves each
+consumer at most once. A VN whose write register is holding blocks only reads of the held bank.
+
+A head's wanted output and its allowance need follow from its state, and the first row that matches applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head
+     - Output
+     - Allowance needed
+   * - both hop counts zero
+     - host ejection queue of its class (needs room counting reservations)
+     - none
+   * - diverted, not moved
+     - its source port (it continues)
+     - 1
+   * - escape VN, or adaptive and moved
+     - dimension order, X before Y
+     - 2, since it enters a dimension
+   * - adaptive, not moved
+     - any productive output (X if X hops are left, Y if Y hops are left)
+     - 1
+
+Port *p* is eligible when the top holds a staging grant of *p*, enough allowance credits of *p* for the VN the flit
+leaves on, and room in the injection queue of *p*'s pass counting reads in flight. An adaptive head with two eligible
+outputs takes the one with more grants, and X on a tie. A selection spends one grant of *p* and one allowance credit of
+*p*, and sends an ``allow_spend`` pulse to *p* for the VN the flit leaves on. The order among eligible heads is the
+selector's choice, which is round robin.
+
+Read pipeline
+^^^^^^^^^^^^^
+
+A read takes 4 cycles from selection.
+
+#. The selection is registered.
+#. The SRAM is accessed.
+#. The macro outputs are registered.
+#. Syndrome, correction and a register.
+
+The result then enters the injection queue of the pass or the host ejection queue of the class. There are three
+decoders, one per consumer after VN selection. The outgoing flit takes its data and type from the corrected word, its
+VN from the selection (the escape VN of its class after a move) and its routing header from the control copy. An
+uncorrectable word leaves with type poisoned and that header, and returns the credit it used. A corrected error and an
+uncorrectable one are each counted, and the last uncorrectable one is logged with its VN, entry and syndrome. A parity
+error in the control copy drops the flit. Its head advances and returns its credit, and the error is counted.
+
+Host port
+^^^^^^^^^
+
+Host injection has a channel per class, each with a two-entry input register. The register head is written into the
+host queue of its VN (entry 96 plus the host tail) when that queue has a free entry and the head wins the VN's write
+port. The injected flit's class bit is forced to the channel's class and its escape bit is kept. Host ejection has one
+four-entry queue per class, so a host that holds off requests still takes responses. The host must take responses
+within bounded time, and the router assumes nothing else of it.
+
+The host side keeps, per class, ``free = 4 - occupancy - reserved``, where reserved counts turn-buffer reads selected
+for that class whose result has not landed. ``host_room_ok[c]`` is ``free`` of at least 2. The selector reads a
+host-bound head of class *c* only with ``host_room_ok[c]``, and the ejection stages eject class *c* directly only with
+it and at most one pass a cycle. A selection and a direct ejection in one cycle therefore both fit. When a turn-buffer
+result and a direct ejection of one class land in the same cycle, both are written, the turn-buffer result first.
+
+Flow control
+------------
+
+.. list-table:: Credit loops
+   :header-rows: 1
+
+   * - Loop
+     - Counted at
+     - Resource
+     - Returned when
+   * - link credit, per VN
+     - upstream transmitter
+     - the 24-entry turn-buffer queue of this input and VN
+     - the flit goes straight, or its queue head passes its entry (read or SKIPPED)
+   * - staging grant, one pool per port
+     - top (``grant[p]``, 0 to 7)
+     - one staging entry
+     - the flit leaves the staging queue for the output register
+   * - credit allowance, per port and VN
+     - top (``allowance[p][v]``, 0 to 2)
+     - a downstream credit set aside by the partition
+     - spent when the top selects a flit for that port
+   * - receive ready
+     - PHY adapter
+     - receive FIFO space
+     - every cycle (``rx_ready``)
+
+Link credits
+^^^^^^^^^^^^
+
+The upstream sends a flit of VN *v* only with a credit of *v*. The receiving partition keeps, per VN, ``held[v]`` (flits
+read from the receive FIFO whose credit is not yet returned) and ``owed[v]`` (credits to send). A straight decision and
+a ``release[v]`` pulse from the top each return one credit, and both can fall in one cycle. Each return moves one count
+from ``held`` to ``owed``. A Gray-coded running count per VN advances by at most one step a core cycle while ``owed[v]``
+is not zero and the link is up, and crosses to ``rx_clk``. The receive side compares it with the count it has sent and
+pulses ``rx_credit[v]`` once an ``rx_clk`` cycle until they are equal. A return that falls in a busy cycle is kept in
+``owed[v]`` and goes out a cycle later.
+
+A direct ejection returns no credit by itself. Its entry is marked SKIPPED, and the credit returns when the queue head
+passes the entry, so entries are always freed in queue order.
+
+On the transmit side, ``tx_credit`` pulses are counted on ``tx_clk`` as a Gray-coded running count per VN, which crosses
+to the core clock and adds to ``cnt[v]``, the uncommitted credits.
+
+Allowances and the bubble rule
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The partition sets aside up to two downstream credits per VN for the top (``given[v]``). Each cycle in which ``cnt[v]``
+is at least 1, ``given[v]`` is below 2 and no straight decision takes the last credit, the partition sends an
+``allow_give[v]`` pulse and moves one credit from ``cnt[v]`` to ``given[v]``. Straight decisions come first. An
+``allow_spend[v]`` pulse decrements ``given[v]``, since that credit now belongs to a flit on its way to staging.
+``credit_count`` reports ``cnt[v] + given[v]`` per VN.
+
+Escape VNs use bubble flow control on each torus ring. A flit that enters a dimension on an escape VN (a turn, an
+injection or a move from adaptive) needs two free downstream credits, and a flit that continues needs one. The top
+applies the rule to its allowance, which is a subset of the downstream's free credits. The rule keeps a free buffer
+in each torus cycle, the condition of the "Cellular Router" thesis, section 6.4.3. A straight flit always continues in
+its dimension, so the straight path needs one credit. Adaptive VNs need one credit in every case.
+
+Staging grants
+^^^^^^^^^^^^^^
+
+Staging grants are one pool per port, not per VN, so an idle VN parks no staging entry. After its reset the partition
+sends ``STAGING_DEPTH`` grants, one a cycle, starting 4 cycles after its reset release, so the top is surely out of
+reset. Then every freed staging entry sends one grant. The top's ``grant[p]`` and ``allowance[p][v]`` are clocked on the
+ungated branch, because the buffer region may be closed when the pulses arrive.
+
+Adaptive-to-escape move
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each adaptive queue head counts the cycles in which it is WRITTEN and not selected. When the count reaches
+``ADAPTIVE_TIMEOUT`` (reset value 64) the head is moved. The mark stays until the head leaves. A moved head leaves on
+the escape VN of its class by dimension order and needs the escape allowances of an entering flit. Flits never move
+from escape to adaptive. When a moved head carries the diverted mark, dimension order overrides its kept output, and
+the top sends a ``divert_clear`` pulse for its source and original VN as it leaves, so that the source partition clears
+its ``divert_out`` count. Each move is counted.
+
+Link handshake
+^^^^^^^^^^^^^^
+
+Credits are initialized by the receiver. A four-phase handshake between the receive domain and the core domain of the
+receiving partition brings the link up.
+
+.. list-table:: Receive domain
+   :header-rows: 1
+
+   * - State
+     - Outputs
+     - Next
+   * - DOWN
+     - ``rx_up`` low, write pointer and sent counts held at 0
+     - REQ when the core acknowledge (synchronized) is low, ``rx_sender_up`` (synchronized) is high, the port is enabled
+       and the receive side is out of reset
+   * - REQ
+     - request high
+     - UP when the acknowledge is high, DOWN when ``rx_sender_up`` falls
+   * - UP
+     - ``rx_up`` high
+     - DOWN when the acknowledge falls, ``rx_sender_up`` falls or the port is disabled
+
+.. list-table:: Core domain
+   :header-rows: 1
+
+   * - State
+     - Outputs
+     - Next
+   * - WAIT (after core reset)
+     - acknowledge low
+     - IDLE when the request (synchronized) is low
+   * - IDLE
+     - acknowledge low, read pointer and running counts at 0, ``owed[v] = 24 - held[v]``
+     - UP when the request is high
+   * - UP
+     - acknowledge high, credits returned
+     - IDLE when the request falls
+
+A reset of the receive domain forces DOWN. The receive FIFO is flushed whenever the link goes down. Flits past the FIFO
+(route stage and beyond) are kept and delivered, and their credits are folded into the next initialization, since
+``owed[v]`` restarts at ``24 - held[v]``. Once up, the receiver returns one credit for every free entry.
+
+``rx_credit`` pulses are sent only while ``rx_up`` is high, and the first comes no earlier than the fourth ``rx_clk``
+cycle after ``rx_up`` rises. The transmitter ignores credits while its synchronized ``tx_up`` is low. The delay makes
+sure the transmitter's synchronizer has seen ``tx_up`` before the first credit can reach its counters.
+
+The transmitter drives ``tx_sender_up``, which is high when its transmit and core sides are out of reset and its port is
+enabled. It reaches the downstream receiver as ``rx_sender_up``, so a reset of the transmitter alone takes the link down
+and brings it back with fresh credits.
+
+A transmitter's side of the link is down while its synchronized ``tx_up`` is low and during its transmit or core reset.
+Flits that it committed before the link went down must not reach the downstream outside the credits of the next
+session, so the following rules apply while it is down.
+
+* The transmit side discards the flits in the transmit FIFO and the transmit output register. They are lost.
+* The partition's output register loads nothing, so committed flits wait in the partition.
+* ``cnt[v]`` is held at minus the credits committed to flits not yet written into the transmit FIFO. These are booked
+  straight flits, staging flits, flits on their way from the top and allowance credits the top still holds. They take
+  the first credits of the next session.
+* ``given[v]`` is kept, because it mirrors the top's ``allowance[p][v]``. Only a core reset clears both.
+
+The core side counts the link as up only after the transmit side has seen ``tx_up`` high, so a flit written into the
+transmit FIFO in the new session is never discarded. After a core reset nothing is committed, and ``cnt[v]`` starts at
+zero.
+
+Order
+^^^^^
+
+Flits of one VN (the VN they arrived on) from one input to one output leave in arrival order. This holds because output
+contention never diverts a flit, later straight flits of a VN follow a diverted one onto the ring until it has left,
+the source assigns the turn-buffer entry, and an ejection stage takes a flit directly only when no earlier host-bound
+flit of its input and VN waits in the turn buffer. The same holds from one input and VN to the host, and from one host
+channel and VN to each output. A flit that moves to escape is exempt, because straight flits of its old VN may overtake
+it once its ``divert_clear`` pulse has retired it.
+
+Resets
+------
+
+Every clock domain has its own active-low reset (``core_rst_n``, ``cfg_rst_n``, each ``rx_rst_n`` and each
+``tx_rst_n``), asserted asynchronously and released through a two-flop synchronizer in each level that uses it. All
+other registers reset synchronously, because ASAP7 scan flops have no reset pin. No port accepts a transfer while the
+logic behind it is in reset, and an asynchronous FIFO whose one side is in reset holds the other side empty and not
+ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+     - Flits lost
+   * - ``core_rst_n``
+     - Resets the top's core domain and every partition's. The turn buffers' entries become EMPTY, and error counters,
+       log, grants and allowances clear. Every ``rx_up`` falls and every ``tx_sender_up`` falls, so every neighbour's
+       link goes down. Host readies and valids are low. The configuration registers keep their values. After release
+       each link comes back up by the handshake with 24 credits per VN.
+     - every flit in the slice: receive and transmit FIFOs, partition pipelines, insertion and staging queues, ring,
+       turn buffers, injection queues, host input registers and ejection queues, and the flits that each upstream
+       had not yet transferred from its transmit FIFO
+   * - ``cfg_rst_n``
+     - Resets the AXI4-Lite slave and the configuration registers (``PORT_ENABLE`` to 0xF, ``ADAPTIVE_TIMEOUT`` to
+       64). An access in progress gets no response. Counters and status are in the core domain and are kept. Traffic
+       continues, except that a port disabled by software is enabled again.
+     - none
+   * - ``P_rx_rst_n``
+     - The receive side of port *P* goes DOWN, ``rx_up`` and ``rx_ready`` fall and the receive FIFO is flushed. Flits
+       past the FIFO are delivered. The upstream transmitter sees ``tx_up`` fall and clears its credits. After
+       release the link comes back up, and the receiver returns ``24 - held[v]`` credits per VN.
+     - flits in port *P*'s receive FIFO, and flits that the upstream had not yet transferred from its transmit FIFO
+   * - ``P_tx_rst_n``
+     - The transmit FIFO of port *P* is flushed, and ``tx_valid`` and ``tx_sender_up`` fall. The downstream receiver
+       goes DOWN and flushes its receive FIFO. Flits committed to the port and not yet in the transmit FIFO wait and
+       use the first credits after release, when the link comes back up with the downstream's free entries as
+       credits.
+     - flits in port *P*'s transmit FIFO and output register, and those in the downstream's receive FIFO
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and entry
+     - Targets
+   * - ``core_clk``
+     - 0.8889 ns
+     - chip PLL, mid north edge of the central region
+     - insertion 595 ps, skew 100 ps overall and 80 ps within a region
+   * - ``cfg_clk``
+     - 1.7778 ns
+     - divided from ``core_clk`` outside the slice, rising edges aligned, north edge
+     - balanced with ``core_clk``, timed with it as one synchronous 1:2 system
+   * - ``P_rx_clk``
+     - 1.0 ns
+     - recovered by each PHY, south edge under its partition
+     - insertion 350 ps, skew 80 ps
+   * - ``P_tx_clk``
+     - 1.0 ns
+     - PHY transmit PLL, south edge
+     - insertion 350 ps, skew 80 ps
+   * - ``scan_clk``
+     - 5.0 ns
+     - tester, north edge
+     - shift mode only
+
+Link clocks are asynchronous to the core clock and to each other. Every control crossing uses ``rtr_sync`` (two flops)
+on a Gray-coded count, a Gray pointer or a level. ``cfg_clk`` and ``core_clk`` are synchronous, so configuration,
+status, counters and clear pulses cross between them as ordinary timed paths.
+
+The ``core_clk`` trunk runs along the north channel from the entry to one tap per partition and one per top region. Each
+tap feeds one regional clock gate (``rtr_clock_gate``). The top regions are ring (ring stages, ejection and injection
+logic), buffer (turn-buffer control, selector, decoders and the SRAM clock gates) and host (host registers and ejection
+queues). Taps are balanced to the far partitions, which therefore spend most of the 595 ps above their gates. The SRAM
+clocks are balanced with the registers around the macros, to keep hold buffers off the wide data paths.
+
+An ungated branch at each tap clocks the reset and domain-crossing synchronizers, the link handshake, every credit,
+grant and allowance counter, the input registers of pulses from other blocks, the ring-awake logic and the gate's
+enable register. Registers that must see a pulse from another block while the region is closed are on this branch. The
+branch is delayed so that its registers arrive with the gated leaves of the region, within the 80 ps region skew, and
+only the gate itself sits at the tap. The gate enable is a register on the ungated branch beside the gate.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+
+   * - Region
+     - Enable
+   * - partition
+     - ring-awake hold, or receive FIFO not empty, or a valid in the gated pipeline, or staging or insertion queue not
+       empty, or a transmit write pending
+   * - ring (top)
+     - ring-awake hold
+   * - buffer (top)
+     - a queue not empty, a write register full, a read in flight, or ring-awake hold
+   * - host (top)
+     - a host valid in, host registers or ejection queues not empty, or reads in flight for the host
+   * - each SRAM
+     - an access to that macro in the cycle
+
+Storage registers are clock-gated rather than enabled through multiplexers, since ASAP7 has no enable flop. That covers
+every receive FIFO entry (on ``rx_clk``), every transmit FIFO entry (on the core clock) and the transmit output
+register (on ``tx_clk``).
+
+Ring-awake
+^^^^^^^^^^
+
+The ring crosses five gated regions, so a closed region must never hold a station that a flit reaches. Every
+partition reports ``ring_busy``, the registered OR of its station valids and a non-empty insertion queue. The top forms
+ring-awake in one register from every ``ring_busy``, every top ring stage valid, every non-empty injection queue and
+every turn-buffer read in flight, and distributes it registered, so a partition sees it one cycle later than the top.
+
+A partition loads a counter with 8 whenever ring-awake is high and counts it down otherwise. Its ring-awake hold is
+ring-awake or the counter not zero, and its gate stays open while the hold is high. The top's ring region uses the same
+hold. A station inserts only when ring-awake has been high for the last 8 consecutive cycles. The hold covers a flit
+inserted just as ring-awake falls, since it keeps every gate open longer than the collection and distribution delay. A
+turn-buffer read raises ring-awake from its selection on, so every gate is open before its result can be inserted. With
+ports quiet, ring-awake is low and every gate can close.
+
+Scan
+----
+
+In shift mode ``scan_mode`` and ``scan_en`` are high, and each domain's clock mux (``rtr_clock_mux``) selects
+``scan_clk``. ``scan_en`` is the test enable of every clock gate. Each partition has 8 chains and the top 8 more, 40 in
+all. Partition *k* uses ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]`` (``xpos`` 0, ``xneg`` 1, ``ypos`` 2, ``yneg``
+3), and the top's own chains are 32 to 39. Every chain stays inside one clock tree or has a lockup latch where it
+changes tree. ``scan_out`` is tied low in the RTL, and chains are stitched in the layout. Clock gates, muxes,
+synchronizers and SRAMs are instantiated through the wrappers ``rtr_clock_gate``, ``rtr_clock_mux``, ``rtr_sync``,
+``rtr_reset_sync``, ``rtr_sram_64x256`` and ``rtr_sram_64x28``.
+
+Floorplan
+---------
+
+The outline is about 620 by 122 um, close to 5:1, with its height set by the two neighbouring blocks. From west to east
+it holds ``xneg``, ``xpos``, the central region, ``ypos`` and ``yneg``, with channels of 12 um at most between them. The
+east pair is mirrored about the Y axis, so every partition's ring-centre edge faces the central region. A north channel
+of up to 12 um over the partition row carries the trunk and the control buses to the far partitions. M7 is vertical, so
+the top has no layer for long horizontal wires over a partition, and every horizontal signal between the centre and a
+far partition passes through the north channel or through the near partition's ring lanes.
+
+Each partition is about 86 by 100 um. Its link pins lie on its south edge over the die's link ports, receive and
+transmit in separate halves. Ring pins lie on its east and west edges (centre lane pins on the centre side), and clock,
+control, grant and scan pins on its north edge.
+
+The central region, about 225 um wide, holds the 16 SRAMs, the ring stages, the selector, the host logic and the
+register block. The ``core_clk`` entry and the host and AXI pins are on its north edge. SRAM pins are all on one side
+edge (M4), so each macro faces its turn-buffer logic. The odd bank of each VN mirrors the even bank across a common
+logic strip, and each 64x28 bank sits beside its data bank. The two ring passes cross the region in a horizontal band at
+mid height that no macro blocks. Macros sit on the placement grid with halos that keep every row beside them at least
+14 um long or empty, because shorter rows get no tap cells.
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. A partition's supply pins are
+M6 straps, which the top reaches from M7. Power enters at M9 bumps, whose positions the top flow names as sign-off's
+power sources.
+
+Sizes and margins
+-----------------
+
+Figures in this section are estimates from the kit's slow-corner tables and the cell estimates above. They are
+recomputed from the first synthesis and placement, whose records are kept in ``runs/``.
+
+Outline
+^^^^^^^
+
+A partition's standard cells take about 4,500 um2, which at 52% starting utilization fills about 86 by 100 um. The
+central region sets the height. It holds two rows of macros, each a 64x256 bank (46.8 um high) with its 64x28 bank (6.0
+um) next to it in the same column, and the ring band of about 16 um between the rows, which gives 122 um. Each row holds
+two VNs, and a VN's even and odd banks (2 x 33.25 um) with the logic strip between them take about 112 um, so the region
+is about 225 um wide. Beside the 13,150 um2 of macros it leaves about 14,000 um2 for the top's 4,200 to 5,000 um2 of
+cells, enough at 52% with room for halos and the ring band's wiring. Four partitions, the central region and four
+channels give 4 x 86 + 225 + 4 x 12 = 617 um, or about 620 um.
+
+Line rate
+^^^^^^^^^
+
+A link carries 8 lanes at 34 Gb/s, or 272 Gb/s, which is one 272-bit flit per ``rx_clk`` cycle at 1.0 GHz. The core
+clock runs at 1.125 GHz, so line rate is 1.0 / 1.125 = 8/9 flits per core cycle, or 888.9 flits per 1,000 core cycles.
+The workload target is 888 for the slowest port, with up to a third of flits turning or ejecting.
+
+Receive FIFO depth
+^^^^^^^^^^^^^^^^^^
+
+An entry is busy from its write until the receive side sees it freed. That takes the write pointer's crossing to the
+core (2 to 3 core cycles), the read, the read pointer's crossing back (2 to 3 ``rx_clk`` cycles) and the ready register,
+about 4.7 ns at best and 7 ns at worst. At one flit a nanosecond, 5 to 7 entries are busy from the round trip alone.
+Two more are the ready margin. With 16 entries, 7 to 9 remain, so the route stage can stall for about 7 core cycles
+before ``rx_ready`` falls. An 8-entry FIFO would drop ``rx_ready`` on a 2-cycle stall.
+
+Staging depth (depends on ``STAGING_DEPTH``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A staging entry goes round a loop of sending the grant (1 cycle), transfer to the top (2), selection and read (4),
+injection and ring hops (up to 4) and the wait for the output register (1 to 3), about 12 to 14 cycles. A port that
+sends a third of its line rate from the ring needs 8/27 = 0.296 flits a cycle through staging. By Little's law that
+keeps 3.6 to 4.1 entries in flight, and 1 or 2 more wait for the output register, so ``STAGING_DEPTH`` of 5 or 6 is
+expected. A depth of 4 carries at most 4/14 = 0.29 flits a cycle with a 14-cycle loop, just short. The depth is set
+after the first synthesis to bring the total nearest 112,000 cells, but never below the depth at which the workload
+still reaches line rate. If the total is still off, the planned size is corrected, and nothing is padded or cut. The
+depth also sets the partition's cell count and the top's ``grant[p]`` range (0 to 7 covers a depth of 6).
+
+Link credit count
+^^^^^^^^^^^^^^^^^
+
+The credit loop of a flit that goes straight at the downstream runs from the upstream's decision to the credit's
+arrival back in its ``cnt[v]``. Inside the two slices it takes about 13 core cycles (output pipeline, route decision,
+credit return and two crossings into the core) and 10 link-clock cycles (two crossings, output and credit registers),
+about 22 ns. With 24 credits, one VN alone sustains line rate while the PHY adapters add less than 2 ns both ways.
+Traffic spread over two or more VNs has 48 credits or more. A turning flit holds its credit while it waits in the turn
+buffer, which is the queue's purpose.
+
+Turn-buffer sizes
+^^^^^^^^^^^^^^^^^
+
+Each input has one queue of 24 entries per VN, equal to its link credits, and the host has 32. Four inputs and the host
+fill 4 x 24 + 32 = 128 entries, which is two banks of 64 words. The data banks are 256 bits wide and the side banks 28
+(16 sideband, 10 check and 2 spare bits). Alternating entries between banks lets one write and one read proceed each
+cycle on single-port macros, and they collide only when both use one bank. The 16 macros take 13,150 um2.
+
+Ring hop
+^^^^^^^^
+
+.. list-table:: One ring hop at the slow corner
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 888.9
+   * - setup uncertainty (3%)
+     - -26.7
+   * - late derate (5% of the path)
+     - -40
+   * - clock to output (DFFHQNx1)
+     - -95
+   * - destination compare and insert or remove select
+     - -175
+   * - select fan-out to 283 bits
+     - -100
+   * - about 200 um of M4 or M5 wire with one buffer
+     - -150
+   * - setup
+     - -25
+   * - margin
+     - about 280
+
+The margin covers detours through the 12 um channels. The ring is the path most exposed to channel congestion, since
+each partition edge carries two lanes of 283 bits.
+
+Regional gate enable
+^^^^^^^^^^^^^^^^^^^^
+
+The enable register sits on the ungated branch, which arrives with the gated leaves, so it launches one gate insertion
+(about 240 ps) after the gate at the tap is clocked. The enable therefore has about one period less that insertion,
+about 650 ps, to reach the gate. Uncertainty, clock to output and the gate's setup leave about 500 ps for a wire of a
+few micrometres. The logic that decides the enable from idle state runs in the cycle before, into the enable register.
+
+SRAM read and check
+^^^^^^^^^^^^^^^^^^^
+
+A read has a full cycle for the 218 ps access, plus 10% derate on the typical-only macro model, and the wire to the
+output register. The syndrome (an XOR tree about nine levels deep) and the correction fit one cycle from the registered
+macro outputs.
+
+IR drop
+^^^^^^^
+
+The limit is 3% per rail for the whole slice. A partition's current flows through the top's grid (M9 to M7) to its M6
+straps, so the two drops add. The top carries the whole slice current and the SRAMs' 40 mW (4 mW per 64x256 and 1 mW
+per 64x28 macro) and gets 2% (12.6 mV at 0.63 V). A partition is small, with short paths to its straps, and gets 1%
+(6.3 mV).
+
+Other targets
+^^^^^^^^^^^^^
+
+SLVT cells are at most 32% at each level. Idle standard-cell power, with ports quiet and regional gates closed, is at
+most 15% of the sustained workload's.

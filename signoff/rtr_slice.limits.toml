@@ -1,0 +1,76 @@
+# Cowbridge-RTR slice: the top level, with four hardened port partitions and sixteen SRAMs.
+kind = "block"
+kit = "asap7"
+cells = 40000                  # twice the top's own estimate of 20,000, partitions not counted
+
+[limits]
+ir_drop_pct = 2.0              # 3% per rail shared out: 2% at the top, 1% inside each partition
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram7_64x256 = 4.0
+fakeram7_64x28 = 1.0
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.888889           # 1.125 GHz
+uncertainty_ns = [0.008, 0.026667]
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func"]
+period_ns = 1.777778           # core_clk divided by two outside the slice
+uncertainty_ns = [0.008, 0.053333]
+
+[[timing.clock]]
+name = ["*_rx_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.03]
+
+[[timing.clock]]
+name = ["*_tx_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.03]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.15]
+
+# link ports, each against its own rx_clk or tx_clk
+[[timing.port]]
+name = ["*_rx_valid", "*_rx_flit*", "*_rx_ready", "*_rx_credit*", "*_tx_valid", "*_tx_flit*", "*_tx_ready", "*_tx_credit*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+# host port, against core_clk
+[[timing.port]]
+name = ["host_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# register port, against cfg_clk
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.89]
+output_ns = [0.0, 0.89]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# line rate is eight flits per nine core cycles, 888.9 per 1,000
+[[goal]]
+figure = "bench_port_flits_per_1000_cycles"
+min = 888
