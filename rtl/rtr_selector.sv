@@ -1,0 +1,329 @@
+module rtr_selector
+  import rtr_pkg::*;
+  import rtr_buffer_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    free_clk,
+  input  logic                                    rst_n,
+  input  logic                                    gate_open,
+
+  input  cand_t [NUM_VNS-1:0][NUM_QUEUES-1:0]     cand,
+  input  logic [NUM_VNS-1:0][1:0]                 bank_block,
+  input  logic [1:0]                              host_room_ok,
+
+  input  logic [NUM_PORTS-1:0]                    stage_grant,
+  input  logic [NUM_PORTS-1:0][NUM_VNS-1:0]       allow_give,
+  input  logic [1:0]                              inj_free,
+
+  output logic [NUM_VNS-1:0][NUM_QUEUES-1:0]      select,
+  output logic [NUM_VNS-1:0]                      read_request,
+  output logic [NUM_VNS-1:0][6:0]                 read_entry,
+  output sel_t [NUM_CONSUMERS-1:0]                sel,
+  output logic [1:0]                              host_sel,
+  output logic [NUM_PORTS-1:0][NUM_VNS-1:0]       spend,
+  output logic [NUM_PORTS-1:0][NUM_VNS-1:0]       divert_clear,
+  output logic [1:0]                              moved
+);
+
+  // counters and their flags, on the free-running clock
+  logic [NUM_PORTS-1:0][2:0]              grant;
+  logic [NUM_PORTS-1:0][NUM_VNS-1:0][1:0] allowance;
+  logic [1:0][2:0]                        inj_credit;
+  logic [NUM_PORTS-1:0]                   spend_grant;
+  logic [1:0]                             spend_inj;
+
+  logic [NUM_PORTS-1:0]                   grant_ok;
+  logic [NUM_PORTS-1:0][NUM_VNS-1:0]      allow_one;
+  logic [NUM_PORTS-1:0][NUM_VNS-1:0]      allow_two;
+  logic [1:0]                             credit_ok;
+  logic [1:0][1:0]                        y_more;
+
+  function automatic logic [2:0] step(logic [2:0] count, logic up, logic down);
+    if (up && !down) begin
+      return count + 3'd1;
+    end else if (down && !up) begin
+      return count - 3'd1;
+    end
+    return count;
+  endfunction
+
+  // resources a pick may need, one flag per pass, port, vn and need
+  logic [1:0][15:0] ready;
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      grant <= '0;
+      allowance <= '0;
+      inj_credit <= {3'd4, 3'd4};
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        grant[p] <= step(grant[p], stage_grant[p], spend_grant[p]);
+        for (int v = 0; v < NUM_VNS; v++) begin
+          allowance[p][v] <= 2'(step(3'(allowance[p][v]), allow_give[p][v], spend[p][v]));
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        inj_credit[k] <= step(inj_credit[k], inj_free[k], spend_inj[k]);
+      end
+    end
+  end
+
+  // flags follow the counters without an adder on the way
+  logic [NUM_PORTS-1:0]              grant_ok_next;
+  logic [NUM_PORTS-1:0][NUM_VNS-1:0] allow_one_next;
+  logic [NUM_PORTS-1:0][NUM_VNS-1:0] allow_two_next;
+  logic [1:0]                        credit_ok_next;
+  logic [1:0][15:0]                  ready_next;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      grant_ok_next[p] = stage_grant[p] || grant[p] >= 3'd2 || (grant_ok[p] && !spend_grant[p]);
+      for (int v = 0; v < NUM_VNS; v++) begin
+        allow_one_next[p][v] = allow_give[p][v] || allow_two[p][v] || (allow_one[p][v] && !spend[p][v]);
+        allow_two_next[p][v] = allow_two[p][v] ? !(spend[p][v] && !allow_give[p][v]) :
+                                                 allow_one[p][v] && allow_give[p][v] && !spend[p][v];
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      credit_ok_next[k] = inj_free[k] || inj_credit[k] >= 3'd2 || (credit_ok[k] && !spend_inj[k]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int low = 0; low < 2; low++) begin
+        for (int v = 0; v < NUM_VNS; v++) begin
+          logic [1:0] p;
+
+          p = {k == 0, 1'(low)};
+          ready_next[k][(low * 4 + v) * 2] = credit_ok_next[k] && grant_ok_next[p] && allow_one_next[p][v];
+          ready_next[k][(low * 4 + v) * 2 + 1] = credit_ok_next[k] && grant_ok_next[p] && allow_two_next[p][v];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      grant_ok <= '0;
+      allow_one <= '0;
+      allow_two <= '0;
+      credit_ok <= '1;
+      ready <= '0;
+    end else begin
+      grant_ok <= grant_ok_next;
+      allow_one <= allow_one_next;
+      allow_two <= allow_two_next;
+      credit_ok <= credit_ok_next;
+      ready <= ready_next;
+    end
+  end
+
+  // adaptive preference only, so it may lag a cycle
+  always_ff @(posedge free_clk) begin
+    for (int x = 0; x < 2; x++) begin
+      for (int y = 0; y < 2; y++) begin
+        y_more[x][y] <= grant[2 + y] > grant[x];
+      end
+    end
+  end
+
+  // pick stage: one queue per vn for the next cycle, from counters that do not yet show this cycle's reads
+  pick_t [NUM_VNS-1:0] pick_next;
+  pick_t [NUM_VNS-1:0] pick_other;
+  pick_t [NUM_VNS-1:0] current;
+  logic  [NUM_VNS-1:0] won;
+
+  for (genvar v = 0; v < NUM_VNS; v++) begin : g_pick
+    pick_t [NUM_QUEUES-1:0] offer;
+    logic  [NUM_QUEUES-1:0] eligible;
+    logic  [NUM_QUEUES-1:0] upper;
+    logic  [NUM_QUEUES-1:0] first;
+    logic  [NUM_QUEUES-1:0] second;
+    pick_t                  first_pick;
+    pick_t                  second_pick;
+
+    always_comb begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        logic [1:0] x_port;
+        logic [1:0] y_port;
+        logic       x_ok;
+        logic       y_ok;
+        logic       pick_y;
+        logic       host_ok;
+
+        x_port = {1'b0, cand[v][q].port_x};
+        y_port = {1'b1, cand[v][q].port_y};
+        x_ok = cand[v][q].opt_x && grant_ok[x_port] && credit_ok[1] &&
+               (cand[v][q].need_two ? allow_two[x_port][cand[v][q].vn_out] : allow_one[x_port][cand[v][q].vn_out]);
+        y_ok = cand[v][q].opt_y && grant_ok[y_port] && credit_ok[0] &&
+               (cand[v][q].need_two ? allow_two[y_port][cand[v][q].vn_out] : allow_one[y_port][cand[v][q].vn_out]);
+        pick_y = y_ok && (!x_ok || y_more[cand[v][q].port_x][cand[v][q].port_y]);
+        host_ok = cand[v][q].hostbound && host_room_ok[v / 2];
+
+        offer[q].valid = cand[v][q].valid;
+        offer[q].origin = NUM_QUEUES'(1) << q;
+        offer[q].consumer = {host_ok, x_ok && !pick_y, pick_y};
+        offer[q].dest = pick_y ? y_port : x_port;
+        offer[q].vn_out = cand[v][q].vn_out;
+        offer[q].need_two = cand[v][q].need_two;
+        offer[q].want = 16'(1) << {pick_y ? y_port[0] : x_port[0], cand[v][q].vn_out, cand[v][q].need_two};
+        offer[q].entry = cand[v][q].entry;
+        offer[q].out_diverted = cand[v][q].out_diverted;
+        offer[q].moved = cand[v][q].moved;
+        offer[q].clear_divert = cand[v][q].clear_divert;
+        offer[q].header = cand[v][q].header;
+        eligible[q] = cand[v][q].valid && (host_ok || x_ok || y_ok);
+      end
+    end
+
+    // round robin from the queue after the last winner
+    always_comb begin
+      logic [NUM_QUEUES-1:0] masked;
+      logic [NUM_QUEUES-1:0] rest;
+
+      masked = eligible & upper;
+      first = masked != '0 ? masked & (~masked + 1'b1) : eligible & (~eligible + 1'b1);
+
+      // the queue read this cycle is left out of the pick used after a win
+      rest = eligible & ~current[v].origin;
+      masked = rest & upper;
+      second = masked != '0 ? masked & (~masked + 1'b1) : rest & (~rest + 1'b1);
+
+      first_pick = '0;
+      second_pick = '0;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (first[q]) begin
+          first_pick = first_pick | offer[q];
+        end
+        if (second[q]) begin
+          second_pick = second_pick | offer[q];
+        end
+      end
+    end
+
+    assign pick_next[v] = first_pick;
+    assign pick_other[v] = second_pick;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upper <= '1;
+      end else if (won[v]) begin
+        upper <= ~(current[v].origin | (current[v].origin - 1'b1));
+      end
+    end
+  end
+
+  // the pick after a win leaves out the queue just read
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VNS; v++) begin
+      if (!rst_n) begin
+        current[v].valid <= 1'b0;
+      end else begin
+        current[v].valid <= won[v] ? pick_other[v].valid : pick_next[v].valid;
+      end
+      current[v][$bits(pick_t)-2:0] <= won[v] ? pick_other[v][$bits(pick_t)-2:0] : pick_next[v][$bits(pick_t)-2:0];
+    end
+  end
+
+  // grant stage: exact counters, one vn per consumer. While the region is closed its registers hold, so
+  // only what reaches the free-running counters and the outputs is qualified by the gate.
+  logic [NUM_CONSUMERS-1:0][NUM_VNS-1:0] consumer_request;
+  logic [NUM_CONSUMERS-1:0][NUM_VNS-1:0] consumer_grant;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VNS; v++) begin
+      logic live;
+
+      live = current[v].valid && !bank_block[v][current[v].entry[0]];
+      consumer_request[CONS_INJ0][v] = live && current[v].consumer[CONS_INJ0] && |(current[v].want & ready[0]);
+      consumer_request[CONS_INJ1][v] = live && current[v].consumer[CONS_INJ1] && |(current[v].want & ready[1]);
+      consumer_request[CONS_HOST][v] = live && current[v].consumer[CONS_HOST] && host_room_ok[v / 2];
+    end
+  end
+
+  for (genvar k = 0; k < NUM_CONSUMERS; k++) begin : g_consumer_arbiter
+    rtr_rr_arbiter #(
+      .WIDTH (NUM_VNS)
+    ) u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (consumer_request[k]),
+      .update  (1'b1),
+      .grant   (consumer_grant[k])
+    );
+  end
+
+  always_comb begin
+    for (int v = 0; v < NUM_VNS; v++) begin
+      won[v] = consumer_grant[CONS_INJ0][v] || consumer_grant[CONS_INJ1][v] || consumer_grant[CONS_HOST][v];
+      select[v] = won[v] ? current[v].origin : '0;
+      read_request[v] = won[v];
+      read_entry[v] = current[v].entry;
+    end
+  end
+
+  // granted reads
+  always_comb begin
+    for (int k = 0; k < NUM_CONSUMERS; k++) begin
+      sel[k] = '0;
+      for (int v = 0; v < NUM_VNS; v++) begin
+        if (consumer_grant[k][v]) begin
+          sel[k].valid = 1'b1;
+          sel[k].vn = sel[k].vn | 2'(v);
+          sel[k].entry = sel[k].entry | current[v].entry;
+          sel[k].vn_out = sel[k].vn_out | current[v].vn_out;
+          sel[k].dest = sel[k].dest | current[v].dest;
+          sel[k].out_diverted = sel[k].out_diverted | current[v].out_diverted;
+          sel[k].moved = sel[k].moved | current[v].moved;
+          sel[k].clear_divert = sel[k].clear_divert | current[v].clear_divert;
+          sel[k].header = sel[k].header | current[v].header;
+          for (int q = 0; q < NUM_QUEUES; q++) begin
+            if (current[v].origin[q]) begin
+              sel[k].source = sel[k].source | 3'(q);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // spends and side effects, straight from the winners
+  always_comb begin
+    spend = '0;
+    divert_clear = '0;
+    spend_inj = '0;
+    moved = '0;
+    for (int v = 0; v < NUM_VNS; v++) begin
+      logic inj_won;
+
+      inj_won = gate_open && (consumer_grant[CONS_INJ0][v] || consumer_grant[CONS_INJ1][v]);
+      spend[current[v].dest][current[v].vn_out] |= inj_won;
+      for (int q = 0; q < 4; q++) begin
+        divert_clear[q][v] = gate_open && won[v] && current[v].origin[q] && current[v].clear_divert;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      spend_inj[k] = gate_open && |consumer_grant[k];
+      moved[k] = gate_open && sel[k].valid && sel[k].moved;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      spend_grant[p] = |spend[p];
+    end
+    host_sel[0] = gate_open && (consumer_grant[CONS_HOST][0] || consumer_grant[CONS_HOST][1]);
+    host_sel[1] = gate_open && (consumer_grant[CONS_HOST][2] || consumer_grant[CONS_HOST][3]);
+  end
+
+  // counters stay in range
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_check
+    assert property (@(posedge free_clk) disable iff (!rst_n) !spend_grant[p] || grant[p] != '0);
+    assert property (@(posedge free_clk) disable iff (!rst_n) !(stage_grant[p] && !spend_grant[p]) || (grant[p] != '1));
+    for (genvar v = 0; v < NUM_VNS; v++) begin : g_vn_check
+      assert property (@(posedge free_clk) disable iff (!rst_n) !spend[p][v] || allowance[p][v] != '0);
+      assert property (@(posedge free_clk) disable iff (!rst_n) !(allow_give[p][v] && !spend[p][v]) || (allowance[p][v] < 2'd2));
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_inj_check
+    assert property (@(posedge free_clk) disable iff (!rst_n) !spend_inj[k] || inj_credit[k] != '0);
+    assert property (@(posedge free_clk) disable iff (!rst_n) !(inj_free[k] && !spend_inj[k]) || (inj_credit[k] < 3'd4));
+  end
+
+endmodule
