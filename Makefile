@@ -1,0 +1,57 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth-port
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIBERTY_DIR := $(PLATFORM)/lib/NLDM
+PORT_PLACED ?= $(BUILD)/rtr_port/place.odb
+DESIGNS ?= designs
+CONSTRAINTS ?= constraints
+
+# technology, cells of every threshold at the slow corner, and the macros
+LIBERTY_SS := $(foreach threshold,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(threshold)_SS_nldm_*)))
+MACRO_LIBERTY := $(LIBERTY_DIR)/fakeram7_64x256.lib $(LIBERTY_DIR)/fakeram7_64x28.lib
+LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# a stage depends on a stamp that scripts/stamp.sh rewrites only when the content of its inputs changes,
+# and no build product is removed as intermediate
+.PHONY: FORCE
+FORCE:
+.SECONDARY:
+
+.PHONY: synth-port synth-slice equiv-port check-port
+synth-port: $(BUILD)/rtr_port/synth.v
+synth-slice: $(BUILD)/rtr_slice/synth.v
+
+include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+
+# checks on the placed partition, each mode in a session of its own
+check_modes := func shift
+check := $(BUILD)/rtr_port/checks
+
+# the first faults of a log, and its last line, which only a run to the end prints
+show = sed -n -e '/^FAULT/p' -e '/^Error/p' $(1) | sed -n 1,40p; grep -h "faults$$" $(1) || echo "$(1) did not finish"
+
+check-port: $(PORT_PLACED)
+	@rm -rf $(check)
+	@mkdir -p $(check)
+	@status=0; \
+	for mode in $(check_modes); do \
+	  CHECK_DATABASE=$(PORT_PLACED) CHECK_MODE=$$mode CHECK_SDC=$(CONSTRAINTS)/rtr_port.$$mode.sdc CHECK_LIBERTY='$(LIBERTY_SS)' \
+	    CHECK_REPORT=$(check)/$$mode.txt $(PNR) scripts/check_constraints.tcl > $(check)/$$mode.log 2>&1 || status=1; \
+	  $(call show,$(check)/$$mode.log); \
+	done; \
+	tclsh scripts/check_modes.tcl $(foreach mode,$(check_modes),$(check)/$(mode).txt) || status=1; \
+	CHECK_DATABASE=$(PORT_PLACED) $(PNR) scripts/check_layout.tcl > $(check)/layout.log 2>&1 || status=1; \
+	$(call show,$(check)/layout.log); \
+	exit $$status
