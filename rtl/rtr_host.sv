@@ -126,8 +126,10 @@ module rtr_host
         assign entry_next = in_write;
       end
 
+      // the input entries hang on the ungated branch, so a transfer taken while the host region is
+      // closed is still written
       rtr_clock_gate u_gate (
-        .clk         (host_clk),
+        .clk         (clk),
         .enable      (shift || (in_push && in_base == 2'(index))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
@@ -140,14 +142,13 @@ module rtr_host
       assign in_entry[index] = entry_q;
     end
 
-    // ready also waits for the regional gate, so a transfer is never lost to a closed clock
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         in_count <= '0;
         in_ready_q <= 1'b0;
       end else begin
         in_count <= in_count_next;
-        in_ready_q <= in_count_next != 2'(INPUT_DEPTH) && gate_enable_d;
+        in_ready_q <= in_count_next != 2'(INPUT_DEPTH);
       end
     end
 
@@ -246,7 +247,7 @@ module rtr_host
 
     result_has_class: assert property (@(posedge clk) rst_n !== 1'b1 || !ej_valid[cls] || (ej_vn[cls][1] == 1'(cls)));
 
-    storage_clock_open: assert property (@(posedge clk) rst_n !== 1'b1 || !(in_push || ej_valid[cls] || direct_write) || gate_enable_q);
+    storage_clock_open: assert property (@(posedge clk) rst_n !== 1'b1 || !(ej_valid[cls] || direct_write) || gate_enable_q);
   end
 
   // count of declined host-bound flits per input and vn not yet ejected from the turn buffer

@@ -70,6 +70,11 @@ module rtr_regs (
   localparam int CLEAR_PARITY = 3;
   localparam int CLEAR_MOVES = 4;
 
+  logic        awready_q;
+  logic        wready_q;
+  logic        bvalid_q;
+  logic        arready_q;
+  logic        rvalid_q;
   logic        write_address_held;
   logic [9:0]  write_word;
   logic        write_data_held;
@@ -102,40 +107,53 @@ module rtr_regs (
   logic        unused_write_bits;
   logic [3:0][31:0] credits;
 
+  // handshakes drop as soon as the reset is asserted
+  assign axi_awready = awready_q && rst_n;
+  assign axi_wready = wready_q && rst_n;
+  assign axi_bvalid = bvalid_q && rst_n;
+  assign axi_arready = arready_q && rst_n;
+  assign axi_rvalid = rvalid_q && rst_n;
+
   // write channel, one access outstanding
 
-  assign write_now = write_address_held && write_data_held && !axi_bvalid;
+  assign write_now = write_address_held && write_data_held && !bvalid_q;
   assign write_any_byte = write_strobe != '0;
 
   assign write_error = write_word > WORD_MOVES && (write_word < WORD_CREDITS_XPOS || write_word > WORD_CREDITS_YNEG);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_awready <= 1'b1;
-      axi_wready <= 1'b1;
-      axi_bvalid <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      bvalid_q <= 1'b0;
       axi_bresp <= RESP_OKAY;
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
     end else begin
       if (axi_awvalid && axi_awready) begin
-        axi_awready <= 1'b0;
+        awready_q <= 1'b0;
         write_address_held <= 1'b1;
       end
       if (axi_wvalid && axi_wready) begin
-        axi_wready <= 1'b0;
+        wready_q <= 1'b0;
         write_data_held <= 1'b1;
       end
       if (write_now) begin
         write_address_held <= 1'b0;
         write_data_held <= 1'b0;
-        axi_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
         axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
       end
       if (axi_bvalid && axi_bready) begin
-        axi_bvalid <= 1'b0;
-        axi_awready <= 1'b1;
-        axi_wready <= 1'b1;
+        bvalid_q <= 1'b0;
+        awready_q <= 1'b1;
+        wready_q <= 1'b1;
+      end
+      if (!awready_q && !write_address_held && !bvalid_q) begin
+        awready_q <= 1'b1;
+      end
+      if (!wready_q && !write_data_held && !bvalid_q) begin
+        wready_q <= 1'b1;
       end
     end
   end
@@ -223,25 +241,28 @@ module rtr_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_arready <= 1'b1;
-      axi_rvalid <= 1'b0;
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b0;
       axi_rresp <= RESP_OKAY;
       axi_rdata <= '0;
       read_address_held <= 1'b0;
     end else begin
       if (axi_arvalid && axi_arready) begin
-        axi_arready <= 1'b0;
+        arready_q <= 1'b0;
         read_address_held <= 1'b1;
       end
       if (read_address_held) begin
         read_address_held <= 1'b0;
-        axi_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
         axi_rdata <= read_value;
         axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
       end
       if (axi_rvalid && axi_rready) begin
-        axi_rvalid <= 1'b0;
-        axi_arready <= 1'b1;
+        rvalid_q <= 1'b0;
+        arready_q <= 1'b1;
+      end
+      if (!arready_q && !read_address_held && !rvalid_q) begin
+        arready_q <= 1'b1;
       end
     end
   end
