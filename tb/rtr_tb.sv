@@ -1,0 +1,1313 @@
+`timescale 1ns/1ps
+
+module rtr_tb;
+
+  import rtr_pkg::*;
+  import rtr_tb_pkg::*;
+  import rtr_ref_model::*;
+  import rtr_scoreboard::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_PORT_ENABLE = 12'h004;
+  localparam logic [11:0] REG_TIMEOUT = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00c;
+  localparam logic [11:0] REG_ECC_CORRECTED = 12'h010;
+  localparam logic [11:0] REG_ECC_UNCORRECTABLE = 12'h014;
+  localparam logic [11:0] REG_ECC_LOG = 12'h018;
+  localparam logic [11:0] REG_PARITY_ERRORS = 12'h01c;
+  localparam logic [11:0] REG_MOVES = 12'h020;
+  localparam logic [11:0] REG_CREDITS = 12'h030;
+  localparam logic [31:0] ID_VALUE = 32'h5254_5201;
+  localparam logic [31:0] CREDITS_FULL = 32'h1818_1818;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+
+  typedef struct packed {
+    logic [11:0] address;
+    logic [31:0] value;
+  } reset_value_t;
+
+  typedef struct packed {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobes;
+    logic [31:0] expected;
+  } write_check_t;
+
+  localparam reset_value_t RESET_VALUES[12] = '{
+    '{REG_ID, ID_VALUE},
+    '{REG_PORT_ENABLE, 32'h0000_000f},
+    '{REG_TIMEOUT, 32'd64},
+    '{REG_ECC_CORRECTED, 32'd0},
+    '{REG_ECC_UNCORRECTABLE, 32'd0},
+    '{REG_ECC_LOG, 32'd0},
+    '{REG_PARITY_ERRORS, 32'd0},
+    '{REG_MOVES, 32'd0},
+    '{REG_CREDITS, CREDITS_FULL},
+    '{REG_CREDITS + 12'h004, CREDITS_FULL},
+    '{REG_CREDITS + 12'h008, CREDITS_FULL},
+    '{REG_CREDITS + 12'h00c, CREDITS_FULL}
+  };
+
+  localparam write_check_t WRITES[7] = '{
+    '{REG_TIMEOUT, 32'h0000_02a5, 4'hf, 32'h0000_02a5},
+    '{REG_TIMEOUT, 32'hffff_ffff, 4'hf, 32'h0000_03ff},
+    '{REG_TIMEOUT, 32'h0000_0000, 4'b0010, 32'h0000_00ff},
+    '{REG_TIMEOUT, 32'h0000_0100, 4'b0001, 32'h0000_0000},
+    '{REG_ID, 32'h0000_0000, 4'hf, ID_VALUE},
+    '{REG_CREDITS, 32'h0000_0000, 4'hf, CREDITS_FULL},
+    '{REG_MOVES, 32'hffff_ffff, 4'h0, 32'h0000_0000}
+  };
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // phases of the link clocks, all at 1.000 ns
+  localparam real RX_PHASE[4] = '{0.113, 0.347, 0.571, 0.809};
+  localparam real TX_PHASE[4] = '{0.061, 0.293, 0.659, 0.887};
+
+  localparam int WINDOW_CYCLES = 2250;
+
+  // a variable bound keeps the simulator from unrolling the port loops at every call site
+  int ports = 4;
+
+  real period_ns = 0.888889;
+  real run_limit_ns = 20000.0;
+  string test_name = "workload";
+  int seed = 1;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic [3:0] rx_clk = '0;
+  logic [3:0] tx_clk = '0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic [3:0] rx_rst_n = '0;
+  logic [3:0] tx_rst_n = '0;
+
+  // links
+  logic [3:0] rx_valid;
+  flit_t rx_flit[4];
+  logic [3:0] rx_ready;
+  logic [3:0] rx_credit[4];
+  logic [3:0] rx_up;
+  logic [3:0] rx_sender_up;
+  logic [3:0] tx_valid;
+  flit_t tx_flit[4];
+  logic [3:0] tx_ready;
+  logic [3:0] tx_credit[4];
+  logic [3:0] tx_up;
+  logic [3:0] tx_sender_up;
+
+  // host
+  logic [1:0] host_in_valid;
+  logic [1:0] host_in_ready;
+  logic [1:0][255:0] host_in_data;
+  logic [1:0][15:0] host_in_sideband;
+  logic [1:0] host_out_valid;
+  logic [1:0] host_out_ready;
+  logic [1:0][255:0] host_out_data;
+  logic [1:0][15:0] host_out_sideband;
+
+  // register port
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [11:0] axi_awaddr;
+  logic [2:0] axi_awprot;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [11:0] axi_araddr;
+  logic [2:0] axi_arprot;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  // scan stays idle
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+
+  rtr_slice dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .xpos_rx_clk(rx_clk[0]),
+    .xpos_rx_rst_n(rx_rst_n[0]),
+    .xpos_rx_valid(rx_valid[0]),
+    .xpos_rx_flit(rx_flit[0]),
+    .xpos_rx_ready(rx_ready[0]),
+    .xpos_rx_credit(rx_credit[0]),
+    .xpos_rx_up(rx_up[0]),
+    .xpos_rx_sender_up(rx_sender_up[0]),
+    .xpos_tx_clk(tx_clk[0]),
+    .xpos_tx_rst_n(tx_rst_n[0]),
+    .xpos_tx_valid(tx_valid[0]),
+    .xpos_tx_flit(tx_flit[0]),
+    .xpos_tx_ready(tx_ready[0]),
+    .xpos_tx_credit(tx_credit[0]),
+    .xpos_tx_up(tx_up[0]),
+    .xpos_tx_sender_up(tx_sender_up[0]),
+    .xneg_rx_clk(rx_clk[1]),
+    .xneg_rx_rst_n(rx_rst_n[1]),
+    .xneg_rx_valid(rx_valid[1]),
+    .xneg_rx_flit(rx_flit[1]),
+    .xneg_rx_ready(rx_ready[1]),
+    .xneg_rx_credit(rx_credit[1]),
+    .xneg_rx_up(rx_up[1]),
+    .xneg_rx_sender_up(rx_sender_up[1]),
+    .xneg_tx_clk(tx_clk[1]),
+    .xneg_tx_rst_n(tx_rst_n[1]),
+    .xneg_tx_valid(tx_valid[1]),
+    .xneg_tx_flit(tx_flit[1]),
+    .xneg_tx_ready(tx_ready[1]),
+    .xneg_tx_credit(tx_credit[1]),
+    .xneg_tx_up(tx_up[1]),
+    .xneg_tx_sender_up(tx_sender_up[1]),
+    .ypos_rx_clk(rx_clk[2]),
+    .ypos_rx_rst_n(rx_rst_n[2]),
+    .ypos_rx_valid(rx_valid[2]),
+    .ypos_rx_flit(rx_flit[2]),
+    .ypos_rx_ready(rx_ready[2]),
+    .ypos_rx_credit(rx_credit[2]),
+    .ypos_rx_up(rx_up[2]),
+    .ypos_rx_sender_up(rx_sender_up[2]),
+    .ypos_tx_clk(tx_clk[2]),
+    .ypos_tx_rst_n(tx_rst_n[2]),
+    .ypos_tx_valid(tx_valid[2]),
+    .ypos_tx_flit(tx_flit[2]),
+    .ypos_tx_ready(tx_ready[2]),
+    .ypos_tx_credit(tx_credit[2]),
+    .ypos_tx_up(tx_up[2]),
+    .ypos_tx_sender_up(tx_sender_up[2]),
+    .yneg_rx_clk(rx_clk[3]),
+    .yneg_rx_rst_n(rx_rst_n[3]),
+    .yneg_rx_valid(rx_valid[3]),
+    .yneg_rx_flit(rx_flit[3]),
+    .yneg_rx_ready(rx_ready[3]),
+    .yneg_rx_credit(rx_credit[3]),
+    .yneg_rx_up(rx_up[3]),
+    .yneg_rx_sender_up(rx_sender_up[3]),
+    .yneg_tx_clk(tx_clk[3]),
+    .yneg_tx_rst_n(tx_rst_n[3]),
+    .yneg_tx_valid(tx_valid[3]),
+    .yneg_tx_flit(tx_flit[3]),
+    .yneg_tx_ready(tx_ready[3]),
+    .yneg_tx_credit(tx_credit[3]),
+    .yneg_tx_up(tx_up[3]),
+    .yneg_tx_sender_up(tx_sender_up[3]),
+    .host_in_req_valid(host_in_valid[0]),
+    .host_in_req_ready(host_in_ready[0]),
+    .host_in_req_data(host_in_data[0]),
+    .host_in_req_sideband(host_in_sideband[0]),
+    .host_in_rsp_valid(host_in_valid[1]),
+    .host_in_rsp_ready(host_in_ready[1]),
+    .host_in_rsp_data(host_in_data[1]),
+    .host_in_rsp_sideband(host_in_sideband[1]),
+    .host_out_req_valid(host_out_valid[0]),
+    .host_out_req_ready(host_out_ready[0]),
+    .host_out_req_data(host_out_data[0]),
+    .host_out_req_sideband(host_out_sideband[0]),
+    .host_out_rsp_valid(host_out_valid[1]),
+    .host_out_rsp_ready(host_out_ready[1]),
+    .host_out_rsp_data(host_out_data[1]),
+    .host_out_rsp_sideband(host_out_sideband[1]),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awprot(axi_awprot),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arprot(axi_arprot),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_link
+    rtr_link_source #(.PORT(p)) u_source (
+      .clk(rx_clk[p]),
+      .rx_valid(rx_valid[p]),
+      .rx_flit(rx_flit[p]),
+      .rx_ready(rx_ready[p]),
+      .rx_credit(rx_credit[p]),
+      .rx_up(rx_up[p]),
+      .rx_sender_up(rx_sender_up[p])
+    );
+
+    rtr_link_sink #(.PORT(p)) u_sink (
+      .clk(tx_clk[p]),
+      .tx_valid(tx_valid[p]),
+      .tx_flit(tx_flit[p]),
+      .tx_ready(tx_ready[p]),
+      .tx_credit(tx_credit[p]),
+      .tx_up(tx_up[p]),
+      .tx_sender_up(tx_sender_up[p])
+    );
+
+    initial begin
+      #(RX_PHASE[p]);
+      forever #0.5 rx_clk[p] = ~rx_clk[p];
+    end
+
+    initial begin
+      #(TX_PHASE[p]);
+      forever #0.5 tx_clk[p] = ~tx_clk[p];
+    end
+  end
+
+  rtr_host_agent u_host (
+    .clk(core_clk),
+    .in_valid(host_in_valid),
+    .in_ready(host_in_ready),
+    .in_data(host_in_data),
+    .in_sideband(host_in_sideband),
+    .out_valid(host_out_valid),
+    .out_ready(host_out_ready),
+    .out_data(host_out_data),
+    .out_sideband(host_out_sideband)
+  );
+
+  rtr_axi_master u_axi (
+    .clk(cfg_clk),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .awaddr(axi_awaddr),
+    .awprot(axi_awprot),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .wdata(axi_wdata),
+    .wstrb(axi_wstrb),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready),
+    .bresp(axi_bresp),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .araddr(axi_araddr),
+    .arprot(axi_arprot),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready),
+    .rdata(axi_rdata),
+    .rresp(axi_rresp)
+  );
+
+  // core_clk from the plusarg, cfg_clk at half its rate with rising edges together
+  initial begin
+    real half;
+    real next;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.888889;
+    half = period_ns / 2.0;
+    next = half;
+    forever begin
+      #(next - $realtime);
+      core_clk = ~core_clk;
+      if (core_clk)
+        cfg_clk = ~cfg_clk;
+      next += half;
+    end
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    while ($realtime < run_limit_ns)
+      #100;
+    $display("%0.3f ns ERROR [watchdog] run limit of %0.0f ns reached", $realtime, run_limit_ns);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // waiting
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic rx_edge(int port);
+    case (port)
+      0: @(posedge rx_clk[0]);
+      1: @(posedge rx_clk[1]);
+      2: @(posedge rx_clk[2]);
+      default: @(posedge rx_clk[3]);
+    endcase
+  endtask
+
+  task automatic tx_edge(int port);
+    case (port)
+      0: @(posedge tx_clk[0]);
+      1: @(posedge tx_clk[1]);
+      2: @(posedge tx_clk[2]);
+      default: @(posedge tx_clk[3]);
+    endcase
+  endtask
+
+  function automatic int queued();
+    int total;
+    total = host_directed[0].size() + host_directed[1].size();
+    foreach (link_directed[p])
+      total += link_directed[p].size();
+    return total;
+  endfunction
+
+  // registers, through the master's queue
+  task automatic axi(bit write, logic [11:0] write_address, logic [31:0] write_data, logic [3:0] strobes, bit read,
+                     logic [11:0] read_address, output logic [31:0] value, output logic [1:0] read_response,
+                     output logic [1:0] write_response);
+    access_t access;
+    int ticket;
+    access.write = write;
+    access.read = read;
+    access.write_address = write_address;
+    access.write_data = write_data;
+    access.strobes = strobes;
+    access.read_address = read_address;
+    ticket = u_axi.post(access);
+    while (u_axi.served <= ticket)
+      @(negedge cfg_clk);
+    value = u_axi.results[ticket].data;
+    read_response = u_axi.results[ticket].read_response;
+    write_response = u_axi.results[ticket].write_response;
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    logic [1:0] unused;
+    axi(1'b0, '0, '0, '0, 1'b1, address, value, response, unused);
+    if (response !== RESP_OKAY)
+      error("regs", $sformatf("read of %03h answered %0d", address, response));
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value, logic [3:0] strobes = 4'hf);
+    logic [31:0] unused;
+    logic [1:0] unused_response;
+    logic [1:0] response;
+    axi(1'b1, address, value, strobes, 1'b0, '0, unused, unused_response, response);
+    if (response !== RESP_OKAY)
+      error("regs", $sformatf("write of %03h answered %0d", address, response));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      error("regs", $sformatf("%s: %03h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // resets, each asserted at an arbitrary point and released after a rising edge
+  task automatic reset_core(int length);
+    @(posedge core_clk);
+    #(period_ns * 0.37);
+    note($sformatf("core reset for %0d cycles", length));
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    excuse_all();
+    repeat (length) @(posedge core_clk);
+    excuse_all();
+    #0.1;
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+  endtask
+
+  task automatic reset_cfg(int length);
+    @(posedge cfg_clk);
+    #(period_ns * 0.61);
+    note($sformatf("cfg reset for %0d cycles", length));
+    cfg_rst_n = 1'b0;
+    cfg_in_reset = 1'b1;
+    repeat (length) @(posedge cfg_clk);
+    #0.1;
+    cfg_rst_n = 1'b1;
+    cfg_in_reset = 1'b0;
+  endtask
+
+  task automatic reset_rx(int port, int length);
+    rx_edge(port);
+    #0.29;
+    note($sformatf("%s rx reset for %0d cycles", port_name(port), length));
+    rx_rst_n[port] = 1'b0;
+    rx_in_reset[port] = 1'b1;
+    excuse_recent(port, 40);
+    repeat (length) rx_edge(port);
+    #0.1;
+    rx_rst_n[port] = 1'b1;
+    rx_in_reset[port] = 1'b0;
+    poke_rx[port] = 1'b1;
+  endtask
+
+  task automatic reset_tx(int port, int length);
+    tx_edge(port);
+    #0.71;
+    note($sformatf("%s tx reset for %0d cycles", port_name(port), length));
+    tx_rst_n[port] = 1'b0;
+    tx_in_reset[port] = 1'b1;
+    excuse_toward(port);
+    repeat (length) tx_edge(port);
+    #0.1;
+    tx_rst_n[port] = 1'b1;
+    tx_in_reset[port] = 1'b0;
+  endtask
+
+  // every domain released after one of its own rising edges
+  task automatic power_on();
+    core_in_reset = 1'b1;
+    cfg_in_reset = 1'b1;
+    foreach (rx_in_reset[p]) begin
+      rx_in_reset[p] = 1'b1;
+      tx_in_reset[p] = 1'b1;
+    end
+    repeat (8) @(posedge core_clk);
+    judge = 1'b1;
+    repeat (12) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    @(posedge cfg_clk);
+    #0.1;
+    cfg_rst_n = 1'b1;
+    cfg_in_reset = 1'b0;
+    for (int p = 0; p < ports; p++) begin
+      rx_edge(p);
+      #0.1;
+      rx_rst_n[p] = 1'b1;
+      rx_in_reset[p] = 1'b0;
+      tx_edge(p);
+      #0.1;
+      tx_rst_n[p] = 1'b1;
+      tx_in_reset[p] = 1'b0;
+    end
+  endtask
+
+  // links up and every upstream credit given
+  task automatic wait_links(int limit);
+    int waited;
+    bit ready;
+    waited = 0;
+    do begin
+      ready = 1'b1;
+      for (int p = 0; p < ports; p++) begin
+        if (!rx_link_up[p] || !down_up[p])
+          ready = 1'b0;
+        for (int v = 0; v < 4; v++)
+          if (up_credits[p][v] != LINK_CREDITS)
+            ready = 1'b0;
+      end
+      if (!ready)
+        cycles(1);
+      waited += 1;
+    end while (!ready && waited < limit);
+    if (!ready)
+      error("credit", "links not up with all credits given");
+  endtask
+
+  task automatic start_traffic(mix_t mix, int gap, real host_interval_ns);
+    foreach (gen_on[p]) begin
+      gen_mix[p] = mix;
+      gen_gap[p] = gap;
+      gen_left[p] = -1;
+      gen_on[p] = 1'b1;
+    end
+    host_gen_interval_ns = host_interval_ns;
+    host_gen_on = host_interval_ns > 0.0;
+  endtask
+
+  task automatic stop_traffic();
+    foreach (gen_on[p])
+      gen_on[p] = 1'b0;
+    host_gen_on = 1'b0;
+  endtask
+
+  // every flit out, none stuck
+  task automatic drain(int limit);
+    int waited;
+    real quiet_since;
+    stop_traffic();
+    waited = 0;
+    while ((pending != 0 || queued() != 0) && waited < limit) begin
+      cycles(1);
+      waited += 1;
+    end
+    if (pending != 0 || queued() != 0)
+      error("delivery", $sformatf("%0d flits still inside and %0d queued %0d cycles after the traffic stopped", pending,
+                                  queued(), waited));
+    else
+      note($sformatf("drained in %0d cycles", waited));
+    cycles(200);
+  endtask
+
+  // every credit back on both sides of every link
+  task automatic check_balance();
+    logic [31:0] value[4];
+    bit home;
+    int waited;
+    waited = 0;
+    do begin
+      home = 1'b1;
+      for (int p = 0; p < ports; p++) begin
+        reg_read(REG_CREDITS + 12'(4 * p), value[p]);
+        if (value[p] !== CREDITS_FULL || !down_up[p] || !rx_link_up[p])
+          home = 1'b0;
+        for (int v = 0; v < 4; v++)
+          if (up_credits[p][v] != LINK_CREDITS || down_held[p][v] != 0 || down_to_issue[p][v] != 0)
+            home = 1'b0;
+      end
+      waited += 1;
+    end while (!home && waited < 40);
+    for (int p = 0; p < ports; p++) begin
+      if (!down_up[p] || !rx_link_up[p])
+        error("credit", $sformatf("%s link not up at the end", port_name(p)));
+      if (value[p] !== CREDITS_FULL)
+        error("credit", $sformatf("%s holds downstream credits %08h, expected %08h", port_name(p), value[p], CREDITS_FULL));
+      for (int v = 0; v < 4; v++) begin
+        if (up_credits[p][v] != LINK_CREDITS)
+          error("credit", $sformatf("%s upstream holds %0d credits of vn %0d at the end", port_name(p), up_credits[p][v], v));
+        if (down_held[p][v] != 0 || down_to_issue[p][v] != 0)
+          error("credit", $sformatf("%s downstream vn %0d: %0d entries held, %0d credits not returned", port_name(p), v,
+                                    down_held[p][v], down_to_issue[p][v]));
+      end
+    end
+    if (home)
+      note("credit balance: 24 per VN on both sides of every link");
+  endtask
+
+  // regional gates closed, read through STATUS
+  task automatic wait_gates_closed(int limit, output bit closed, output real when_ns);
+    logic [31:0] status;
+    int polls;
+    closed = 1'b0;
+    polls = 0;
+    when_ns = 0.0;
+    while (!closed && polls < limit) begin
+      reg_read(REG_STATUS, status);
+      if (status[15:8] == 8'h00) begin
+        closed = 1'b1;
+        when_ns = $realtime;
+      end else begin
+        polls += 1;
+        cycles(8);
+      end
+    end
+    if (!closed)
+      error("gates", $sformatf("regional gates still open (STATUS %08h)", status));
+  endtask
+
+  task automatic wait_delivered(int limit);
+    int waited;
+    waited = 0;
+    while ((pending != 0 || queued() != 0) && waited < limit) begin
+      cycles(1);
+      waited += 1;
+    end
+    if (pending != 0 || queued() != 0)
+      error("delivery", $sformatf("%0d flits not delivered within %0d cycles", pending + queued(), limit));
+  endtask
+
+  task automatic finish_run();
+    string verdict;
+    settle();
+    $display("flits: %0d sent, %0d delivered, %0d lost where a reset allows it (%0d excused)", total_sent(),
+             total_delivered(), lost_count, excused_count);
+    $display("delivered per output: xpos %0d, xneg %0d, ypos %0d, yneg %0d, host requests %0d, host responses %0d",
+             delivered_count[0], delivered_count[1], delivered_count[2], delivered_count[3], delivered_count[4],
+             delivered_count[5]);
+    $display("cycles with rx_ready low while up: xpos %0d, xneg %0d, ypos %0d, yneg %0d", ready_low_cycles[0],
+             ready_low_cycles[1], ready_low_cycles[2], ready_low_cycles[3]);
+    foreach (check_names[i]) begin
+      verdict = (check_errors[check_names[i]] == 0) ? "pass" :
+                $sformatf("FAIL (%0d errors)", check_errors[check_names[i]]);
+      $display("CHECK %-9s %s", check_names[i], verdict);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // sustained line rate on every port, then quiet ports with closed gates
+  task automatic test_workload();
+    real start_ns;
+    real end_ns;
+    real idle_start_ns;
+    real idle_end_ns;
+    real rate;
+    real slowest;
+    int low_total;
+    bit closed;
+    logic [31:0] status;
+
+    start_traffic(MIX_WORKLOAD, 0, 9.0 / 4.0);
+    cycles(700);
+    foreach (window_flits[p]) begin
+      window_flits[p] = 0;
+      ready_low_window[p] = 0;
+      credit_stall_window[p] = 0;
+      tx_idle_window[p] = 0;
+    end
+    window_on = 1'b1;
+    start_ns = $realtime;
+    cycles(WINDOW_CYCLES);
+    window_on = 1'b0;
+    end_ns = $realtime;
+
+    slowest = 1.0e9;
+    low_total = 0;
+    for (int p = 0; p < ports; p++) begin
+      rate = window_flits[p] * 1000.0 / WINDOW_CYCLES;
+      if (rate < slowest)
+        slowest = rate;
+      low_total += ready_low_window[p];
+      $display("port %s: %0d flits in %0d cycles, %0.1f per 1000 cycles; rx_ready low in %0d, no credit in %0d, tx idle in %0d link cycles",
+               port_name(p), window_flits[p], WINDOW_CYCLES, rate, ready_low_window[p], credit_stall_window[p],
+               tx_idle_window[p]);
+    end
+
+    drain(4000);
+    check_balance();
+    wait_gates_closed(400, closed, idle_start_ns);
+    cycles(400);
+    idle_end_ns = $realtime;
+    reg_read(REG_STATUS, status);
+    if (status[15:8] != 8'h00)
+      error("gates", $sformatf("a regional gate opened in the idle window (STATUS %08h)", status));
+
+    $display("FIGURE port_flits_per_1000_cycles %0.1f", slowest);
+    $display("FIGURE rx_ready_low_cycles %0d", low_total);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+    $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
+  endtask
+
+  task automatic wait_link_back(int port, int limit);
+    int waited;
+    waited = 0;
+    while (!(rx_link_up[port] && down_up[port]) && waited < limit) begin
+      cycles(1);
+      waited += 1;
+    end
+    if (!(rx_link_up[port] && down_up[port]))
+      error("reset", $sformatf("%s link did not come back within %0d cycles", port_name(port), limit));
+  endtask
+
+  // core reset in mid traffic, host transfers offered from the first cycle after it
+  task automatic test_reset_core();
+    host_wrong_class = 1'b1;
+    start_traffic(MIX_ANY, 1, 6.0);
+    cycles(500);
+    host_directed[0].push_back(host_flit(0, 2'd0, 1'b0));
+    host_directed[1].push_back(host_flit(3, 2'd3, 1'b0));
+    reset_core(24);
+    for (int p = 0; p < ports; p++)
+      wait_link_back(p, 600);
+    cycles(500);
+    host_directed[0].push_back(host_flit(2, 2'd1, 1'b0));
+    host_directed[1].push_back(host_flit(1, 2'd2, 1'b0));
+    reset_core(3);
+    for (int p = 0; p < ports; p++)
+      wait_link_back(p, 600);
+    cycles(500);
+  endtask
+
+  // each receive side alone, then the upstream transmitter going down and up
+  task automatic test_reset_rx();
+    host_gen_two_dims = 1'b1;
+    start_traffic(MIX_ANY, 0, 6.0);
+    cycles(400);
+    for (int p = 0; p < ports; p++) begin
+      reset_rx(p, 10 + 4 * p);
+      wait_link_back(p, 600);
+      cycles(250);
+    end
+    note("xneg upstream transmitter down");
+    sender_on[1] = 1'b0;
+    excuse_recent(1, 40);
+    cycles(50);
+    sender_on[1] = 1'b1;
+    note("xneg upstream transmitter up");
+    wait_link_back(1, 600);
+    cycles(400);
+  endtask
+
+  // each transmit side alone in traffic, then on an idle link holding every credit
+  task automatic test_reset_tx();
+    foreach (tx_stall[p])
+      tx_stall[p] = 3;
+    start_traffic(MIX_ANY, 0, 6.0);
+    cycles(400);
+    for (int p = 0; p < ports; p++) begin
+      reset_tx(p, 10 + 3 * p);
+      wait_link_back(p, 600);
+      cycles(250);
+    end
+    foreach (tx_stall[p])
+      tx_stall[p] = 0;
+    drain(4000);
+
+    note("idle xpos link: transmitter reset alone");
+    reset_tx(0, 6);
+    wait_link_back(0, 600);
+    cycles(100);
+    consume_hold[0] = 1'b1;
+    for (int i = 0; i < 26; i++)
+      for (int v = 0; v < 4; v++)
+        link_directed[0].push_back(straight_flit(0, 2'(v)));
+    cycles(400);
+    for (int v = 0; v < 4; v++)
+      if (down_held[0][v] != LINK_CREDITS)
+        error("credit", $sformatf("after its transmitter reset, xpos sent %0d flits of vn %0d on %0d fresh credits",
+                                  down_held[0][v], v, LINK_CREDITS));
+    consume_hold[0] = 1'b0;
+    wait_delivered(1500);
+    for (int i = 0; i < 6; i++) begin
+      link_directed[0].push_back(straight_flit(0, 2'(i)));
+      link_directed[2].push_back(turn_flit(2, 0, 2'd2 * 2'(i % 2)));
+      host_directed[i % 2].push_back(host_flit(0, 2'(2 * (i % 2) + i / 4), 1'b0));
+    end
+    wait_delivered(1500);
+
+    note("idle links: core reset alone");
+    reset_core(8);
+    for (int p = 0; p < ports; p++)
+      wait_link_back(p, 600);
+    cycles(100);
+    check_balance();
+    for (int p = 0; p < ports; p++)
+      for (int i = 0; i < 4; i++)
+        link_directed[p].push_back(straight_flit(p, 2'(i)));
+    wait_delivered(1500);
+  endtask
+
+  // register port, including a read and a write of one register in one cycle and a cfg reset in traffic
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    logic [11:0] unmapped[5];
+
+    // reset values, then writes to read-write, read-only and write-clear registers, each followed by a read
+    for (int i = 0; i < 12; i++)
+      reg_expect(RESET_VALUES[i].address, RESET_VALUES[i].value, "value after reset");
+    reg_read(REG_STATUS, value);
+    if (value[7:0] !== 8'hff)
+      error("regs", $sformatf("STATUS %08h: links not all up", value));
+    for (int i = 0; i < 7; i++) begin
+      reg_write(WRITES[i].address, WRITES[i].data, WRITES[i].strobes);
+      reg_expect(WRITES[i].address, WRITES[i].expected, $sformatf("after writing %08h under strobes %04b",
+                                                                   WRITES[i].data, WRITES[i].strobes));
+    end
+
+    // unmapped addresses
+    unmapped = '{12'h024, 12'h02c, 12'h040, 12'h100, 12'hffc};
+    for (int i = 0; i < 5; i++) begin
+      axi(1'b0, '0, '0, '0, 1'b1, unmapped[i], value, response, write_response);
+      if (response !== RESP_SLVERR || value !== 32'h0)
+        error("axi", $sformatf("read of unmapped %03h gave %08h with response %0d", unmapped[i], value, response));
+      axi(1'b1, unmapped[i], 32'hffff_ffff, 4'hf, 1'b0, '0, value, response, write_response);
+      if (write_response !== RESP_SLVERR)
+        error("axi", $sformatf("write of unmapped %03h gave response %0d", unmapped[i], write_response));
+    end
+
+    // a read and a write of one register in the same cycle, where the read returns the old value
+    reg_read(REG_TIMEOUT, old_value);
+    axi(1'b1, REG_TIMEOUT, 32'h0000_0011, 4'hf, 1'b1, REG_TIMEOUT, value, response, write_response);
+    if (write_response !== RESP_OKAY || response !== RESP_OKAY)
+      error("axi", "read and write in one cycle not both OKAY");
+    if (value !== old_value)
+      error("axi", $sformatf("read in the cycle of a write returned %08h, expected the old value %08h", value, old_value));
+    reg_expect(REG_TIMEOUT, 32'h0000_0011, "ADAPTIVE_TIMEOUT after the write in the same cycle");
+    reg_write(REG_TIMEOUT, 32'd64);
+
+    // port enable holds the link down in both directions
+    reg_write(REG_PORT_ENABLE, 32'h0000_000e);
+    cycles(200);
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b0 || value[4] !== 1'b0 || down_up[0] || rx_link_up[0])
+      error("regs", $sformatf("xpos still up with its port disabled (STATUS %08h)", value));
+    reg_write(REG_PORT_ENABLE, 32'h0000_000f);
+    wait_link_back(0, 600);
+
+    // cfg reset in traffic, with a read and a write in the first cycle after it
+    reg_write(REG_TIMEOUT, 32'h0000_0100);
+    start_traffic(MIX_ANY, 1, 6.0);
+    cycles(400);
+    reset_cfg(12);
+    axi(1'b1, REG_ID, 32'h0, 4'hf, 1'b1, REG_TIMEOUT, value, response, write_response);
+    if (response !== RESP_OKAY || value !== 32'd64)
+      error("axi", $sformatf("first read after the cfg reset: %08h with response %0d, expected 64", value, response));
+    if (write_response !== RESP_OKAY)
+      error("axi", $sformatf("first write after the cfg reset: response %0d", write_response));
+    reg_expect(REG_ID, ID_VALUE, "ID after the cfg reset");
+    cycles(400);
+  endtask
+
+  // the host refuses requests and still injects and takes responses
+  task automatic test_host_refuse();
+    int accepted_request;
+    int accepted_response;
+    int taken_response;
+    host_out_ready_on[0] = 1'b0;
+    foreach (credit_hold[p])
+      credit_hold[p] = 4'b0011;
+    host_gen_two_dims = 1'b1;
+    start_traffic(MIX_ANY, 0, 3.0);
+    cycles(800);
+    accepted_request = host_in_accepted[0];
+    accepted_response = host_in_accepted[1];
+    taken_response = host_out_taken[1];
+    cycles(1000);
+    accepted_request = host_in_accepted[0] - accepted_request;
+    accepted_response = host_in_accepted[1] - accepted_response;
+    taken_response = host_out_taken[1] - taken_response;
+    $display("while requests were refused: %0d requests and %0d responses injected, %0d responses taken",
+             accepted_request, accepted_response, taken_response);
+    if (accepted_request > 4)
+      error("host", "request injection never filled up, so the refusal was not tested");
+    if (accepted_response < 50)
+      error("host", "responses not injected while the host refused requests");
+    if (taken_response < 20)
+      error("host", "responses not ejected while the host refused requests");
+    host_out_ready_on[0] = 1'b1;
+    foreach (credit_hold[p])
+      credit_hold[p] = 4'b0000;
+  endtask
+
+  // one flit at a time once every gate is closed, then flits entering as ring-awake falls
+  task automatic test_gates();
+    bit closed;
+    real when_ns;
+
+    wait_gates_closed(500, closed, when_ns);
+    note("gates closed: one host flit to each port");
+    for (int p = 0; p < ports; p++)
+      host_directed[p / 2].push_back(host_flit(p, 2'(p), 1'b0));
+    wait_delivered(800);
+
+    wait_gates_closed(500, closed, when_ns);
+    note("gates closed: one turning flit into each port");
+    link_directed[0].push_back(turn_flit(0, 2, 2'd1));
+    link_directed[1].push_back(turn_flit(1, 3, 2'd3));
+    link_directed[2].push_back(turn_flit(2, 1, 2'd0));
+    link_directed[3].push_back(turn_flit(3, 0, 2'd2));
+    wait_delivered(800);
+
+    wait_gates_closed(500, closed, when_ns);
+    note("gates closed: one straight and one ejecting flit into each port");
+    for (int p = 0; p < ports; p++) begin
+      link_directed[p].push_back(straight_flit(p, 2'(p)));
+      link_directed[p].push_back(eject_flit(2'(3 - p)));
+    end
+    wait_delivered(800);
+
+    wait_gates_closed(500, closed, when_ns);
+    note("xneg turning flits at every offset from the last ring activity, with straight traffic on xneg");
+    gen_mix[1] = MIX_STRAIGHT;
+    gen_gap[1] = 3;
+    gen_left[1] = -1;
+    gen_on[1] = 1'b1;
+    for (int gap = 0; gap < 48; gap++) begin
+      link_directed[1].push_back(turn_flit(1, 2 + gap % 2, 2'(gap % 4)));
+      repeat (gap + 6) rx_edge(1);
+    end
+    gen_on[1] = 1'b0;
+    wait_delivered(2000);
+    wait_gates_closed(500, closed, when_ns);
+  endtask
+
+  // all four inputs turn on one VN
+  task automatic test_turn_one_vn();
+    int waited;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int p = 0; p < ports; p++) begin
+        gen_mix[p] = (phase == 1 && p >= 2) ? MIX_EJECT : MIX_TURN;
+        gen_vns[p] = (phase == 0) ? 4'b0001 : 4'b1000;
+        gen_gap[p] = 0;
+        gen_left[p] = (phase == 0) ? 150 : 100;
+        gen_on[p] = 1'b1;
+      end
+      waited = 0;
+      while ((gen_left[0] | gen_left[1] | gen_left[2] | gen_left[3]) != 0 && waited < 6000) begin
+        cycles(1);
+        waited += 1;
+      end
+      if (waited >= 6000)
+        error("delivery", "inputs could not send their flits: traffic on one VN stopped");
+      wait_delivered(6000);
+      $display("phase %0d on vn %0d done in %0d cycles, rx_ready low so far: %0d %0d %0d %0d", phase,
+               (phase == 0) ? 0 : 3, waited, ready_low_cycles[0], ready_low_cycles[1], ready_low_cycles[2],
+               ready_low_cycles[3]);
+    end
+  endtask
+
+  // a turning flit held at a queue head while later host-bound flits of its queue eject
+  task automatic test_skip();
+    flit_t head;
+    head = turn_flit(0, 2, 2'd1);
+    link_directed[0].push_back(head);
+    for (int i = 0; i < 30; i++)
+      link_directed[0].push_back(eject_flit(2'd1));
+    for (int i = 0; i < 3; i++)
+      link_directed[0].push_back(turn_flit(0, 2, 2'd1));
+    for (int i = 0; i < 5; i++)
+      link_directed[0].push_back(eject_flit(2'd1));
+    cycles(700);
+    $display("with the head held: %0d host-bound flits ejected, xpos upstream holds %0d credits of vn 1",
+             delivered_count[OUT_HOST_REQ], up_credits[0][1]);
+    if (up_credits[0][1] != 0)
+      error("skip", "credits returned for entries behind a queue head that has not left");
+    if (records[head[31:0]].delivered)
+      error("skip", "the turning flit left without downstream credit");
+    credit_hold[2] = 4'b0000;
+    wait_delivered(2000);
+  endtask
+
+  // diverted adaptive flits that time out, then the straight path again
+  task automatic test_divert();
+    flit_t moved[3];
+    flit_t straight[8];
+    real baseline;
+    int out_expected[3];
+
+    reg_write(REG_TIMEOUT, 32'd16);
+    for (int i = 0; i < 8; i++)
+      link_directed[2].push_back(straight_flit(2, 2'd2));
+    wait_delivered(600);
+    baseline = max_latency_ns[2];
+
+    moved[0] = build(new_id(), 2'd0, 1'b1, 2, 1'b1, 3);
+    moved[1] = build(new_id(), 2'd0, 1'b0, 0, 1'b1, 2);
+    moved[2] = build(new_id(), 2'd0, 1'b1, 0, 1'b1, 1);
+    out_expected = '{0, 2, 2};
+    foreach (moved[i])
+      link_directed[2].push_back(moved[i]);
+    wait_delivered(1500);
+    foreach (moved[i]) begin
+      if (!records[moved[i][31:0]].delivered)
+        continue;
+      if (records[moved[i][31:0]].out != out_expected[i])
+        error("divert", $sformatf("timed-out flit %0d left by %s, expected %s", i,
+                                  out_name(records[moved[i][31:0]].out), out_name(out_expected[i])));
+      if (records[moved[i][31:0]].vn_out != 2'd1)
+        error("divert", $sformatf("timed-out flit %0d left on vn %0d, expected the escape vn 1", i,
+                                  records[moved[i][31:0]].vn_out));
+    end
+    reg_expect(REG_MOVES, 32'd3, "MOVES after three timeouts");
+
+    credit_hold[2] = 4'b0000;
+    cycles(100);
+    foreach (straight[i]) begin
+      straight[i] = straight_flit(2, 2'd0);
+      link_directed[2].push_back(straight[i]);
+    end
+    wait_delivered(600);
+    foreach (straight[i]) begin
+      if (!records[straight[i][31:0]].delivered)
+        continue;
+      if (records[straight[i][31:0]].latency_ns > baseline + 4.0 || records[straight[i][31:0]].vn_out != 2'd0)
+        error("divert", $sformatf("ypos vn 0 flit took %0.1f ns on vn %0d where the straight path takes %0.1f ns",
+                                  records[straight[i][31:0]].latency_ns, records[straight[i][31:0]].vn_out, baseline));
+    end
+    reg_write(REG_MOVES, 32'd0);
+    reg_expect(REG_MOVES, 32'd0, "MOVES cleared by a write");
+  endtask
+
+  // single and double errors through the turn-buffer SRAM models
+  task automatic inject(string name, int src, int dest, logic [1:0] vn, logic [255:0] data_flip, logic [27:0] side_flip,
+                        bit double, inout int singles, inout int doubles);
+    flit_t flit;
+    int unsigned id;
+    int entry;
+    int old_value;
+    logic [31:0] value;
+    logic [1:0] stored_vn;
+
+    if (src == SRC_HOST) begin
+      flit = host_flit(dest, vn, 1'b0);
+      stored_vn = vn;
+      entry = 96 + host_vn_count[vn] % 32;
+    end else begin
+      flit = turn_flit(src, dest, vn);
+      stored_vn = vn;
+      entry = 24 * src + ring_entries[src][vn] % 24;
+    end
+    id = flit[31:0];
+    if (double)
+      poison_expected[id] = 1'b1;
+    old_value = rtr_fault_pkg::injected;
+    rtr_fault_pkg::key = id;
+    rtr_fault_pkg::data_flip = data_flip;
+    rtr_fault_pkg::side_flip = side_flip;
+    rtr_fault_pkg::key_armed = 1'b1;
+    if (src == SRC_HOST)
+      host_directed[vn[1]].push_back(flit);
+    else
+      link_directed[src].push_back(flit);
+    wait_delivered(800);
+    rtr_fault_pkg::key_armed = 1'b0;
+
+    if (rtr_fault_pkg::injected != old_value + 1) begin
+      error("ecc", $sformatf("%s: no fault injected, the turn-buffer SRAM models do not take faults", name));
+      return;
+    end
+    if (side_flip != '0 && rtr_fault_pkg::side_path != "")
+      error("ecc", $sformatf("%s: the side word with the fault was never read", name));
+    if (double) begin
+      doubles += 1;
+      reg_read(REG_ECC_LOG, value);
+      if (value[31] !== 1'b1 || value[25:24] !== stored_vn || int'(value[22:16]) != entry || value[9:0] == 10'd0)
+        error("ecc", $sformatf("%s: ECC_LOG %08h, expected valid, vn %0d, entry %0d and a syndrome", name, value,
+                               stored_vn, entry));
+    end else begin
+      singles += 1;
+    end
+    reg_expect(REG_ECC_CORRECTED, 32'(singles), $sformatf("ECC_CORRECTED after %s", name));
+    reg_expect(REG_ECC_UNCORRECTABLE, 32'(doubles), $sformatf("ECC_UNCORRECTABLE after %s", name));
+  endtask
+
+  typedef struct packed {
+    int src;
+    int dest;
+    int vn;
+    int data_first;
+    int data_second;
+    int side_first;
+    int side_second;
+  } fault_case_t;
+
+  // side word bits are type 15:14, vn 13:12, xdir 11, xhops 10:6, ydir 5, yhops 4:0 and check bits 25:16.
+  // a bit number of -1 flips nothing, and two flipped bits make a double error.
+  localparam fault_case_t FAULTS[21] = '{
+    '{SRC_HOST, 0, 0, 100, -1, -1, -1},
+    '{SRC_HOST, 1, 1, 7, -1, -1, -1},
+    '{SRC_HOST, 2, 2, -1, -1, 14, -1},
+    '{SRC_HOST, 3, 3, -1, -1, 12, -1},
+    '{SRC_HOST, 0, 1, -1, -1, 11, -1},
+    '{SRC_HOST, 1, 2, -1, -1, 8, -1},
+    '{SRC_HOST, 2, 3, -1, -1, 5, -1},
+    '{SRC_HOST, 3, 0, -1, -1, 2, -1},
+    '{SRC_HOST, 0, 2, -1, -1, 21, -1},
+    '{0, 2, 1, 255, -1, -1, -1},
+    '{SRC_HOST, 0, 0, 100, 200, -1, -1},
+    '{SRC_HOST, 1, 1, -1, -1, 14, 15},
+    '{SRC_HOST, 2, 2, -1, -1, 12, 13},
+    '{SRC_HOST, 3, 3, 50, -1, 11, -1},
+    '{SRC_HOST, 0, 1, -1, -1, 6, 9},
+    '{SRC_HOST, 1, 2, -1, -1, 5, 17},
+    '{SRC_HOST, 2, 3, -1, -1, 0, 4},
+    '{SRC_HOST, 3, 0, -1, -1, 16, 25},
+    '{0, 3, 1, 40, 41, -1, -1},
+    '{3, 1, 2, -1, -1, 7, 10},
+    '{2, 0, 0, 33, 250, -1, -1}
+  };
+
+  localparam string FAULT_NAMES[21] = '{
+    "single data",
+    "single data in the key",
+    "single type",
+    "single vn",
+    "single xdir",
+    "single xhops",
+    "single ydir",
+    "single yhops",
+    "single check",
+    "single data, turning",
+    "double data",
+    "double type",
+    "double vn",
+    "double xdir",
+    "double xhops",
+    "double ydir",
+    "double yhops",
+    "double check",
+    "double data, turning",
+    "double header, turning",
+    "double data, turning from ypos"
+  };
+
+  task automatic test_ecc();
+    int singles;
+    int doubles;
+    int flipped;
+    int bits[4];
+    logic [255:0] data_flip;
+    logic [27:0] side_flip;
+    singles = 0;
+    doubles = 0;
+
+    for (int i = 0; i < 21; i++) begin
+      data_flip = '0;
+      side_flip = '0;
+      flipped = 0;
+      bits = '{FAULTS[i].data_first, FAULTS[i].data_second, FAULTS[i].side_first, FAULTS[i].side_second};
+      for (int k = 0; k < 4; k++) begin
+        if (bits[k] >= 0 && k < 2)
+          data_flip[bits[k]] = 1'b1;
+        if (bits[k] >= 0 && k >= 2)
+          side_flip[bits[k]] = 1'b1;
+        if (bits[k] >= 0)
+          flipped += 1;
+      end
+      inject(FAULT_NAMES[i], FAULTS[i].src, FAULTS[i].dest, 2'(FAULTS[i].vn), data_flip, side_flip, flipped == 2,
+             singles, doubles);
+    end
+
+    reg_expect(REG_PARITY_ERRORS, 32'd0, "PARITY_ERRORS after SRAM faults");
+    reg_write(REG_ECC_CORRECTED, 32'd0);
+    reg_write(REG_ECC_UNCORRECTABLE, 32'd0);
+    reg_write(REG_ECC_LOG, 32'd0);
+    reg_expect(REG_ECC_CORRECTED, 32'd0, "ECC_CORRECTED cleared by a write");
+    reg_expect(REG_ECC_UNCORRECTABLE, 32'd0, "ECC_UNCORRECTABLE cleared by a write");
+    reg_expect(REG_ECC_LOG, 32'd0, "ECC_LOG cleared by a write");
+    $display("%0d single and %0d double errors injected, %0d flits poisoned", singles, doubles, poisoned_count);
+    if (poisoned_count != doubles)
+      error("ecc", $sformatf("%0d flits arrived poisoned for %0d double errors", poisoned_count, doubles));
+  endtask
+
+  // one process per test, so that no single process grows too long to compile
+  localparam string TESTS[11] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
+                                 "turn_one_vn", "ecc", "skip", "divert"};
+  int running = -1;
+
+  initial begin
+    wait (running == 0);
+    test_workload();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 1);
+    test_reset_core();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 2);
+    test_reset_rx();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 3);
+    test_reset_tx();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 4);
+    test_axi();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 5);
+    test_host_refuse();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 6);
+    test_gates();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 7);
+    test_turn_one_vn();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 8);
+    test_ecc();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 9);
+    test_skip();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 10);
+    test_divert();
+    running = -1;
+  end
+
+  initial begin
+    string names[$];
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    clear_order();
+    names = '{"delivery", "order", "route", "hops", "data", "credit", "reset", "x", "regs", "axi"};
+    foreach (names[i])
+      declare_check(names[i]);
+    // skip and divert start with downstream credits of one VN withheld
+    case (test_name)
+      "gates": declare_check("gates");
+      "workload": declare_check("gates");
+      "ecc": declare_check("ecc");
+      "host_refuse": declare_check("host");
+      "skip": begin
+        declare_check("skip");
+        credit_hold[2] = 4'b0010;
+      end
+      "divert": begin
+        declare_check("divert");
+        credit_hold[2] = 4'b0001;
+      end
+      default: ;
+    endcase
+    $display("test %s, seed %0d", test_name, seed);
+
+    power_on();
+    $display("core_clk period %0.6f ns", period_ns);
+    if (test_name == "skip" || test_name == "divert") begin
+      for (int p = 0; p < ports; p++)
+        wait_link_back(p, 3000);
+    end else begin
+      wait_links(3000);
+    end
+
+    foreach (TESTS[i])
+      if (TESTS[i] == test_name)
+        running = i;
+    if (running < 0)
+      error("bench", $sformatf("no test named %s", test_name));
+    else
+      wait (running < 0);
+    if (test_name != "workload") begin
+      drain(6000);
+      check_balance();
+    end
+    if (test_name == "axi" && excused_count != 0)
+      error("delivery", "flits were put at risk by a cfg reset");
+    finish_run();
+  end
+
+endmodule
