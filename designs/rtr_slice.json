@@ -160,7 +160,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_rx +seed=3",
+      "+test=reset_tx +seed=4",
+      "+test=axi +seed=5",
+      "+test=host_refuse +seed=6",
+      "+test=gates +seed=7",
+      "+test=turn_one_vn +seed=8",
+      "+test=ecc +seed=9",
+      "+test=skip +seed=10",
+      "+test=divert +seed=11"
     ]
   },
   "spec": "doc/plan.rst",
