@@ -1,0 +1,228 @@
+source [file join [file dirname [file normalize [info script]]] .. common.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/rtr_slice/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# blocks by query
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq "rtr_port" && [regexp {(xpos|xneg|ypos|yneg)} $name -> port]} {
+    dict set partitions $port $inst
+  } elseif {[string match fakeram* $master] && [regexp {vn([0-3]).*u_(data|side)_(even|odd)} $name -> vn kind bank]} {
+    dict set srams $vn $kind $bank $inst
+  }
+}
+if {[dict size $partitions] != 4 || [dict size $srams] != 4} {
+  error "expected four partitions and four turn buffers, found [dict keys $partitions] and [dict keys $srams]"
+}
+
+proc size_um {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+lassign [size_um [dict get $partitions xpos]] partition_width partition_height
+lassign [size_um [dict get $srams 0 data even]] data_width data_height
+lassign [size_um [dict get $srams 0 side even]] side_width side_height
+
+# centre width
+# The first pass takes each SRAM column out whole with its halos. The second
+# corrects the width by the row area that the first one measured, since the
+# middle of the centre has rows over its whole height.
+set utilization 0.52
+set halo_x 2.16
+set halo_y 1.08
+set core_height [expr {$slice_rows * $row_height}]
+set cell_area [expr {[standard_cell_area] + [scan_area_growth]}]
+set column_area [expr {($data_width + 2 * $halo_x) * ($data_height + $side_height + $halo_y)}]
+set center_width [expr {($cell_area / $utilization + 8 * $column_area) / $core_height}]
+
+set grid 0.432
+set channel 4.32
+set margin_x $grid
+set margin_y $slice_margin
+proc on_grid {value} {
+  global grid
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+proc on_rows {value direction} {
+  global margin_y row_height
+  set rows [expr {($value - $margin_y) / $row_height}]
+  set rows [expr {$direction eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+  return [expr {$margin_y + $rows * $row_height}]
+}
+proc on_sites {value direction} {
+  global margin_x site_width
+  set sites [expr {($value - $margin_x) / $site_width}]
+  set sites [expr {$direction eq "up" ? ceil($sites - 1e-6) : floor($sites + 1e-6)}]
+  return [expr {$margin_x + $sites * $site_width}]
+}
+
+foreach pass {estimate final} {
+  # outline
+  # From west to east: xneg, xpos, the centre, ypos and yneg, with a channel
+  # before, between and after them. Positions are on a grid of 0.432 um,
+  # which holds whole sites and whole M5 pitches, so that the partitions'
+  # pins stay on the top's tracks.
+  set xneg_x [on_grid [expr {$margin_x + $channel}]]
+  set xpos_x [on_grid [expr {$xneg_x + $partition_width + $channel}]]
+  set center_left [on_grid [expr {$xpos_x + $partition_width + $channel}]]
+  set center_right [on_grid [expr {$center_left + $center_width}]]
+  set ypos_x [on_grid [expr {$center_right + $channel}]]
+  set yneg_x [on_grid [expr {$ypos_x + $partition_width + $channel}]]
+  set core_right [on_grid [expr {$yneg_x + $partition_width + $channel}]]
+  set die_width [format %.3f [expr {$core_right + $margin_x}]]
+  set die_height [format %.3f [expr {$core_height + 2 * $margin_y}]]
+  if {$pass eq "final"} {
+    tapcell_ripup
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y $core_right [expr {$margin_y + $core_height}]]
+
+  # turn buffers
+  # Each VN owns one quarter of the centre: VN 0 and 1 above the band, 2
+  # and 3 below it. The even data bank is mirrored and the odd one is not,
+  # so that their pins face each other across the VN's logic strip, and each
+  # side bank stands on the outer end of its data bank with its pins on the
+  # same line. The rows left between the two halves carry both ring passes.
+  # Each strip holds the logic of two VNs, which is about as much as the
+  # host, register and read logic in the middle of the centre, so the width
+  # left by the macros is split equally between the three.
+  set strip [expr {($center_right - $center_left - 4 * $data_width) / 3.0}]
+  set core_top [expr {$margin_y + $core_height}]
+  set lower_side_y $margin_y
+  set lower_data_y [on_rows [expr {$lower_side_y + $side_height}] up]
+  set upper_side_y [on_rows [expr {$core_top - $side_height}] down]
+  set upper_data_y [on_rows [expr {$upper_side_y - $data_height}] down]
+  set left_even_x $center_left
+  set left_odd_x [on_sites [expr {$left_even_x + $data_width + $strip}] up]
+  set right_odd_x [on_sites [expr {$center_right - $data_width}] down]
+  set right_even_x [on_sites [expr {$right_odd_x - $strip - $data_width}] down]
+  foreach {vn even_x odd_x half} [list 0 $left_even_x $left_odd_x upper 1 $right_even_x $right_odd_x upper \
+                                      2 $left_even_x $left_odd_x lower 3 $right_even_x $right_odd_x lower] {
+    if {$half eq "upper"} {
+      set data_y $upper_data_y
+      set side_y $upper_side_y
+      set even_orientation MY
+      set odd_orientation R0
+    } else {
+      set data_y $lower_data_y
+      set side_y $lower_side_y
+      set even_orientation R180
+      set odd_orientation MX
+    }
+    set even_side_x [on_sites [expr {$even_x + $data_width - $side_width}] down]
+    foreach {kind bank x y orientation} [list data even $even_x $data_y $even_orientation \
+                                             side even $even_side_x $side_y $even_orientation \
+                                             data odd $odd_x $data_y $odd_orientation \
+                                             side odd $odd_x $side_y $odd_orientation] {
+      place_macro -macro_name [[dict get $srams $vn $kind $bank] getName] -location [list $x $y] -orientation $orientation -exact
+    }
+  }
+
+  # partitions
+  # The east pair is mirrored so that every partition's ring centre edge
+  # faces the centre. All four stand a few rows above the core's south edge,
+  # under a north channel for the trunk and the control buses.
+  set partition_y [expr {$margin_y + $south_gap_rows * $row_height}]
+  foreach {port x orientation} [list xneg $xneg_x R0 xpos $xpos_x R0 ypos $ypos_x MY yneg $yneg_x MY] {
+    place_macro -macro_name [[dict get $partitions $port] getName] -location [list $x $partition_y] -orientation $orientation -exact
+  }
+
+  # rows
+  # Row pieces under 14 um would get no tap, so they are dropped, which
+  # empties the channels between the partitions as well.
+  tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
+
+  set rows_area [rows_area $center_left $center_right]
+  puts "slice outline $die_width x $die_height um, centre [format %.3f [expr {$center_right - $center_left}]] um with $rows_area um2 of rows"
+  set center_width [expr {$center_right - $center_left + ($cell_area / $utilization - $rows_area) / $core_height}]
+}
+make_kit_tracks
+set_block_layers
+
+# The north channel and the rows under the partitions take the trunk's
+# buffers and repeaters, which legalization may put there, but no logic
+# from global placement.
+set partition_top [expr {$partition_y + $partition_height}]
+foreach {left right} [list $margin_x $center_left $center_right $core_right] {
+  create_blockage -region [list $left $partition_top $right $core_top] -soft
+  create_blockage -region [list $left $margin_y $right $partition_y] -soft
+}
+
+source $flow_dir/rtr_slice/pdn.tcl
+
+# link ports
+# Each link port stands on the die's south edge straight under the
+# partition pin that it joins.
+foreach port [dict keys $partitions] {
+  set inst [dict get $partitions $port]
+  set bottom [[$inst getBBox] yMin]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMin] != $bottom} {
+      continue
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    foreach bterm [$net getBTerms] {
+      place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0]
+    }
+  }
+}
+
+# north pins
+# The core clock enters mid north edge. A port that joins only one
+# partition (its scan chains) stands on the north edge over it, and the
+# host, register, reset and common scan pins take the north edge of the
+# centre.
+set middle [on_track M5 [expr {($center_left + $center_right) / 2.0}]]
+place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] -force_to_die_boundary
+set center_pins {}
+set partition_pins {}
+foreach name [unplaced_ports] {
+  set owners {}
+  set net [[$block findBTerm $name] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set owners [expr {[[$inst getMaster] getName] eq "rtr_port" ? [$inst getName] : "top"}] 1
+    }
+  }
+  if {[dict size $owners] == 1 && [dict keys $owners] ne "top"} {
+    dict lappend partition_pins [dict keys $owners] $name
+  } else {
+    lappend center_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $center_pins -region top:[format %.3f $center_left]-[format %.3f $center_right]
+dict for {owner pins} $partition_pins {
+  set box [[$block findInst $owner] getBBox]
+  set_io_pin_constraint -pin_names $pins -region top:[format %.3f [expr {double([$box xMin]) / $dbu}]]-[format %.3f [expr {double([$box xMax]) / $dbu}]]
+}
+place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude bottom:* -exclude left:* -exclude right:*
+
+scan_swap
+global_connect
+
+set rows_area [rows_area $center_left $center_right]
+set area [standard_cell_area]
+write_figures floorplan [list die_width_um $die_width die_height_um $die_height \
+  center_width_um [format %.3f [expr {$center_right - $center_left}]] cell_area_um2 [format %.1f $area] \
+  utilization_pct [format %.1f [expr {100 * $area / $rows_area}]]]
+write_stage floorplan

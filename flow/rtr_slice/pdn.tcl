@@ -1,0 +1,36 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cells
+# Rails and the M5 and M6 straps serve the top's own rows. M7 crosses the
+# whole die and joins the partitions' M6 straps, and M8 and M9 carry only
+# the supplies, with the top's pins on M9 where the bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Vias above M6 get cut pitches of their own, since the default arrays break
+# the kit's via spacing rules (V6 between M6 and M7, V8 between M8 and M9).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs have their supply pins on M4 under the M5 straps
+define_pdn_grid -name sram -macro -cells {fakeram7_.*} -voltage_domains CORE -halo {2.16 1.08 2.16 1.08}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# partitions are joined from M7 onto their M6 straps
+define_pdn_grid -name partition -macro -cells {rtr_port} -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
