@@ -380,7 +380,7 @@ slot of ``rtr_pkg::slot_t`` (283 bits, see the ring in ``doc/plan.rst``).
      - 4
      - core
      - one pulse per VN: the top spent one allowance credit of this port
-   * - ``release``
+   * - ``release_credit``
      - in
      - 4
      - core
@@ -427,7 +427,7 @@ slot of ``rtr_pkg::slot_t`` (283 bits, see the ring in ``doc/plan.rst``).
      - chain outputs, low in the RTL
 
 A ring input passes through the station logic into the station register, whose output is the ring output, so every hop
-takes one core cycle. The pulse inputs (``allow_spend``, ``release``, ``divert_clear``) are registered on the
+takes one core cycle. The pulse inputs (``allow_spend``, ``release_credit``, ``divert_clear``) are registered on the
 partition's ungated branch, so they are taken even while its regional gate is closed.
 
 Link protocol

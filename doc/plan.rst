@@ -303,8 +303,8 @@ no new write. The entry becomes WRITTEN in the cycle the SRAM write happens, and
 routing bits, the diverted mark and a parity bit) is written with it.
 
 Each entry of the input queues is EMPTY, WRITTEN or SKIPPED. Each queue has a head pointer, which advances by at most
-one entry a cycle. A SKIPPED head advances and sends one ``release`` pulse for its input and VN. A WRITTEN head advances
-when the selector reads it, with a ``release`` pulse for an input queue or a freed host entry for the host queue. A
+one entry a cycle. A SKIPPED head advances and sends one ``release_credit`` pulse for its input and VN. A WRITTEN head advances
+when the selector reads it, with a ``release_credit`` pulse for an input queue or a freed host entry for the host queue. A
 queue's head is read only once its entry is WRITTEN.
 
 Output selection
@@ -348,8 +348,8 @@ A read takes 4 cycles from selection.
 
 #. The selection is registered.
 #. The SRAM is accessed.
-#. The macro outputs are registered.
-#. Syndrome, correction and a register.
+#. The even or odd bank of the VN is selected in its logic strip and registered, one word per VN.
+#. Each consumer selects its VN's word, and syndrome, correction and a register follow.
 
 The result then enters the injection queue of the pass or the host ejection queue of the class. There are three
 decoders, one per consumer after VN selection. The outgoing flit takes its data and type from the corrected word, its
@@ -405,7 +405,7 @@ Link credits
 
 The upstream sends a flit of VN *v* only with a credit of *v*. The receiving partition keeps, per VN, ``held[v]`` (flits
 read from the receive FIFO whose credit is not yet returned) and ``owed[v]`` (credits to send). A straight decision and
-a ``release[v]`` pulse from the top each return one credit, and both can fall in one cycle. Each return moves one count
+a ``release_credit[v]`` pulse from the top each return one credit, and both can fall in one cycle. Each return moves one count
 from ``held`` to ``owed``. A Gray-coded running count per VN advances by at most one step a core cycle while ``owed[v]``
 is not zero and the link is up, and crosses to ``rx_clk``. The receive side compares it with the count it has sent and
 pulses ``rx_credit[v]`` once an ``rx_clk`` cycle until they are equal. A return that falls in a busy cycle is kept in
@@ -790,8 +790,10 @@ SRAM read and check
 ^^^^^^^^^^^^^^^^^^^
 
 A read has a full cycle for the 218 ps access, plus 10% derate on the typical-only macro model, and the wire to the
-output register. The syndrome (an XOR tree about nine levels deep) and the correction fit one cycle from the registered
-macro outputs.
+VN's output register in its strip. The VN selection, the wire from the strip to the consumer, the syndrome (an XOR tree
+about nine levels deep) and the correction fit one cycle from that register. Selecting the bank once per VN keeps one
+284-bit bus per VN leaving its strip, where a selection per consumer crossed three times as many nets over the inner
+banks (runs/slice_read_select.rst).
 
 IR drop
 ^^^^^^^

@@ -65,8 +65,7 @@ module rtr_buffer
 
   logic [NUM_VNS-1:0]                        read_request;
   logic [NUM_VNS-1:0][6:0]                   read_entry;
-  logic [NUM_VNS-1:0][1:0][DATA_W-1:0]       read_data;
-  logic [NUM_VNS-1:0][1:0][27:0]             read_side;
+  logic [NUM_VNS-1:0][FLIT_W+ECC_W-1:0]      read_word;
   logic [NUM_VNS-1:0][1:0]                   bank_block;
 
   logic [NUM_VNS-1:0][NUM_QUEUES-1:0]        select;
@@ -155,8 +154,7 @@ module rtr_buffer
     .skip_index    (skip_index),
     .read_request  (read_request[0]),
     .read_entry    (read_entry[0]),
-    .read_data     (read_data[0]),
-    .read_side     (read_side[0]),
+    .read_word     (read_word[0]),
     .bank_block    (bank_block[0]),
     .select        (select[0]),
     .timeout       (timeout),
@@ -186,8 +184,7 @@ module rtr_buffer
     .skip_index    (skip_index),
     .read_request  (read_request[1]),
     .read_entry    (read_entry[1]),
-    .read_data     (read_data[1]),
-    .read_side     (read_side[1]),
+    .read_word     (read_word[1]),
     .bank_block    (bank_block[1]),
     .select        (select[1]),
     .timeout       (timeout),
@@ -217,8 +214,7 @@ module rtr_buffer
     .skip_index    (skip_index),
     .read_request  (read_request[2]),
     .read_entry    (read_entry[2]),
-    .read_data     (read_data[2]),
-    .read_side     (read_side[2]),
+    .read_word     (read_word[2]),
     .bank_block    (bank_block[2]),
     .select        (select[2]),
     .timeout       (timeout),
@@ -248,8 +244,7 @@ module rtr_buffer
     .skip_index    (skip_index),
     .read_request  (read_request[3]),
     .read_entry    (read_entry[3]),
-    .read_data     (read_data[3]),
-    .read_side     (read_side[3]),
+    .read_word     (read_word[3]),
     .bank_block    (bank_block[3]),
     .select        (select[3]),
     .timeout       (timeout),
@@ -288,8 +283,7 @@ module rtr_buffer
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .sel            (sel),
-    .read_data      (read_data),
-    .read_side      (read_side),
+    .read_word      (read_word),
     .inj_valid      (inj_valid),
     .inj_slot       (inj_slot),
     .ej_valid       (ej_valid),

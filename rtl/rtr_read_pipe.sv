@@ -8,8 +8,7 @@ module rtr_read_pipe
 
   input  sel_t [NUM_CONSUMERS-1:0]                sel,
 
-  input  logic [NUM_VNS-1:0][1:0][DATA_W-1:0]     read_data,
-  input  logic [NUM_VNS-1:0][1:0][27:0]           read_side,
+  input  logic [NUM_VNS-1:0][FLIT_W+ECC_W-1:0]    read_word,
 
   output logic [1:0]                              inj_valid,
   output slot_t [1:0]                             inj_slot,
@@ -58,13 +57,12 @@ module rtr_read_pipe
     end
   end
 
-  // macro output register, after vn and bank selection
+  // vn selection from the turn buffers' macro output registers
   logic [NUM_CONSUMERS-1:0][WORD_W-1:0] word;
 
   for (genvar k = 0; k < NUM_CONSUMERS; k++) begin : g_consumer
-    logic              capture_clk;
     logic              out_clk;
-    logic [WORD_W-1:0] macro_word;
+    logic [WORD_W-1:0] picked;
     // the corrected header is not used, it comes from the control copy
     /* verilator lint_off UNUSEDSIGNAL */
     logic [FLIT_W-1:0] fixed;
@@ -75,38 +73,23 @@ module rtr_read_pipe
     flit_t             flit;
     flit_t             out_flit;
 
-    // one-hot macro select, registered with the access
-    logic [2*NUM_VNS-1:0] macro_select;
+    // one-hot vn select, registered with the capture
+    logic [NUM_VNS-1:0] vn_select;
 
     always_ff @(posedge clk) begin
-      for (int i = 0; i < 2 * NUM_VNS; i++) begin
-        macro_select[i] <= access[k].valid && {access[k].vn, access[k].entry[0]} == 3'(i);
+      for (int v = 0; v < NUM_VNS; v++) begin
+        vn_select[v] <= capture[k].valid && capture[k].vn == 2'(v);
       end
     end
 
     always_comb begin
-      macro_word = '0;
+      picked = '0;
       for (int v = 0; v < NUM_VNS; v++) begin
-        for (int b = 0; b < 2; b++) begin
-          macro_word |= {WORD_W{macro_select[2 * v + b]}} & {read_side[v][b][25:0], read_data[v][b]};
-        end
+        picked |= {WORD_W{vn_select[v]}} & read_word[v];
       end
     end
 
-    rtr_clock_gate u_gate_capture (
-      .clk         (clk),
-      .enable      (capture[k].valid),
-      .test_enable (scan_en),
-      .gated_clk   (capture_clk)
-    );
-
-    logic [WORD_W-1:0] stored;
-
-    always_ff @(posedge capture_clk) begin
-      stored <= macro_word;
-    end
-
-    assign word[k] = stored;
+    assign word[k] = picked;
 
     rtr_secded_dec u_decoder (
       .data         (word[k][FLIT_W-1:0]),

@@ -4,36 +4,35 @@ module rtr_turn_buffer
 #(
   parameter logic [1:0] VN = 2'd0
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
-  input  logic                   gate_open,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    gate_open,
 
-  input  logic [1:0]             pass_request,
-  input  slot_t [1:0]            pass_slot,
-  input  logic [1:0][ECC_W-1:0]  pass_check,
-  output logic [1:0]             pass_accept,
-  input  logic                   host_request,
-  input  flit_t                  host_flit,
-  input  logic [ECC_W-1:0]       host_check,
-  output logic                   host_accept,
+  input  logic [1:0]              pass_request,
+  input  slot_t [1:0]             pass_slot,
+  input  logic [1:0][ECC_W-1:0]   pass_check,
+  output logic [1:0]              pass_accept,
+  input  logic                    host_request,
+  input  flit_t                   host_flit,
+  input  logic [ECC_W-1:0]        host_check,
+  output logic                    host_accept,
 
-  input  logic [1:0]             skip_valid,
-  input  logic [1:0][6:0]        skip_index,
+  input  logic [1:0]              skip_valid,
+  input  logic [1:0][6:0]         skip_index,
 
-  input  logic                   read_request,
-  input  logic [6:0]             read_entry,
-  output logic [1:0][DATA_W-1:0] read_data,
-  output logic [1:0][27:0]       read_side,
-  output logic [1:0]             bank_block,
+  input  logic                    read_request,
+  input  logic [6:0]              read_entry,
+  output logic [FLIT_W+ECC_W-1:0] read_word,
+  output logic [1:0]              bank_block,
 
-  input  logic [NUM_QUEUES-1:0]  select,
-  input  logic [9:0]             timeout,
-  output cand_t [NUM_QUEUES-1:0] cand,
-  output logic [3:0]             release_input,
-  output logic [NUM_QUEUES-1:0]  parity_error,
-  output logic [3:0]             drop_divert,
-  output logic                   busy
+  input  logic [NUM_QUEUES-1:0]   select,
+  input  logic [9:0]              timeout,
+  output cand_t [NUM_QUEUES-1:0]  cand,
+  output logic [3:0]              release_input,
+  output logic [NUM_QUEUES-1:0]   parity_error,
+  output logic [3:0]              drop_divert,
+  output logic                    busy
 );
 
   logic [4:0]  host_tail;
@@ -167,11 +166,13 @@ module rtr_turn_buffer
   assign bank_block[1] = write_held && write_entry[0];
 
   // banks: a read takes the bank ahead of the write register
-  logic [1:0]      bank_read;
-  logic [1:0]      bank_write;
-  logic [1:0]      bank_enable;
-  logic [1:0][5:0] bank_addr;
-  logic [3:0]      macro_clk;
+  logic [1:0]             bank_read;
+  logic [1:0]             bank_write;
+  logic [1:0]             bank_enable;
+  logic [1:0][5:0]        bank_addr;
+  logic [3:0]             macro_clk;
+  logic [1:0][DATA_W-1:0] bank_data;
+  logic [1:0][27:0]       bank_side;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign bank_read[b] = read_valid && read_bank == 1'(b);
@@ -214,7 +215,7 @@ module rtr_turn_buffer
     .we    (bank_write[0]),
     .addr  (bank_addr[0]),
     .wdata (write_data),
-    .rdata (read_data[0])
+    .rdata (bank_data[0])
   );
 
   rtr_sram_64x256 u_data_odd (
@@ -223,7 +224,7 @@ module rtr_turn_buffer
     .we    (bank_write[1]),
     .addr  (bank_addr[1]),
     .wdata (write_data),
-    .rdata (read_data[1])
+    .rdata (bank_data[1])
   );
 
   rtr_sram_64x28 u_side_even (
@@ -232,7 +233,7 @@ module rtr_turn_buffer
     .we    (bank_write[0]),
     .addr  (bank_addr[0]),
     .wdata (write_side),
-    .rdata (read_side[0])
+    .rdata (bank_side[0])
   );
 
   rtr_sram_64x28 u_side_odd (
@@ -241,8 +242,37 @@ module rtr_turn_buffer
     .we    (bank_write[1]),
     .addr  (bank_addr[1]),
     .wdata (write_side),
-    .rdata (read_side[1])
+    .rdata (bank_side[1])
   );
+
+  // macro output register, after bank selection
+  // picking the bank here leaves one bus per vn to cross the centre and one load on each read pin
+  logic read_captured;
+  logic captured_bank;
+  logic capture_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_captured <= 1'b0;
+    end else begin
+      read_captured <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    captured_bank <= read_bank;
+  end
+
+  rtr_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_captured),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_word <= {bank_side[captured_bank][25:0], bank_data[captured_bank]};
+  end
 
   // queues, status and header copies
   rtr_queue_ctrl #(
@@ -268,6 +298,6 @@ module rtr_turn_buffer
     .occupied      (occupied)
   );
 
-  assign busy = write_full || occupied || read_valid;
+  assign busy = write_full || occupied || read_valid || read_captured;
 
 endmodule

@@ -7,3 +7,4 @@ slice_outline_taller,rtr_slice,place,-9.2,-60.2,40.3,25221,,14639.7
 slice_vn_regions,rtr_slice,place,-922.8,-926863.4,39.7,142330,,15304.5
 slice_place,rtr_slice,place,32.9,0.0,-6.3,54369,,15053.0
 slice_place_resynthesized,rtr_slice,place,1.6,0.0,-6.2,56445,,15189.9
+slice_read_select,rtr_slice,place,12.2,0.0,-6.4,19077,,15291.5
