@@ -78,7 +78,7 @@ module rtr_buffer
   sel_t [NUM_CONSUMERS-1:0]                  sel;
   logic [NUM_PORTS-1:0][NUM_VNS-1:0]         spend;
   logic [NUM_PORTS-1:0][NUM_VNS-1:0]         selected_divert_clear;
-  logic [1:0]                                moved_event;
+  logic [2:0]                                moved_event;
   logic                                      read_busy;
 
   logic [NUM_CONSUMERS-1:0]                  corrected;
@@ -347,7 +347,7 @@ module rtr_buffer
   );
 
   rtr_event_pulse #(
-    .WIDTH (2)
+    .WIDTH (3)
   ) u_moved_pulse (
     .clk     (clk),
     .rst_n   (rst_n),

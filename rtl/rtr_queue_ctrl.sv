@@ -156,7 +156,7 @@ module rtr_queue_ctrl
       logic       waiting;
       logic       moved_flag;
 
-      assign waiting = cand[q].valid && !cand[q].hostbound && !select[q];
+      assign waiting = cand[q].valid && !select[q];
 
       always_ff @(posedge clk) begin
         if (!rst_n || advanced) begin

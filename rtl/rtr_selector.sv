@@ -22,7 +22,7 @@ module rtr_selector
   output logic [1:0]                              host_sel,
   output logic [NUM_PORTS-1:0][NUM_VNS-1:0]       spend,
   output logic [NUM_PORTS-1:0][NUM_VNS-1:0]       divert_clear,
-  output logic [1:0]                              moved
+  output logic [NUM_CONSUMERS-1:0]                moved
 );
 
   // counters and their flags, on the free-running clock
@@ -302,6 +302,8 @@ module rtr_selector
     end
     for (int k = 0; k < 2; k++) begin
       spend_inj[k] = gate_open && |consumer_grant[k];
+    end
+    for (int k = 0; k < NUM_CONSUMERS; k++) begin
       moved[k] = gate_open && sel[k].valid && sel[k].moved;
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
