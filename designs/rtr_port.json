@@ -100,7 +100,8 @@
       "+test=turn_one_vn +seed=8",
       "+test=ecc +seed=9",
       "+test=skip +seed=10",
-      "+test=divert +seed=11"
+      "+test=divert +seed=11",
+      "+test=starve +seed=12"
     ],
     "instance": "dut.u_port_xpos"
   },

@@ -35,6 +35,9 @@ package rtr_scoreboard;
   int sent_count[NUM_SRCS] = '{default: 0};
   int delivered_count[NUM_OUTS] = '{default: 0};
   int poisoned_count = 0;
+  int moves_seen = 0;
+  int moves_from[NUM_SRCS][4] = '{default: '{default: 0}};
+  int host_moves = 0;
   int lost_count = 0;
   int excused_count = 0;
   real max_latency_ns[NUM_OUTS] = '{default: 0.0};
@@ -177,6 +180,12 @@ package rtr_scoreboard;
       end
       if (!record.route.vns[out][vn_out])
         error("route", $sformatf("%s from %s: vn %0d left as vn %0d", where, src_name(record.src), vn_in, vn_out));
+      else if (vn_out != vn_in) begin
+        moves_seen += 1;
+        moves_from[record.src][vn_in] += 1;
+        if (out >= OUT_HOST_REQ)
+          host_moves += 1;
+      end
 
       header = header_after(record.flit, out);
       if (flit[XDIR:YHOPS_LO] !== header)

@@ -69,6 +69,14 @@ module rtr_tb;
   // a variable bound keeps the simulator from unrolling the port loops at every call site
   int ports = 4;
 
+  // what the counters must read, from the faults injected and the moves seen at the outputs
+  int expect_corrected = 0;
+  int expect_uncorrectable = 0;
+  bit expect_log_valid = 0;
+  logic [1:0] expect_log_vn = '0;
+  int expect_log_entry = 0;
+  int moves_base = 0;
+
   real period_ns = 0.888889;
   real run_limit_ns = 20000.0;
   string test_name = "workload";
@@ -391,6 +399,14 @@ module rtr_tb;
     value = u_axi.results[ticket].data;
     read_response = u_axi.results[ticket].read_response;
     write_response = u_axi.results[ticket].write_response;
+    if (write)
+      case (write_address[11:2])
+        REG_ECC_CORRECTED[11:2]: expect_corrected = 0;
+        REG_ECC_UNCORRECTABLE[11:2]: expect_uncorrectable = 0;
+        REG_ECC_LOG[11:2]: expect_log_valid = 1'b0;
+        REG_MOVES[11:2]: moves_base = moves_seen;
+        default: ;
+      endcase
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] value);
@@ -430,6 +446,10 @@ module rtr_tb;
     #0.1;
     core_rst_n = 1'b1;
     core_in_reset = 1'b0;
+    expect_corrected = 0;
+    expect_uncorrectable = 0;
+    expect_log_valid = 1'b0;
+    moves_base = moves_seen;
   endtask
 
   task automatic reset_cfg(int length);
@@ -593,6 +613,37 @@ module rtr_tb;
       note("credit balance: 24 per VN on both sides of every link");
   endtask
 
+  // error and move counters against what the run caused, once the traffic has drained
+  task automatic check_counters();
+    logic [31:0] value;
+    int seen;
+    int lost;
+
+    reg_expect(REG_ECC_CORRECTED, 32'(expect_corrected), "ECC_CORRECTED at the end of the run");
+    reg_expect(REG_ECC_UNCORRECTABLE, 32'(expect_uncorrectable), "ECC_UNCORRECTABLE at the end of the run");
+    reg_expect(REG_PARITY_ERRORS, 32'd0, "PARITY_ERRORS at the end of the run");
+    reg_read(REG_ECC_LOG, value);
+    if (!expect_log_valid && value !== 32'd0)
+      error("regs", $sformatf("ECC_LOG %08h at the end of the run, expected 0", value));
+    if (expect_log_valid && (value[31] !== 1'b1 || value[25:24] !== expect_log_vn ||
+                             int'(value[22:16]) != expect_log_entry || value[9:0] == 10'd0))
+      error("regs", $sformatf("ECC_LOG %08h at the end of the run, expected valid, vn %0d, entry %0d and a syndrome",
+                              value, expect_log_vn, expect_log_entry));
+
+    // a flit that a reset lost may have been counted as moved before it was lost
+    seen = moves_seen - moves_base;
+    lost = 0;
+    foreach (outstanding[id])
+      if (records[id].may_lose)
+        lost += 1;
+    reg_read(REG_MOVES, value);
+    if (!$isunknown(value) && int'(value) >= seen && int'(value) <= seen + lost)
+      note($sformatf("MOVES %0d, %0d flits seen leaving on the escape VN", value, seen));
+    else
+      error("regs", $sformatf("MOVES %0d at the end of the run, but %0d flits left on the escape VN after a move (%0d lost)",
+                              value, seen, lost));
+  endtask
+
   // regional gates closed, read through STATUS
   task automatic wait_gates_closed(int limit, output bit closed, output real when_ns);
     logic [31:0] status;
@@ -635,6 +686,7 @@ module rtr_tb;
              delivered_count[5]);
     $display("cycles with rx_ready low while up: xpos %0d, xneg %0d, ypos %0d, yneg %0d", ready_low_cycles[0],
              ready_low_cycles[1], ready_low_cycles[2], ready_low_cycles[3]);
+    $display("flits moved to the escape VN: %0d, %0d of them ejected to the host", moves_seen, host_moves);
     foreach (check_names[i]) begin
       verdict = (check_errors[check_names[i]] == 0) ? "pass" :
                 $sformatf("FAIL (%0d errors)", check_errors[check_names[i]]);
@@ -867,6 +919,7 @@ module rtr_tb;
 
   // the host refuses requests and still injects and takes responses
   task automatic test_host_refuse();
+    int moved_before;
     int accepted_request;
     int accepted_response;
     int taken_response;
@@ -891,9 +944,16 @@ module rtr_tb;
       error("host", "responses not injected while the host refused requests");
     if (taken_response < 20)
       error("host", "responses not ejected while the host refused requests");
+
+    // request heads held in the turn buffer far past the timeout leave on the escape VN of their class
+    moved_before = host_moves;
     host_out_ready_on[0] = 1'b1;
     foreach (credit_hold[p])
       credit_hold[p] = 4'b0000;
+    cycles(300);
+    $display("after the refusal: %0d host-bound flits ejected on the escape VN after a move", host_moves - moved_before);
+    if (host_moves == moved_before)
+      error("host", "no host-bound adaptive head moved to escape after waiting far past ADAPTIVE_TIMEOUT");
   endtask
 
   // one flit at a time once every gate is closed, then flits entering as ring-awake falls
@@ -1035,25 +1095,36 @@ module rtr_tb;
     reg_expect(REG_MOVES, 32'd0, "MOVES cleared by a write");
   endtask
 
+  // a flit that reaches the turn buffer from src and leaves by dest (4 for the host)
+  function automatic flit_t fault_flit(int src, int dest, logic [1:0] vn);
+    if (src == SRC_HOST && dest == 4)
+      return build(new_id(), vn, random32() % 2, 0, random32() % 2, 0);
+    if (src == SRC_HOST)
+      return host_flit(dest, vn, 1'b0);
+    return turn_flit(src, dest, vn);
+  endfunction
+
+  task automatic send_fault_flit(int src, flit_t flit);
+    if (src == SRC_HOST)
+      host_directed[flit[VN_HI]].push_back(flit);
+    else
+      link_directed[src].push_back(flit);
+  endtask
+
   // single and double errors through the turn-buffer SRAM models
   task automatic inject(string name, int src, int dest, logic [1:0] vn, logic [255:0] data_flip, logic [27:0] side_flip,
-                        bit double, inout int singles, inout int doubles);
+                        bit double);
     flit_t flit;
     int unsigned id;
     int entry;
     int old_value;
     logic [31:0] value;
-    logic [1:0] stored_vn;
 
-    if (src == SRC_HOST) begin
-      flit = host_flit(dest, vn, 1'b0);
-      stored_vn = vn;
+    flit = fault_flit(src, dest, vn);
+    if (src == SRC_HOST)
       entry = 96 + host_vn_count[vn] % 32;
-    end else begin
-      flit = turn_flit(src, dest, vn);
-      stored_vn = vn;
+    else
       entry = 24 * src + ring_entries[src][vn] % 24;
-    end
     id = flit[31:0];
     if (double)
       poison_expected[id] = 1'b1;
@@ -1062,10 +1133,7 @@ module rtr_tb;
     rtr_fault_pkg::data_flip = data_flip;
     rtr_fault_pkg::side_flip = side_flip;
     rtr_fault_pkg::key_armed = 1'b1;
-    if (src == SRC_HOST)
-      host_directed[vn[1]].push_back(flit);
-    else
-      link_directed[src].push_back(flit);
+    send_fault_flit(src, flit);
     wait_delivered(800);
     rtr_fault_pkg::key_armed = 1'b0;
 
@@ -1076,16 +1144,19 @@ module rtr_tb;
     if (side_flip != '0 && rtr_fault_pkg::side_path != "")
       error("ecc", $sformatf("%s: the side word with the fault was never read", name));
     if (double) begin
-      doubles += 1;
+      expect_uncorrectable += 1;
+      expect_log_valid = 1'b1;
+      expect_log_vn = vn;
+      expect_log_entry = entry;
       reg_read(REG_ECC_LOG, value);
-      if (value[31] !== 1'b1 || value[25:24] !== stored_vn || int'(value[22:16]) != entry || value[9:0] == 10'd0)
-        error("ecc", $sformatf("%s: ECC_LOG %08h, expected valid, vn %0d, entry %0d and a syndrome", name, value,
-                               stored_vn, entry));
+      if (value[31] !== 1'b1 || value[25:24] !== vn || int'(value[22:16]) != entry || value[9:0] == 10'd0)
+        error("ecc", $sformatf("%s: ECC_LOG %08h, expected valid, vn %0d, entry %0d and a syndrome", name, value, vn,
+                               entry));
     end else begin
-      singles += 1;
+      expect_corrected += 1;
     end
-    reg_expect(REG_ECC_CORRECTED, 32'(singles), $sformatf("ECC_CORRECTED after %s", name));
-    reg_expect(REG_ECC_UNCORRECTABLE, 32'(doubles), $sformatf("ECC_UNCORRECTABLE after %s", name));
+    reg_expect(REG_ECC_CORRECTED, 32'(expect_corrected), $sformatf("ECC_CORRECTED after %s", name));
+    reg_expect(REG_ECC_UNCORRECTABLE, 32'(expect_uncorrectable), $sformatf("ECC_UNCORRECTABLE after %s", name));
   endtask
 
   typedef struct packed {
@@ -1099,8 +1170,8 @@ module rtr_tb;
   } fault_case_t;
 
   // side word bits are type 15:14, vn 13:12, xdir 11, xhops 10:6, ydir 5, yhops 4:0 and check bits 25:16.
-  // a bit number of -1 flips nothing, and two flipped bits make a double error.
-  localparam fault_case_t FAULTS[21] = '{
+  // a bit number of -1 flips nothing, and two flipped bits make a double error. dest 4 is the host.
+  localparam fault_case_t FAULTS[24] = '{
     '{SRC_HOST, 0, 0, 100, -1, -1, -1},
     '{SRC_HOST, 1, 1, 7, -1, -1, -1},
     '{SRC_HOST, 2, 2, -1, -1, 14, -1},
@@ -1121,10 +1192,13 @@ module rtr_tb;
     '{SRC_HOST, 3, 0, -1, -1, 16, 25},
     '{0, 3, 1, 40, 41, -1, -1},
     '{3, 1, 2, -1, -1, 7, 10},
-    '{2, 0, 0, 33, 250, -1, -1}
+    '{2, 0, 0, 33, 250, -1, -1},
+    '{SRC_HOST, 4, 0, 77, 199, -1, -1},
+    '{SRC_HOST, 4, 3, -1, -1, 3, 20},
+    '{SRC_HOST, 4, 1, 130, -1, 15, -1}
   };
 
-  localparam string FAULT_NAMES[21] = '{
+  localparam string FAULT_NAMES[24] = '{
     "single data",
     "single data in the key",
     "single type",
@@ -1145,20 +1219,103 @@ module rtr_tb;
     "double check",
     "double data, turning",
     "double header, turning",
-    "double data, turning from ypos"
+    "double data, turning from ypos",
+    "double data, host-bound",
+    "double header and check, host-bound",
+    "double data and type, host-bound"
   };
 
+  // data bits of the single-error sweep, one set for each decoder. each set holds, with the sideband bits, every
+  // value of both five-bit halves of the code's columns, so that every half-syndrome decode is used.
+  localparam int SWEEP_BITS = 32;
+  localparam int SWEEP_DATA[3][SWEEP_BITS] = '{
+    '{12, 15, 17, 25, 29, 36, 37, 38, 43, 59, 73, 109, 111, 120, 121, 124, 127, 136, 141, 153, 156, 163, 164, 184, 197,
+      206, 218, 221, 225, 232, 235, 239},
+    '{1, 6, 10, 15, 16, 21, 31, 36, 37, 40, 43, 56, 86, 114, 115, 120, 121, 125, 130, 139, 140, 158, 166, 167, 171, 185,
+      191, 198, 211, 219, 233, 240},
+    '{2, 7, 13, 15, 19, 23, 32, 36, 37, 41, 43, 64, 66, 87, 106, 113, 120, 121, 122, 132, 133, 135, 152, 168, 169, 178,
+      183, 186, 234, 237, 241, 254}
+  };
+
+  // one single error, without waiting for the flit: the next one is armed once this word has been read
+  task automatic inject_single(int src, int dest, logic [1:0] vn, int position);
+    flit_t flit;
+    int old_value;
+    int waited;
+
+    flit = fault_flit(src, dest, vn);
+    old_value = rtr_fault_pkg::injected;
+    rtr_fault_pkg::key = flit[31:0];
+    rtr_fault_pkg::data_flip = '0;
+    rtr_fault_pkg::side_flip = '0;
+    if (position < 256)
+      rtr_fault_pkg::data_flip[position] = 1'b1;
+    else
+      rtr_fault_pkg::side_flip[position - 256] = 1'b1;
+    rtr_fault_pkg::key_armed = 1'b1;
+    send_fault_flit(src, flit);
+    waited = 0;
+    while ((rtr_fault_pkg::injected == old_value || rtr_fault_pkg::side_path != "") && waited < 600) begin
+      cycles(1);
+      waited += 1;
+    end
+    rtr_fault_pkg::key_armed = 1'b0;
+    if (rtr_fault_pkg::injected != old_value + 1)
+      error("ecc", $sformatf("single error at bit %0d from %s to %s: no fault injected", position, src_name(src),
+                             out_name(dest < 4 ? dest : OUT_HOST_REQ + vn[1])));
+    else if (rtr_fault_pkg::side_path != "")
+      error("ecc", $sformatf("single error at bit %0d from %s to %s: word never read", position, src_name(src),
+                             out_name(dest < 4 ? dest : OUT_HOST_REQ + vn[1])));
+    else
+      expect_corrected += 1;
+  endtask
+
+  // single errors in data, sideband and check bits through the decoder of one consumer: 0 injects toward ypos and
+  // yneg, 1 toward xpos and xneg, 2 ejects to the host
+  task automatic sweep_consumer(int consumer);
+    int positions[$];
+    int src;
+    int dest;
+    logic [1:0] vn;
+
+    foreach (SWEEP_DATA[consumer][i])
+      positions.push_back(SWEEP_DATA[consumer][i]);
+    for (int b = 256; b < 282; b++)
+      positions.push_back(b);
+    foreach (positions[i]) begin
+      vn = 2'(i % 4);
+      case (consumer)
+        0: begin
+          dest = 2 + (i / 2) % 2;
+          src = (i % 2 == 0) ? SRC_HOST : (i / 4) % 2;
+        end
+        1: begin
+          dest = (i / 2) % 2;
+          src = (i % 2 == 0) ? SRC_HOST : 2 + (i / 4) % 2;
+          if (src != SRC_HOST)
+            vn[0] = 1'b0;
+        end
+        default: begin
+          dest = 4;
+          src = SRC_HOST;
+        end
+      endcase
+      inject_single(src, dest, vn, positions[i]);
+    end
+    wait_delivered(1000);
+    reg_expect(REG_ECC_CORRECTED, 32'(expect_corrected), $sformatf("ECC_CORRECTED after the sweep of decoder %0d",
+                                                                    consumer));
+    reg_expect(REG_ECC_UNCORRECTABLE, 32'(expect_uncorrectable), $sformatf("ECC_UNCORRECTABLE after the sweep of decoder %0d",
+                                                                            consumer));
+  endtask
+
   task automatic test_ecc();
-    int singles;
-    int doubles;
     int flipped;
     int bits[4];
     logic [255:0] data_flip;
     logic [27:0] side_flip;
-    singles = 0;
-    doubles = 0;
 
-    for (int i = 0; i < 21; i++) begin
+    for (int i = 0; i < 24; i++) begin
       data_flip = '0;
       side_flip = '0;
       flipped = 0;
@@ -1171,25 +1328,91 @@ module rtr_tb;
         if (bits[k] >= 0)
           flipped += 1;
       end
-      inject(FAULT_NAMES[i], FAULTS[i].src, FAULTS[i].dest, 2'(FAULTS[i].vn), data_flip, side_flip, flipped == 2,
-             singles, doubles);
+      inject(FAULT_NAMES[i], FAULTS[i].src, FAULTS[i].dest, 2'(FAULTS[i].vn), data_flip, side_flip, flipped == 2);
     end
+    for (int consumer = 0; consumer < 3; consumer++)
+      sweep_consumer(consumer);
 
     reg_expect(REG_PARITY_ERRORS, 32'd0, "PARITY_ERRORS after SRAM faults");
+    $display("%0d single and %0d double errors injected, %0d flits poisoned", expect_corrected, expect_uncorrectable,
+             poisoned_count);
+    if (poisoned_count != expect_uncorrectable)
+      error("ecc", $sformatf("%0d flits arrived poisoned for %0d double errors", poisoned_count, expect_uncorrectable));
     reg_write(REG_ECC_CORRECTED, 32'd0);
     reg_write(REG_ECC_UNCORRECTABLE, 32'd0);
     reg_write(REG_ECC_LOG, 32'd0);
     reg_expect(REG_ECC_CORRECTED, 32'd0, "ECC_CORRECTED cleared by a write");
     reg_expect(REG_ECC_UNCORRECTABLE, 32'd0, "ECC_UNCORRECTABLE cleared by a write");
     reg_expect(REG_ECC_LOG, 32'd0, "ECC_LOG cleared by a write");
-    $display("%0d single and %0d double errors injected, %0d flits poisoned", singles, doubles, poisoned_count);
-    if (poisoned_count != doubles)
-      error("ecc", $sformatf("%0d flits arrived poisoned for %0d double errors", poisoned_count, doubles));
+  endtask
+
+  // every VN of every port without downstream credits for a while, then slow downstreams, a slow ypos link and
+  // rounds in which xneg runs out of vn 2 credits
+  task automatic test_starve();
+    reg_write(REG_TIMEOUT, 32'd16);
+    for (int v = 0; v < 4; v++) begin
+      note($sformatf("downstream credits of vn %0d withheld at every port", v));
+      foreach (credit_hold[p])
+        credit_hold[p] = 4'(1 << v);
+      start_traffic(MIX_ANY, 0, 3.0);
+      cycles(450);
+      foreach (credit_hold[p])
+        credit_hold[p] = 4'b0000;
+      cycles(200);
+    end
+
+    note("slow downstream consumers, ypos slower still");
+    foreach (consume_min[p]) begin
+      consume_min[p] = 12;
+      consume_spread[p] = 24;
+    end
+    tx_stall[2] = 10;
+    cycles(500);
+    foreach (consume_min[p]) begin
+      consume_min[p] = 2;
+      consume_spread[p] = 6;
+    end
+
+    note("slow ypos link with turning traffic from both x inputs");
+    tx_stall[2] = 12;
+    gen_mix[0] = MIX_TURN;
+    gen_mix[1] = MIX_TURN;
+    cycles(700);
+    stop_traffic();
+    tx_stall[2] = 0;
+    wait_delivered(4000);
+
+    // the straight path takes the last xneg credits of each round while the top spends xneg allowances
+    note("rounds of xneg vn 2 flits without credit returns, with turns and host flits into xneg on vn 2");
+    for (int round = 0; round < 16; round++) begin
+      credit_hold[1] = 4'b0100;
+      for (int i = 0; i < 6; i++) begin
+        link_directed[2].push_back(turn_flit(2, 1, 2'd2));
+        link_directed[3].push_back(turn_flit(3, 1, 2'd2));
+        host_directed[1].push_back(host_flit(1, 2'd2, 1'b0));
+      end
+      cycles(round % 8);
+      for (int i = 0; i < 24 + round % 3; i++)
+        link_directed[1].push_back(straight_flit(1, 2'd2));
+      cycles(60 - round % 8);
+      credit_hold[1] = 4'b0000;
+      wait_delivered(400);
+      cycles(10);
+    end
+
+    // each input and the host had adaptive flits held well past the timeout
+    for (int src = 0; src < NUM_SRCS; src++) begin
+      $display("moves from %s: vn 0 %0d, vn 2 %0d", src_name(src), moves_from[src][0], moves_from[src][2]);
+      for (int v = 0; v < 4; v += 2)
+        if (moves_from[src][v] == 0)
+          error("divert", $sformatf("no flit of vn %0d from %s moved to escape while vn %0d had no credits", v,
+                                    src_name(src), v));
+    end
   endtask
 
   // one process per test, so that no single process grows too long to compile
-  localparam string TESTS[11] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
-                                 "turn_one_vn", "ecc", "skip", "divert"};
+  localparam string TESTS[12] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
+                                 "turn_one_vn", "ecc", "skip", "divert", "starve"};
   int running = -1;
 
   initial begin
@@ -1259,6 +1482,12 @@ module rtr_tb;
   end
 
   initial begin
+    wait (running == 11);
+    test_starve();
+    running = -1;
+  end
+
+  initial begin
     string names[$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1281,6 +1510,7 @@ module rtr_tb;
         declare_check("divert");
         credit_hold[2] = 4'b0001;
       end
+      "starve": declare_check("divert");
       default: ;
     endcase
     $display("test %s, seed %0d", test_name, seed);
@@ -1307,6 +1537,7 @@ module rtr_tb;
     end
     if (test_name == "axi" && excused_count != 0)
       error("delivery", "flits were put at risk by a cfg reset");
+    check_counters();
     finish_run();
   end
 
