@@ -55,3 +55,23 @@ check-port: $(PORT_PLACED)
 	CHECK_DATABASE=$(PORT_PLACED) $(PNR) scripts/check_layout.tcl > $(check)/layout.log 2>&1 || status=1; \
 	$(call show,$(check)/layout.log); \
 	exit $$status
+
+# landing checks, in two chains side by side: the top's design and bench with mutants, and the partition
+# through placement with its checks and equivalence, the top's synthesis and the early sign-off of both levels
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: test test-bench test-flow
+test:
+	$(MAKE) -j 2 test-bench test-flow
+
+test-bench:
+	$(SIGNOFF) run signoff/rtr_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/test_rtr_slice
+
+test-flow:
+	$(SIGNOFF) run signoff/rtr_port.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/test_rtr_port
+	$(MAKE) -s place-port
+	$(MAKE) -s check-port check-floorplan-port equiv-port
+	$(MAKE) -s synth-slice
+	$(SIGNOFF) run signoff/rtr_port.toml -j 4 --early $(BUILD)/rtr_port/place.def --out $(BUILD)/signoff/test_rtr_port.early
+	$(SIGNOFF) run signoff/rtr_slice.toml -j 4 --early $(BUILD)/rtr_slice/synth.v --out $(BUILD)/signoff/test_rtr_slice.early
