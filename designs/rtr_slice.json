@@ -178,7 +178,8 @@
   "model": "tb/rtr_ref_model.sv",
   "macros": [
     "fakeram7_64x256",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "rtr_port"
   ],
   "platform": "asap7",
   "flow": {
