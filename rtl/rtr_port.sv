@@ -1,7 +1,7 @@
 module rtr_port
   import rtr_pkg::*;
 #(
-  parameter int STAGING_DEPTH = 5
+  parameter int STAGING_DEPTH = 6
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -157,6 +157,7 @@ module rtr_port
   logic       head_valid;
   logic [1:0] head_vn;
   logic       head_hops;
+  logic       ring_soon;
   flit_t      head_flit;
   logic       read;
   logic       read_straight;
@@ -205,6 +206,7 @@ module rtr_port
     .head_valid    (head_valid),
     .head_vn       (head_vn),
     .head_hops     (head_hops),
+    .ring_soon     (ring_soon),
     .pending       (rx_pending),
     .head_flit     (head_flit)
   );
@@ -316,6 +318,7 @@ module rtr_port
     .tx_link_ok     (tx_link_ok),
     .tx_used        (tx_used),
     .straight_want  (straight_want),
+    .ring_soon      (ring_soon),
     .read_straight  (read_straight),
     .route_valid    (route_valid),
     .route_straight (route_straight),

@@ -12,6 +12,7 @@ module rtr_port_output
   input  logic [$clog2(TX_FIFO_DEPTH):0]   tx_used,
 
   input  logic                             straight_want,
+  input  logic                             ring_soon,
   input  logic                             read_straight,
   input  logic                             route_valid,
   input  logic                             route_straight,
@@ -34,7 +35,9 @@ module rtr_port_output
   localparam int SUM_W = USED_W + 1;
 
   logic  tx_ok;
+  logic  link_ok_q;
   logic  stage_first;
+  logic  stage_yields;
   logic  stage_booked;
   logic  stage_avail;
   logic  book_stage;
@@ -47,35 +50,40 @@ module rtr_port_output
   flit_t stage_next;
   logic  [SUM_W-1:0] in_flight;
 
-  // booking for the output register two cycles ahead, round robin between straight and staging
+  // booking for the output register two cycles ahead, round robin between straight and staging. the
+  // staging head also yields while a ring-bound flit is one of the two behind the straight head, because
+  // that flit frees a cycle for it within two cycles and a cycle taken from the straight head is lost to
+  // the route stage for good.
   assign stage_avail = (stage_count > 1) || ((stage_count == 1) && !stage_booked);
-  assign straight_slot = tx_ok && !(stage_avail && stage_first);
-  assign book_stage = tx_ok && stage_avail && !(straight_want && !stage_first);
+  assign stage_yields = !stage_first || ring_soon;
+  assign straight_slot = tx_ok && !(stage_avail && !stage_yields);
+  assign book_stage = tx_ok && stage_avail && !(straight_want && stage_yields);
   assign book_any = book_stage || read_straight;
   assign straight_booked = route_valid && route_straight;
 
-  // transmit FIFO space, counting booked flits and the booking of this cycle
+  // transmit FIFO space, counting the flits booked and not yet written. the synchronized read pointer is
+  // used in its own cycle, since a cycle more on the space loop empties the FIFO at line rate.
   assign in_flight = SUM_W'(tx_used) + SUM_W'(out_valid) + SUM_W'(stage_booked) + SUM_W'(straight_booked);
+  assign tx_ok = link_ok_q && (in_flight <= SUM_W'(TX_FIFO_DEPTH - 1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_ok <= 1'b0;
-    end else if (book_any) begin
-      tx_ok <= tx_link_ok && (in_flight <= SUM_W'(TX_FIFO_DEPTH - 2));
+      link_ok_q <= 1'b0;
     end else begin
-      tx_ok <= tx_link_ok && (in_flight <= SUM_W'(TX_FIFO_DEPTH - 1));
+      link_ok_q <= tx_link_ok;
     end
   end
 
+  // the turn passes only when both wanted the cycle
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       stage_first <= 1'b0;
       stage_booked <= 1'b0;
     end else begin
       stage_booked <= book_stage;
-      if (book_stage) begin
+      if (book_stage && straight_want) begin
         stage_first <= 1'b0;
-      end else if (read_straight) begin
+      end else if (read_straight && stage_avail) begin
         stage_first <= 1'b1;
       end
     end
@@ -117,6 +125,7 @@ module rtr_port_output
   // checks
   assert property (@(posedge clk) disable iff (!rst_n) !(stage_booked && straight_booked));
   assert property (@(posedge clk) disable iff (!rst_n) !(read_straight && book_stage));
+  assert property (@(posedge clk) disable iff (!rst_n) !book_any || (in_flight < SUM_W'(TX_FIFO_DEPTH)));
   assert property (@(posedge clk) disable iff (!rst_n) !stage_booked || (y_dimension ? (stage_flit[YHOPS_HI:YHOPS_LO] != '0) : (stage_flit[XHOPS_HI:XHOPS_LO] != '0)));
   assert property (@(posedge clk) disable iff (!rst_n) !straight_booked || (y_dimension ? (route_flit[YHOPS_HI:YHOPS_LO] != '0) : (route_flit[XHOPS_HI:XHOPS_LO] != '0)));
 

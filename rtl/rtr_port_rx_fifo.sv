@@ -19,6 +19,7 @@ module rtr_port_rx_fifo
   output logic       head_valid,
   output logic [1:0] head_vn,
   output logic       head_hops,
+  output logic       ring_soon,
   output logic       pending,
   output flit_t      head_flit
 );
@@ -97,6 +98,8 @@ module rtr_port_rx_fifo
   logic [PTR_W-1:0]   read_next;
   logic [PTR_W-1:0]   read_next_gray;
   logic [PTR_W-1:0]   read_after;
+  logic [PTR_W-1:0]   read_after_gray;
+  logic [PTR_W-1:0]   read_later;
   logic [PTR_W-1:0]   write_gray_core;
   logic [1:0]         next_vn;
   logic [4:0]         next_xhops;
@@ -114,6 +117,7 @@ module rtr_port_rx_fifo
   );
 
   assign read_after = read_next + 1'b1;
+  assign read_later = read_next + PTR_W'(2);
   // the wide data multiplexer has its own one-hot pointer, away from the head lookahead
   always_comb begin
     head_flit = '0;
@@ -133,6 +137,19 @@ module rtr_port_rx_fifo
   assign head_hops_now = y_dimension ? (head_yhops_now != '0) : (head_xhops_now != '0);
   assign next_hops = y_dimension ? (next_yhops != '0) : (next_xhops != '0);
 
+  // one of the two entries behind the head is present and ring-bound, for the output arbiter
+  logic [RX_FIFO_DEPTH-1:0] ring_entry;
+
+  always_comb begin
+    for (int i = 0; i < RX_FIFO_DEPTH; i++) begin
+      ring_entry[i] = y_dimension ? (entries[i][YHOPS_HI:YHOPS_LO] == '0) : (entries[i][XHOPS_HI:XHOPS_LO] == '0);
+    end
+  end
+
+  assign ring_soon = head_valid && (read_next_gray != write_gray_core) &&
+                     (ring_entry[read_next[INDEX_W-1:0]] ||
+                      ((read_after_gray != write_gray_core) && ring_entry[read_after[INDEX_W-1:0]]));
+
   // the head fields are registered for the route decision. an entry is used only once the
   // synchronized write pointer has passed it, and by then its data has been stable for two cycles.
   always_ff @(posedge clk) begin
@@ -142,6 +159,7 @@ module rtr_port_rx_fifo
       read_gray <= '0;
       read_next <= PTR_W'(1);
       read_next_gray <= PTR_W'(1);
+      read_after_gray <= PTR_W'(3);
       head_valid <= 1'b0;
       head_vn <= '0;
       head_hops <= 1'b0;
@@ -151,6 +169,7 @@ module rtr_port_rx_fifo
       read_gray <= read_next_gray;
       read_next <= read_after;
       read_next_gray <= read_after ^ (read_after >> 1);
+      read_after_gray <= read_later ^ (read_later >> 1);
       head_valid <= (read_next_gray != write_gray_core);
       head_vn <= next_vn;
       head_hops <= next_hops;

@@ -67,6 +67,8 @@ module rtr_ring_pass
   logic [1:0]       read_pointer;
   logic [2:0]       queue_count;
   logic             queue_pop;
+  logic             queue_push;
+  logic             bypass;
   logic             unused_inject_fields;
 
   // ejection stage
@@ -144,7 +146,7 @@ module rtr_ring_pass
     logic         entry_clk;
     queue_entry_t entry_q;
 
-    assign entry_write = inj_valid && write_pointer == 2'(index);
+    assign entry_write = queue_push && write_pointer == 2'(index);
 
     rtr_clock_gate u_gate (
       .clk         (ring_clk),
@@ -161,8 +163,11 @@ module rtr_ring_pass
   end
 
   assign queue_head = queue_entry[read_pointer];
+  // a read that finds the queue empty and the slot free goes straight into the slot
   assign queue_pop = inject_allowed && !buffer_q.valid && queue_count != '0;
-  assign inj_free = queue_pop;
+  assign bypass = inject_allowed && !buffer_q.valid && queue_count == '0 && inj_valid;
+  assign queue_push = inj_valid && !bypass;
+  assign inj_free = queue_pop || bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,9 +175,9 @@ module rtr_ring_pass
       read_pointer <= '0;
       queue_count <= '0;
     end else begin
-      write_pointer <= write_pointer + {1'b0, inj_valid};
+      write_pointer <= write_pointer + {1'b0, queue_push};
       read_pointer <= read_pointer + {1'b0, queue_pop};
-      queue_count <= queue_count + {2'b0, inj_valid} - {2'b0, queue_pop};
+      queue_count <= queue_count + {2'b0, queue_push} - {2'b0, queue_pop};
     end
   end
 
@@ -188,6 +193,14 @@ module rtr_ring_pass
       inject_d.diverted = queue_head.diverted;
       inject_d.declined = 1'b0;
       inject_d.flit = queue_head.flit;
+    end else if (bypass) begin
+      inject_d.valid = 1'b1;
+      inject_d.outbound = 1'b1;
+      inject_d.port = queue_write.port;
+      inject_d.entry = '0;
+      inject_d.diverted = queue_write.diverted;
+      inject_d.declined = 1'b0;
+      inject_d.flit = queue_write.flit;
     end
   end
 
@@ -211,7 +224,7 @@ module rtr_ring_pass
 
   grant_needs_want: assert property (@(posedge clk) rst_n !== 1'b1 || !eject_grant || eject_want);
 
-  queue_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || !inj_valid || (queue_count != 3'(QUEUE_DEPTH)));
+  queue_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || !queue_push || (queue_count != 3'(QUEUE_DEPTH)));
 
   inject_to_own_side: assert property (@(posedge clk) rst_n !== 1'b1 || !inj_valid || (inj_slot.port[1] == DEST_Y));
 

@@ -125,20 +125,32 @@ module rtr_selector
     end
   end
 
-  // pick stage: one queue per vn for the next cycle, from counters that do not yet show this cycle's reads
-  pick_t [NUM_VNS-1:0] pick_next;
-  pick_t [NUM_VNS-1:0] pick_other;
-  pick_t [NUM_VNS-1:0] current;
-  logic  [NUM_VNS-1:0] won;
+  // pick stage: one queue per vn for the next cycle, from counters that do not yet show this cycle's reads.
+  // the queue offered now is left out, as it is read now or has missed its turn.
+  pick_t [NUM_VNS-1:0]                    current;
+  pick_t [NUM_VNS-1:0]                    current_next;
+  pick_t [NUM_VNS-1:0][NUM_CONSUMERS-1:0] pick;
+  logic  [NUM_CONSUMERS-1:0][NUM_VNS-1:0] offers;
+  logic  [NUM_VNS-1:0]                    won;
+  logic  [1:0]                            credit_ahead;
+
+  // injection room as it will stand next cycle: the entry freed now counts already, and an offer standing
+  // now for the pass is taken as granted. four credits carry line rate only on this short loop.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic standing;
+
+      standing = 1'b0;
+      for (int v = 0; v < NUM_VNS; v++) begin
+        standing |= current[v].valid && current[v].consumer[k];
+      end
+      credit_ahead[k] = inj_free[k] || inj_credit[k] >= 3'd2 || (credit_ok[k] && !standing);
+    end
+  end
 
   for (genvar v = 0; v < NUM_VNS; v++) begin : g_pick
     pick_t [NUM_QUEUES-1:0] offer;
-    logic  [NUM_QUEUES-1:0] eligible;
     logic  [NUM_QUEUES-1:0] upper;
-    logic  [NUM_QUEUES-1:0] first;
-    logic  [NUM_QUEUES-1:0] second;
-    pick_t                  first_pick;
-    pick_t                  second_pick;
 
     always_comb begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -151,14 +163,14 @@ module rtr_selector
 
         x_port = {1'b0, cand[v][q].port_x};
         y_port = {1'b1, cand[v][q].port_y};
-        x_ok = cand[v][q].opt_x && grant_ok[x_port] && credit_ok[1] &&
+        x_ok = cand[v][q].opt_x && grant_ok[x_port] && credit_ahead[1] &&
                (cand[v][q].need_two ? allow_two[x_port][cand[v][q].vn_out] : allow_one[x_port][cand[v][q].vn_out]);
-        y_ok = cand[v][q].opt_y && grant_ok[y_port] && credit_ok[0] &&
+        y_ok = cand[v][q].opt_y && grant_ok[y_port] && credit_ahead[0] &&
                (cand[v][q].need_two ? allow_two[y_port][cand[v][q].vn_out] : allow_one[y_port][cand[v][q].vn_out]);
         pick_y = y_ok && (!x_ok || y_more[cand[v][q].port_x][cand[v][q].port_y]);
         host_ok = cand[v][q].hostbound && host_room_ok[v / 2];
 
-        offer[q].valid = cand[v][q].valid;
+        offer[q].valid = cand[v][q].valid && !(current[v].valid && current[v].origin[q]);
         offer[q].origin = NUM_QUEUES'(1) << q;
         offer[q].consumer = {host_ok, x_ok && !pick_y, pick_y};
         offer[q].dest = pick_y ? y_port : x_port;
@@ -170,37 +182,32 @@ module rtr_selector
         offer[q].moved = cand[v][q].moved;
         offer[q].clear_divert = cand[v][q].clear_divert;
         offer[q].header = cand[v][q].header;
-        eligible[q] = cand[v][q].valid && (host_ok || x_ok || y_ok);
       end
     end
 
-    // round robin from the queue after the last winner
-    always_comb begin
+    // round robin from the queue after the last one read, one pick for each consumer
+    for (genvar k = 0; k < NUM_CONSUMERS; k++) begin : g_consumer
+      logic [NUM_QUEUES-1:0] eligible;
       logic [NUM_QUEUES-1:0] masked;
-      logic [NUM_QUEUES-1:0] rest;
+      logic [NUM_QUEUES-1:0] first;
 
-      masked = eligible & upper;
-      first = masked != '0 ? masked & (~masked + 1'b1) : eligible & (~eligible + 1'b1);
-
-      // the queue read this cycle is left out of the pick used after a win
-      rest = eligible & ~current[v].origin;
-      masked = rest & upper;
-      second = masked != '0 ? masked & (~masked + 1'b1) : rest & (~rest + 1'b1);
-
-      first_pick = '0;
-      second_pick = '0;
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (first[q]) begin
-          first_pick = first_pick | offer[q];
+      always_comb begin
+        for (int q = 0; q < NUM_QUEUES; q++) begin
+          eligible[q] = offer[q].valid && offer[q].consumer[k];
         end
-        if (second[q]) begin
-          second_pick = second_pick | offer[q];
+        masked = eligible & upper;
+        first = masked != '0 ? masked & (~masked + 1'b1) : eligible & (~eligible + 1'b1);
+        pick[v][k] = '0;
+        for (int q = 0; q < NUM_QUEUES; q++) begin
+          if (first[q]) begin
+            pick[v][k] = pick[v][k] | offer[q];
+          end
         end
+        pick[v][k].valid = eligible != '0;
+        pick[v][k].consumer = NUM_CONSUMERS'(1) << k;
+        offers[k][v] = eligible != '0;
       end
     end
-
-    assign pick_next[v] = first_pick;
-    assign pick_other[v] = second_pick;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -211,22 +218,60 @@ module rtr_selector
     end
   end
 
-  // the pick after a win leaves out the queue just read
+  // consumers to vns. each vn offers the consumer it prefers this cycle, or else the next one in turn that
+  // it has an offer for. the preferences rotate and differ between vns, so two vns seldom offer one consumer.
+  logic [NUM_VNS-1:0][NUM_CONSUMERS-1:0] prefer;
+  logic [NUM_CONSUMERS-1:0][NUM_VNS-1:0] offered;
+  logic [NUM_CONSUMERS-1:0][NUM_VNS-1:0] consumer_grant;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VNS; v++) begin
+      logic [NUM_CONSUMERS-1:0] has;
+      logic [NUM_CONSUMERS-1:0] next;
+      logic [NUM_CONSUMERS-1:0] last;
+
+      for (int k = 0; k < NUM_CONSUMERS; k++) begin
+        has[k] = offers[k][v];
+      end
+      next = {prefer[v][NUM_CONSUMERS-2:0], prefer[v][NUM_CONSUMERS-1]};
+      last = {next[NUM_CONSUMERS-2:0], next[NUM_CONSUMERS-1]};
+      for (int k = 0; k < NUM_CONSUMERS; k++) begin
+        offered[k][v] = has[k] && (prefer[v][k] || (next[k] && (has & prefer[v]) == '0) ||
+                                   (last[k] && (has & (prefer[v] | next)) == '0));
+      end
+      current_next[v] = '0;
+      for (int k = 0; k < NUM_CONSUMERS; k++) begin
+        if (offered[k][v]) begin
+          current_next[v] = current_next[v] | pick[v][k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < NUM_VNS; v++) begin
+      if (!rst_n) begin
+        prefer[v] <= NUM_CONSUMERS'(1) << (v % NUM_CONSUMERS);
+      end else begin
+        prefer[v] <= {prefer[v][NUM_CONSUMERS-2:0], prefer[v][NUM_CONSUMERS-1]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < NUM_VNS; v++) begin
       if (!rst_n) begin
         current[v].valid <= 1'b0;
       end else begin
-        current[v].valid <= won[v] ? pick_other[v].valid : pick_next[v].valid;
+        current[v].valid <= current_next[v].valid;
       end
-      current[v][$bits(pick_t)-2:0] <= won[v] ? pick_other[v][$bits(pick_t)-2:0] : pick_next[v][$bits(pick_t)-2:0];
+      current[v][$bits(pick_t)-2:0] <= current_next[v][$bits(pick_t)-2:0];
     end
   end
 
   // grant stage: exact counters, one vn per consumer. While the region is closed its registers hold, so
   // only what reaches the free-running counters and the outputs is qualified by the gate.
   logic [NUM_CONSUMERS-1:0][NUM_VNS-1:0] consumer_request;
-  logic [NUM_CONSUMERS-1:0][NUM_VNS-1:0] consumer_grant;
 
   always_comb begin
     for (int v = 0; v < NUM_VNS; v++) begin

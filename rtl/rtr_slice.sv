@@ -428,6 +428,7 @@ module rtr_slice
       ring_awake_out_q <= 1'b0;
       awake_hold_count <= '0;
       awake_run_count <= '0;
+      inject_allowed <= 1'b0;
     end else begin
       ring_awake_q <= port_ring_busy != '0 || stage_busy != '0 || queue_busy != '0 || reads_in_flight;
       ring_awake_out_q <= ring_awake_q;
@@ -441,13 +442,13 @@ module rtr_slice
       end else if (awake_run_count != 4'(AWAKE_HOLD)) begin
         awake_run_count <= awake_run_count + 4'd1;
       end
+      // the injection stages insert only once every ring region has seen ring-awake, as the partitions do.
+      // the flag is a register because the injection credit it frees reaches the selector's pick at once.
+      inject_allowed <= ring_awake_out_q && awake_run_count >= 4'(AWAKE_HOLD - 1);
     end
   end
 
   assign ring_awake_hold = ring_awake_q || awake_hold_count != '0;
-
-  // the injection stages insert only once every ring region has seen ring-awake, as the partitions do
-  assign inject_allowed = awake_run_count == 4'(AWAKE_HOLD);
 
   // ring region gate, also open for reads on their way to an injection queue and during reset
   assign ring_gate_d = !top_rst_n || ring_awake_hold || reads_in_flight || queue_busy != '0;
