@@ -6,7 +6,8 @@ function behind them is specified in ``doc/plan.rst``, which also states what a 
 which flits it loses.
 
 In the tables, "rx" and "tx" name the port's own ``rx_clk`` and ``tx_clk``, "core" is ``core_clk``, "cfg" is
-``cfg_clk`` and "async" marks an input that is synchronized inside. Every output is registered.
+``cfg_clk`` and "async" marks an input that is synchronized inside. Every output is registered, and a few are also
+ANDed with a synchronized reset, as stated below.
 
 Slice ports
 -----------
@@ -426,6 +427,11 @@ slot of ``rtr_pkg::slot_t`` (283 bits, see the ring in ``doc/plan.rst``).
      - scan
      - chain outputs, low in the RTL
 
+``rx_ready``, ``rx_up`` and ``rx_credit`` are ANDed with the receive side's synchronized reset, and ``tx_valid`` and
+``tx_sender_up`` with the transmit side's. Each side's reset also carries the core reset, so these outputs fall as soon
+as a reset of their side or a core reset is asserted. The first ``stage_grant`` pulse comes 5 cycles after the
+partition's synchronized core reset is released.
+
 A ring input passes through the station logic into the station register, whose output is the ring output, so every hop
 takes one core cycle. The pulse inputs (``allow_spend``, ``release_credit``, ``divert_clear``) are registered on the
 partition's ungated branch, so they are taken even while its regional gate is closed.
@@ -435,12 +441,12 @@ Link protocol
 
 A flit is transferred on a rising edge of the link clock at which valid and ready are both high. The sender keeps valid
 and the flit unchanged until the transfer. ``rx_ready`` is registered and does not depend on ``rx_valid``. It is low
-while ``rx_up`` is low and during a receive or core reset.
+while ``rx_up`` is low, and it falls as soon as a receive or core reset is asserted.
 
 Credits are counted per VN. The upstream transmitter starts with no credits and sends a flit of VN *v* only while it
 holds a credit of *v*. Each ``rx_credit[v]`` pulse returns one credit. Several VNs can pulse in one cycle, and one VN
-pulses at most once a cycle. Pulses come only while ``rx_up`` is high, and the first comes no earlier than the fourth
-``rx_clk`` cycle after ``rx_up`` rises. A transmitter holds no credits while its synchronized view of the downstream's
+pulses at most once a cycle. Pulses come only while ``rx_up`` is high, and the first comes in the fifth ``rx_clk``
+cycle of ``rx_up`` high at the earliest. A transmitter holds no credits while its synchronized view of the downstream's
 ``rx_up`` is low and ignores credit pulses then.
 
 The link comes up by the handshake in ``doc/plan.rst``. The receive side raises ``rx_up`` once the upstream's
@@ -450,10 +456,11 @@ is flushed, when ``rx_sender_up`` falls, the port is disabled or either side is 
 
 The transmit side is the mirror image. ``tx_sender_up`` is high while the transmit and core sides are out of reset and
 ``port_enable`` is high. A flit on ``tx_flit`` stays there with ``tx_valid`` high until ``tx_ready`` takes it, as long
-as ``tx_up`` is high. When ``tx_up`` falls the transmitter discards the flits it has not yet transferred from its
-transmit FIFO, and the flits it committed but had not yet written into that FIFO use the first credits of the next
-session (see Link handshake in ``doc/plan.rst``). An upstream that drives a slice's receive port follows the same
-rules.
+as ``tx_up`` is high. One cycle after its synchronized ``tx_up`` falls, the transmitter drops ``tx_valid`` and discards
+the flits it has not yet transferred from its transmit FIFO, together with up to 3 flits already booked for that FIFO.
+The other flits it had committed use the first credits of the next session (see Link handshake in ``doc/plan.rst``). A
+new session starts once the transmitter sees ``tx_up`` high and its transmit FIFO has drained, and credits that arrive
+before then are held and counted, not dropped. An upstream that drives a slice's receive port follows the same rules.
 
 ``rx_sender_up`` and ``tx_up`` are levels from another clock domain and are synchronized by two flops. A link is up
 when both ends agree, and either end can take it down.
@@ -466,8 +473,8 @@ Host protocol
 
 A transfer happens on a ``core_clk`` edge at which valid and ready are both high. The source keeps valid and its data
 until the transfer. The slice's readies are registered and never depend on valid in the same cycle. Host readies and
-valids are low during a core reset, and the input readies rise within three ``core_clk`` cycles after ``core_rst_n`` is
-released.
+valids are low from the first ``core_clk`` edge of a core reset, and the input readies rise within three ``core_clk``
+cycles after ``core_rst_n`` is released. The input readies do not depend on the host region's clock gate.
 
 An injected flit is ``{C_sideband, C_data}``, with sideband bit 13 (the class bit of the VN) replaced by the channel's
 class, 0 for ``host_in_req`` and 1 for ``host_in_rsp``. Bit 12 (escape) and every other field are kept. The host sets
@@ -492,12 +499,13 @@ channel holds one access at a time, so ``axi_awready`` and ``axi_wready`` stay l
 ``axi_bvalid`` handshake, and ``axi_arready`` stays low from its handshake until the ``axi_rvalid`` handshake. Write
 address and write data are taken in either order or together.
 
-A read returns the register's value at the edge of its address handshake, and ``axi_rvalid`` rises at that edge. A write
-takes effect at the edge that completes the later of its two handshakes, and ``axi_bvalid`` rises at that edge. A read
-whose address handshake falls on the same edge as a write to that register returns the value before the write.
+A read returns the register's value at the edge one ``cfg_clk`` cycle after its address handshake, and ``axi_rvalid``
+rises at that edge. A write takes effect at the edge one cycle after the later of its two handshakes, and
+``axi_bvalid`` rises at that edge. A read whose address handshake falls on the same edge as the later handshake of a
+write to that register returns the value before the write.
 
-Byte strobes apply to read-write registers. A write to a write-clear register clears it whatever its data and strobes.
-Reserved bits read 0 and ignore writes.
+Byte strobes apply to read-write registers. A write to a write-clear register with at least one strobe set clears it
+whatever its data. Reserved bits read 0 and ignore writes.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -515,7 +523,7 @@ Reserved bits read 0 and ignore writes.
      - ignored
      - OKAY
    * - write to a write-clear register
-     - cleared
+     - cleared if a strobe is set, otherwise ignored
      - OKAY
    * - read of an unmapped address
      - 0
@@ -526,10 +534,10 @@ Reserved bits read 0 and ignore writes.
 
 The configuration registers are in the ``cfg_clk`` domain and drive the core directly. Counters, the error log, status
 and credits are in the core domain and are sampled directly, because ``cfg_clk`` is synchronous at half rate. A clear
-reaches the core within one ``cfg_clk`` cycle, so a read after the write response no longer sees the cleared events.
-All ready and valid outputs of the port are low during a ``cfg_clk`` reset, and the readies rise within three
-``cfg_clk`` cycles after ``cfg_rst_n`` is released. A master that raises valid in the first cycle after the release
-keeps it until the handshake.
+reaches the core within one ``cfg_clk`` cycle, so a read after the write response no longer sees the cleared events. All
+ready and valid outputs of the port fall as soon as ``cfg_rst_n`` is asserted and stay low during the reset, and the
+readies rise within three ``cfg_clk`` cycles after ``cfg_rst_n`` is released. A master that raises valid in the first
+cycle after the release keeps it until the handshake.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -645,10 +653,12 @@ free, a test must accept either outcome.
    * - two releases of one input and VN
      - the release pulse
      - Cannot happen. A queue head advances by one entry a cycle at most.
-   * - a straight flit and the staging head
-     - the output register
-     - Round robin. Which goes first after reset is free. The straight flit keeps its 4-cycle bound because the FIFO is
-       read only once its slot is booked.
+   * - a straight flit and a staging flit
+     - one output register
+     - Round robin, and the turn passes only when both wanted the cycle. The straight flit has the first turn after
+       reset. The staging flit yields even in its turn while a ring-bound flit is one of the two receive FIFO entries
+       behind the straight head. The straight flit keeps its 4-cycle bound because the FIFO is read only once its slot
+       is booked.
    * - a direct ejection of one class at each pass
      - the class's ejection queue
      - Priority alternates between the passes every cycle. The loser is declined and goes to the turn buffer.

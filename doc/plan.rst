@@ -20,19 +20,20 @@ Levels
    * - Level
      - Module
      - Instances
-     - Estimated cells
+     - Cells at synthesis
    * - top
      - ``rtr_slice``
      - one
-     - 20,000 of its own, nearer 30,000 likely
+     - 60,325 of its own, partitions as black boxes
    * - port partition
      - ``rtr_port``
      - ``u_port_xpos``, ``u_port_xneg``, ``u_port_ypos``, ``u_port_yneg``
-     - 23,000 each
+     - 21,199 each
 
-The design is about 112,000 placed cells in all. A partition serves one direction of travel. For example
-``u_port_xpos`` receives flits that travel in +X from the -X neighbour and sends them on to the +X neighbour. Ports are
-numbered as follows, so that bit 1 of the index selects the Y dimension and bit 0 the negative direction.
+The slice synthesizes to 145,121 cells in all, against 112,000 in the first estimate (see Sizes and margins). A
+partition serves one direction of travel. For example ``u_port_xpos`` receives flits that travel in +X from the -X
+neighbour and sends them on to the +X neighbour. Ports are numbered as follows, so that bit 1 of the index selects the
+Y dimension and bit 0 the negative direction.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +50,7 @@ numbered as follows, so that bit 1 of the index selects the Y dimension and bit 
      - ``yneg``
 
 The host is not a port index and has signals of its own. The partition has one parameter, ``STAGING_DEPTH`` (2 to 6),
-whose default in the RTL is the project's value. The top never overrides it. The value is set after the first
-synthesis and is recorded in the README. Every figure below that depends on it names it.
+whose default in the RTL is 6. The top never overrides it. Every figure below that depends on it names it.
 
 Flit
 ----
@@ -116,8 +116,8 @@ register with the straight path.
      - 1 core cycle
    * - clock-domain synchronizer
      - 2 flops
-   * - first staging grant after the partition's core reset is released
-     - 4 core cycles, then one grant a cycle
+   * - first staging grant after the partition's synchronized core reset is released
+     - 5 core cycles, then one grant a cycle
 
 Receive FIFO
 ^^^^^^^^^^^^
@@ -165,10 +165,17 @@ FIFO of ``STAGING_DEPTH`` entries. The top sends a flit only against a staging g
 Output register and transmit FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The output register takes at most one flit a cycle, from the straight path or from the staging head. When both want
-the same cycle they alternate (round robin). A cycle is booked two cycles ahead and only when the transmit FIFO has room
-counting the flits already booked. Each staging entry freed by the output register sends one ``stage_grant`` pulse to
-the top.
+The output register takes at most one flit a cycle, from the straight path or from the staging head, and each cycle is
+booked two cycles ahead. The two sides take turns, and the turn passes only when both wanted the cycle, so a side that
+books a cycle alone keeps its turn. The straight path has the first turn after reset. In its own turn the staging head
+still yields while a ring-bound flit is one of the two receive FIFO entries behind the straight head. That flit frees a
+cycle for the staging head within two cycles, whereas a cycle taken from the straight head is lost to the route stage
+for good. Plain alternation held the workload to about 858 flits per 1,000 cycles.
+
+A cycle is booked only when the transmit FIFO has room, counting the flits booked or in the output register and not
+yet written. The room follows the read pointer as synchronized in this cycle, because one more cycle on that loop
+empties the FIFO at line rate. Each staging entry freed by the output register sends one ``stage_grant`` pulse to the
+top.
 
 The transmit FIFO holds 8 flits. It is written on the core clock with a clock gate per entry and read on ``tx_clk``
 with Gray pointers. The transmit output register (``tx_valid``, ``tx_flit``) is on ``tx_clk`` and is clock-gated by its
@@ -270,8 +277,9 @@ Injection stage
 
 Each pass has a 4-entry injection queue filled by turn-buffer reads for the ports on its side. The stage inserts the
 queue head into the slot arriving there when that slot is empty, as a valid outbound slot addressed to the destination
-port. The slot carries the diverted mark of a diverted flit that was not moved, so that its partition can retire it. A
-moved flit leaves without the mark, since its ``divert_clear`` pulse retires it.
+port. A read result that finds the queue empty and the slot free goes straight into the slot. The slot carries the
+diverted mark of a diverted flit that was not moved, so that its partition can retire it. A moved flit leaves without
+the mark, since its ``divert_clear`` pulse retires it.
 
 Turn buffers
 ^^^^^^^^^^^^
@@ -303,9 +311,9 @@ no new write. The entry becomes WRITTEN in the cycle the SRAM write happens, and
 routing bits, the diverted mark and a parity bit) is written with it.
 
 Each entry of the input queues is EMPTY, WRITTEN or SKIPPED. Each queue has a head pointer, which advances by at most
-one entry a cycle. A SKIPPED head advances and sends one ``release_credit`` pulse for its input and VN. A WRITTEN head advances
-when the selector reads it, with a ``release_credit`` pulse for an input queue or a freed host entry for the host queue. A
-queue's head is read only once its entry is WRITTEN.
+one entry a cycle. A SKIPPED head advances and sends one ``release_credit`` pulse for its input and VN. A WRITTEN head
+advances when the selector reads it, with a ``release_credit`` pulse for an input queue or a freed host entry for the
+host queue. A queue's head is read only once its entry is WRITTEN.
 
 Output selection
 ^^^^^^^^^^^^^^^^
@@ -336,10 +344,17 @@ A head's wanted output and its allowance need follow from its state, and the fir
      - 1
 
 Port *p* is eligible when the top holds a staging grant of *p*, enough allowance credits of *p* for the VN the flit
-leaves on, and room in the injection queue of *p*'s pass counting reads in flight. An adaptive head with two eligible
-outputs takes the one with more grants, and X on a tie. A selection spends one grant of *p* and one allowance credit of
-*p*, and sends an ``allow_spend`` pulse to *p* for the VN the flit leaves on. The order among eligible heads is the
-selector's choice, which is round robin.
+leaves on, and room in the injection queue of *p*'s pass. That room counts reads in flight and the entry freed in this
+cycle, because four entries carry line rate only on this short loop. An adaptive head with two eligible outputs takes
+the one with more grants, and X on a tie. A selection spends one grant of *p* and one allowance credit of *p*, and sends
+an ``allow_spend`` pulse to *p* for the VN the flit leaves on.
+
+A head is offered in the cycle before it is read. For each consumer, each VN picks one eligible head by round robin
+over its five queues, starting after the queue it read last, and it offers one of these picks for the next cycle. It
+offers its preferred consumer when it has a pick for it, and otherwise the next consumer in turn for which it has one.
+The preferences rotate every cycle and start differently for each VN, so two VNs seldom offer the same consumer. The
+queue on offer in the current cycle is left out, since it is read now or has missed its turn. Each consumer then takes
+one of the VNs that offer to it, by round robin, and checks the exact grant, allowance and injection counts as it does.
 
 Read pipeline
 ^^^^^^^^^^^^^
@@ -356,16 +371,18 @@ decoders, one per consumer after VN selection. The outgoing flit takes its data 
 VN from the selection (the escape VN of its class after a move) and its routing header from the control copy. An
 uncorrectable word leaves with type poisoned and that header, and returns the credit it used. A corrected error and an
 uncorrectable one are each counted, and the last uncorrectable one is logged with its VN, entry and syndrome. A parity
-error in the control copy drops the flit. Its head advances and returns its credit, and the error is counted.
+error in the control copy drops the flit. Its head advances and returns its credit, the error is counted, and a dropped
+flit with the diverted mark sends its ``divert_clear`` pulse.
 
 Host port
 ^^^^^^^^^
 
-Host injection has a channel per class, each with a two-entry input register. The register head is written into the
-host queue of its VN (entry 96 plus the host tail) when that queue has a free entry and the head wins the VN's write
-port. The injected flit's class bit is forced to the channel's class and its escape bit is kept. Host ejection has one
-four-entry queue per class, so a host that holds off requests still takes responses. The host must take responses
-within bounded time, and the router assumes nothing else of it.
+Host injection has a channel per class, each with a two-entry input register. The register head is written into the host
+queue of its VN (entry 96 plus the host tail) when that queue has a free entry and the head wins the VN's write port.
+The input registers are clocked on the ungated branch, so their readies follow their room alone and never wait for the
+host region's gate. The injected flit's class bit is forced to the channel's class and its escape bit is kept. Host
+ejection has one four-entry queue per class, so a host that holds off requests still takes responses. The host must take
+responses within bounded time, and the router assumes nothing else of it.
 
 The host side keeps, per class, ``free = 4 - occupancy - reserved``, where reserved counts turn-buffer reads selected
 for that class whose result has not landed. ``host_room_ok[c]`` is ``free`` of at least 2. The selector reads a
@@ -405,11 +422,11 @@ Link credits
 
 The upstream sends a flit of VN *v* only with a credit of *v*. The receiving partition keeps, per VN, ``held[v]`` (flits
 read from the receive FIFO whose credit is not yet returned) and ``owed[v]`` (credits to send). A straight decision and
-a ``release_credit[v]`` pulse from the top each return one credit, and both can fall in one cycle. Each return moves one count
-from ``held`` to ``owed``. A Gray-coded running count per VN advances by at most one step a core cycle while ``owed[v]``
-is not zero and the link is up, and crosses to ``rx_clk``. The receive side compares it with the count it has sent and
-pulses ``rx_credit[v]`` once an ``rx_clk`` cycle until they are equal. A return that falls in a busy cycle is kept in
-``owed[v]`` and goes out a cycle later.
+a ``release_credit[v]`` pulse from the top each return one credit, and both can fall in one cycle. Each return moves one
+count from ``held`` to ``owed``. A Gray-coded running count per VN advances by at most one step a core cycle while
+``owed[v]`` is not zero and the link is up, and crosses to ``rx_clk``. The receive side compares it with the count it
+has sent and pulses ``rx_credit[v]`` once an ``rx_clk`` cycle until they are equal. A return that falls in a busy cycle
+is kept in ``owed[v]`` and goes out a cycle later.
 
 A direct ejection returns no credit by itself. Its entry is marked SKIPPED, and the credit returns when the queue head
 passes the entry, so entries are always freed in queue order.
@@ -436,19 +453,20 @@ Staging grants
 ^^^^^^^^^^^^^^
 
 Staging grants are one pool per port, not per VN, so an idle VN parks no staging entry. After its reset the partition
-sends ``STAGING_DEPTH`` grants, one a cycle, starting 4 cycles after its reset release, so the top is surely out of
-reset. Then every freed staging entry sends one grant. The top's ``grant[p]`` and ``allowance[p][v]`` are clocked on the
-ungated branch, because the buffer region may be closed when the pulses arrive.
+sends ``STAGING_DEPTH`` grants, one a cycle, starting 5 cycles after the release of its synchronized core reset, so the
+top is surely out of reset. Then every freed staging entry sends one grant. The top's ``grant[p]`` and
+``allowance[p][v]`` are clocked on the ungated branch, because the buffer region may be closed when the pulses arrive.
 
 Adaptive-to-escape move
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 Each adaptive queue head counts the cycles in which it is WRITTEN and not selected. When the count reaches
 ``ADAPTIVE_TIMEOUT`` (reset value 64) the head is moved. The mark stays until the head leaves. A moved head leaves on
-the escape VN of its class by dimension order and needs the escape allowances of an entering flit. Flits never move
-from escape to adaptive. When a moved head carries the diverted mark, dimension order overrides its kept output, and
-the top sends a ``divert_clear`` pulse for its source and original VN as it leaves, so that the source partition clears
-its ``divert_out`` count. Each move is counted.
+the escape VN of its class by dimension order and needs the escape allowances of an entering flit. A host-bound head
+moves too, and is then ejected on the escape VN of its class. Flits never move from escape to adaptive. When a moved
+head carries the diverted mark, dimension order overrides its kept output, and the top sends a ``divert_clear`` pulse
+for its source and original VN as it leaves, so that the source partition clears its ``divert_out`` count. Each move is
+counted.
 
 Link handshake
 ^^^^^^^^^^^^^^
@@ -463,12 +481,12 @@ receiving partition brings the link up.
      - Outputs
      - Next
    * - DOWN
-     - ``rx_up`` low, write pointer and sent counts held at 0
-     - REQ when the core acknowledge (synchronized) is low, ``rx_sender_up`` (synchronized) is high, the port is enabled
-       and the receive side is out of reset
+     - ``rx_up`` low, sent counts at 0, write pointer cleared once the acknowledge (synchronized) is low
+     - REQ when the acknowledge is low, ``rx_sender_up`` (synchronized) is high, the port is enabled and the write
+       pointer has been at zero for 3 cycles
    * - REQ
      - request high
-     - UP when the acknowledge is high, DOWN when ``rx_sender_up`` falls
+     - UP when the acknowledge is high, DOWN when ``rx_sender_up`` falls or the port is disabled
    * - UP
      - ``rx_up`` high
      - DOWN when the acknowledge falls, ``rx_sender_up`` falls or the port is disabled
@@ -479,7 +497,7 @@ receiving partition brings the link up.
    * - State
      - Outputs
      - Next
-   * - WAIT (after core reset)
+   * - WAIT (after a core or receive reset)
      - acknowledge low
      - IDLE when the request (synchronized) is low
    * - IDLE
@@ -489,32 +507,40 @@ receiving partition brings the link up.
      - acknowledge high, credits returned
      - IDLE when the request falls
 
-A reset of the receive domain forces DOWN. The receive FIFO is flushed whenever the link goes down. Flits past the FIFO
-(route stage and beyond) are kept and delivered, and their credits are folded into the next initialization, since
-``owed[v]`` restarts at ``24 - held[v]``. Once up, the receiver returns one credit for every free entry.
+A reset of the receive domain or of the core forces DOWN. ``rx_ready``, ``rx_up`` and ``rx_credit`` are registers ANDed
+with the receive side's synchronized reset, which also carries the core reset, so they fall as soon as either reset is
+asserted. The write pointer is cleared only once the acknowledge is low, so that the core never sees it jump back to
+zero while it still reads. The receive FIFO is flushed whenever the link goes down. Flits past the FIFO (route stage and
+beyond) are kept and delivered, and their credits are folded into the next initialization, since ``owed[v]`` restarts
+at ``24 - held[v]``. Once up, the receiver returns one credit for every free entry.
 
-``rx_credit`` pulses are sent only while ``rx_up`` is high, and the first comes no earlier than the fourth ``rx_clk``
-cycle after ``rx_up`` rises. The transmitter ignores credits while its synchronized ``tx_up`` is low. The delay makes
+``rx_credit`` pulses are sent only while ``rx_up`` is high, and the first comes in the fifth ``rx_clk`` cycle of
+``rx_up`` high at the earliest. The transmitter ignores credits while its synchronized ``tx_up`` is low. The delay makes
 sure the transmitter's synchronizer has seen ``tx_up`` before the first credit can reach its counters.
 
 The transmitter drives ``tx_sender_up``, which is high when its transmit and core sides are out of reset and its port is
 enabled. It reaches the downstream receiver as ``rx_sender_up``, so a reset of the transmitter alone takes the link down
-and brings it back with fresh credits.
+and brings it back with fresh credits. ``tx_sender_up`` and ``tx_valid`` are registers ANDed with the transmit side's
+synchronized reset, so they fall as soon as a transmit or core reset is asserted.
 
 A transmitter's side of the link is down while its synchronized ``tx_up`` is low and during its transmit or core reset.
-Flits that it committed before the link went down must not reach the downstream outside the credits of the next
+One cycle after the synchronized ``tx_up`` falls, ``tx_valid`` drops and the transmit FIFO starts to drain. Flits that
+the transmitter committed before the link went down must not reach the downstream outside the credits of the next
 session, so the following rules apply while it is down.
 
 * The transmit side discards the flits in the transmit FIFO and the transmit output register. They are lost.
-* The partition's output register loads nothing, so committed flits wait in the partition.
+* Up to 3 flits booked before the core saw the link fall still load the output register and enter the transmit FIFO.
+  They are discarded there, and their commitment is released.
+* The output register books nothing more, so the other committed flits wait in the partition.
 * ``cnt[v]`` is held at minus the credits committed to flits not yet written into the transmit FIFO. These are booked
   straight flits, staging flits, flits on their way from the top and allowance credits the top still holds. They take
   the first credits of the next session.
 * ``given[v]`` is kept, because it mirrors the top's ``allowance[p][v]``. Only a core reset clears both.
 
-The core side counts the link as up only after the transmit side has seen ``tx_up`` high, so a flit written into the
-transmit FIFO in the new session is never discarded. After a core reset nothing is committed, and ``cnt[v]`` starts at
-zero.
+A new session starts only once the transmit side sees ``tx_up``, the core has stopped writing and the transmit FIFO is
+empty. Credits that arrive in that window are held and passed on when the core side comes up, not dropped. The core
+side counts the link as up only after the transmit side does, so a flit written into the transmit FIFO in the new
+session is never discarded. After a core reset nothing is committed, and ``cnt[v]`` starts at zero.
 
 Order
 ^^^^^
@@ -561,10 +587,11 @@ ready.
      - flits in port *P*'s receive FIFO, and flits that the upstream had not yet transferred from its transmit FIFO
    * - ``P_tx_rst_n``
      - The transmit FIFO of port *P* is flushed, and ``tx_valid`` and ``tx_sender_up`` fall. The downstream receiver
-       goes DOWN and flushes its receive FIFO. Flits committed to the port and not yet in the transmit FIFO wait and
-       use the first credits after release, when the link comes back up with the downstream's free entries as
-       credits.
-     - flits in port *P*'s transmit FIFO and output register, and those in the downstream's receive FIFO
+       goes DOWN and flushes its receive FIFO. Flits committed to the port and not yet booked for its output register
+       wait and use the first credits after release, when the link comes back up with the downstream's free entries
+       as credits.
+     - flits in port *P*'s transmit FIFO and transmit output register, up to 3 flits booked for it, and those in the
+       downstream's receive FIFO
 
 Clocks
 ------
@@ -608,10 +635,11 @@ queues). Taps are balanced to the far partitions, which therefore spend most of 
 clocks are balanced with the registers around the macros, to keep hold buffers off the wide data paths.
 
 An ungated branch at each tap clocks the reset and domain-crossing synchronizers, the link handshake, every credit,
-grant and allowance counter, the input registers of pulses from other blocks, the ring-awake logic and the gate's
-enable register. Registers that must see a pulse from another block while the region is closed are on this branch. The
-branch is delayed so that its registers arrive with the gated leaves of the region, within the 80 ps region skew, and
-only the gate itself sits at the tap. The gate enable is a register on the ungated branch beside the gate.
+grant and allowance counter, the input registers of pulses from other blocks, the host input registers, the ring-awake
+logic and the gate's enable register. Registers that must see a pulse from another block while the region is closed are
+on this branch. The branch is delayed so that its registers arrive with the gated leaves of the region, within the 80 ps
+region skew, and only the gate itself sits at the tap. The gate enable is a register on the ungated branch beside the
+gate.
 
 .. list-table:: Gate enables
    :header-rows: 1
@@ -626,7 +654,8 @@ only the gate itself sits at the tap. The gate enable is a register on the ungat
    * - buffer (top)
      - a queue not empty, a write register full, a read in flight, or ring-awake hold
    * - host (top)
-     - a host valid in, host registers or ejection queues not empty, or reads in flight for the host
+     - ring-awake hold, a host valid in, a host input register or ejection queue not empty, a host read selected or in
+       flight, or a direct ejection wanted
    * - each SRAM
      - an access to that macro in the cycle
 
@@ -644,10 +673,10 @@ every turn-buffer read in flight, and distributes it registered, so a partition 
 
 A partition loads a counter with 8 whenever ring-awake is high and counts it down otherwise. Its ring-awake hold is
 ring-awake or the counter not zero, and its gate stays open while the hold is high. The top's ring region uses the same
-hold. A station inserts only when ring-awake has been high for the last 8 consecutive cycles. The hold covers a flit
-inserted just as ring-awake falls, since it keeps every gate open longer than the collection and distribution delay. A
-turn-buffer read raises ring-awake from its selection on, so every gate is open before its result can be inserted. With
-ports quiet, ring-awake is low and every gate can close.
+hold. A station or a top injection stage inserts only when ring-awake has been high for the last 8 consecutive cycles.
+The hold covers a flit inserted just as ring-awake falls, since it keeps every gate open longer than the collection and
+distribution delay. A turn-buffer read raises ring-awake from its selection on, so every gate is open before its result
+can be inserted. With ports quiet, ring-awake is low and every gate can close.
 
 Scan
 ----
@@ -688,8 +717,8 @@ power sources.
 Sizes and margins
 -----------------
 
-Figures in this section are estimates from the kit's slow-corner tables and the cell estimates above. They are
-recomputed from the first synthesis and placement, whose records are kept in ``runs/``.
+Figures in this section are estimates from the kit's slow-corner tables, except those marked as synthesis figures,
+which come from synthesis at the slow corner. Records of placement are kept in ``runs/``.
 
 Outline
 ^^^^^^^
@@ -701,6 +730,9 @@ two VNs, and a VN's even and odd banks (2 x 33.25 um) with the logic strip betwe
 is about 225 um wide. Beside the 13,150 um2 of macros it leaves about 14,000 um2 for the top's 4,200 to 5,000 um2 of
 cells, enough at 52% with room for halos and the ring band's wiring. Four partitions, the central region and four
 channels give 4 x 86 + 225 + 4 x 12 = 617 um, or about 620 um.
+
+At its first synthesis the top's cells took 9,780 um2, about twice this estimate, and at 52% its centre is 308 um wide
+(``runs/slice_place.rst``), so this outline does not yet hold for the top.
 
 Line rate
 ^^^^^^^^^
@@ -725,10 +757,87 @@ A staging entry goes round a loop of sending the grant (1 cycle), transfer to th
 injection and ring hops (up to 4) and the wait for the output register (1 to 3), about 12 to 14 cycles. A port that
 sends a third of its line rate from the ring needs 8/27 = 0.296 flits a cycle through staging. By Little's law that
 keeps 3.6 to 4.1 entries in flight, and 1 or 2 more wait for the output register, so ``STAGING_DEPTH`` of 5 or 6 is
-expected. A depth of 4 carries at most 4/14 = 0.29 flits a cycle with a 14-cycle loop, just short. The depth is set
-after the first synthesis to bring the total nearest 112,000 cells, but never below the depth at which the workload
-still reaches line rate. If the total is still off, the planned size is corrected, and nothing is padded or cut. The
-depth also sets the partition's cell count and the top's ``grant[p]`` range (0 to 7 covers a depth of 6).
+expected. A depth of 4 carries at most 4/14 = 0.29 flits a cycle with a 14-cycle loop, just short. The depth also sets
+the partition's cell count and the top's ``grant[p]`` range (0 to 7 covers a depth of 6).
+
+The workload run (``test=workload``) gave these rates on its slowest port, in flits per 1,000 core cycles, with the
+testbench's seed (1) and over 64 seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGING_DEPTH``
+     - Seed 1
+     - Mean of 64 seeds
+     - Seeds below 888
+   * - 2
+     - 448.4
+     - 481.2
+     - not counted
+   * - 3
+     - 736.9
+     - 715.2
+     - not counted
+   * - 4
+     - 882.7
+     - 881.8
+     - not counted
+   * - 5
+     - 888.4
+     - 888.06
+     - 13 of 64
+   * - 6
+     - 888.4
+     - 888.19
+     - 6 of 64
+
+The smallest depth that reaches 888 with seed 1 is 5. The depth is 6, for margin over seeds, although 6 of 64 seeds
+still fall below 888 there.
+
+Cell count (synthesis figures)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The partition's counts at depths 2 and 4 come from an early sweep. The top is synthesized with the partitions as black
+boxes, so its count does not depend on the depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - ``STAGING_DEPTH``
+     - Cells
+   * - ``rtr_port``
+     - early sweep
+     - 2
+     - 19,272
+   * - ``rtr_port``
+     - early sweep
+     - 4
+     - 20,109
+   * - ``rtr_port``
+     - first
+     - 5
+     - 20,239
+   * - ``rtr_port``
+     - later
+     - 5
+     - 20,518
+   * - ``rtr_port``
+     - current
+     - 6
+     - 21,199
+   * - ``rtr_slice``
+     - first
+     -
+     - 58,782
+   * - ``rtr_slice``
+     - current
+     -
+     - 60,325
+
+With depth 6 the slice has 4 x 21,199 + 60,325 = 145,121 cells, against the 112,000 planned. The planned size is
+corrected to this figure, and nothing was padded or cut to meet the old one.
 
 Link credit count
 ^^^^^^^^^^^^^^^^^

@@ -1,7 +1,7 @@
 module rtr_port_staging
   import rtr_pkg::*;
 #(
-  parameter int STAGING_DEPTH = 5
+  parameter int STAGING_DEPTH = 6
 ) (
   input  logic                               clk,
   input  logic                               gated_clk,
