@@ -8,3 +8,12 @@ slice_vn_regions,rtr_slice,place,-922.8,-926863.4,39.7,142330,,15304.5
 slice_place,rtr_slice,place,32.9,0.0,-6.3,54369,,15053.0
 slice_place_resynthesized,rtr_slice,place,1.6,0.0,-6.2,56445,,15189.9
 slice_read_select,rtr_slice,place,12.2,0.0,-6.4,19077,,15291.5
+slice_stagger,rtr_slice,place,-4.6,-11.1,-6.5,3294,,15508.4
+slice_fence_registers_at_pins,rtr_slice,place,-35.9,-9071.3,-6.5,13981,,15623.9
+slice_fence_middle_and_pins,rtr_slice,place,7.4,0.0,-6.4,7619,,15222.1
+slice_fence_queue_control,rtr_slice,place,-80.7,-154.9,-6.4,3231,,14625.9
+slice_halo_4,rtr_slice,place,-20.6,-689.5,-6.5,1504,,15635.9
+slice_halo_6,rtr_slice,place,-43.0,-2389.5,-6.4,760,,15820.3
+slice_halo_8,rtr_slice,place,-42.6,-524.3,-6.4,207,,16137.6
+slice_old_floorplan_resynthesized,rtr_slice,place,-135.1,-5438.8,-6.4,14247,,15660.5
+slice_congestion,rtr_slice,place,-131.7,-78958.1,-6.4,2442,,16317.8

@@ -415,15 +415,38 @@ if {$level eq "rtr_slice"} {
       fault "the north channel over $port is [format %.2f $north] um, over 12"
     }
   }
+  # The height is fixed by the neighbouring blocks and the width by the
+  # starting utilization of the centre, which the floorplan stage checks, so
+  # the outline may be wider than about 5:1 but not narrower.
+  set height [um [$core dy]]
+  if {$height < 121.0 || $height > 123.0} {
+    fault "the core is [format %.2f $height] um high, not about 122"
+  }
   set aspect [expr {double([$die dx]) / [$die dy]}]
-  if {$aspect < 4.5 || $aspect > 5.5} {
-    fault "the outline is [format %.2f $aspect]:1, not about 5:1"
+  if {$aspect < 4.5} {
+    fault "the outline is [format %.2f $aspect]:1, narrower than about 5:1"
   }
 
   # the centre band
   set middle [um [expr {([$core yMin] + [$core yMax]) / 2}]]
   if {$upper_bottom - $lower_top < 10.0 || $lower_top > $middle || $upper_bottom < $middle} {
     fault "the band between the SRAM rows ([format %.2f $lower_top] to [format %.2f $upper_bottom] um) is not clear at mid height"
+  }
+
+  # No column of the centre has a data bank both above and below the band,
+  # because over a bank only M6 runs horizontally.
+  foreach upper {0 1} {
+    foreach lower {2 3} {
+      foreach upper_bank {even odd} {
+        foreach lower_bank {even odd} {
+          set upper_box [[dict get $srams $upper data $upper_bank] getBBox]
+          set lower_box [[dict get $srams $lower data $lower_bank] getBBox]
+          if {[$upper_box xMin] < [$lower_box xMax] && [$lower_box xMin] < [$upper_box xMax]} {
+            fault "the $upper_bank data bank of VN $upper and the $lower_bank data bank of VN $lower share a column"
+          }
+        }
+      }
+    }
   }
 
   # Banks of one VN face each other across their strip, and each side bank

@@ -32,10 +32,14 @@ lassign [size_um [dict get $srams 0 side even]] side_width side_height
 
 # centre width
 # The first pass takes each SRAM column out whole with its halos. The second
-# corrects the width by the row area that the first one measured, since the
-# middle of the centre has rows over its whole height.
+# corrects the width by the row area that the first one measured.
 set utilization 0.52
-set halo_x 2.16
+# Every M4 track along a bank's pin edge carries a pin, and the wires that
+# cross over a bank come down beside it. With halos of 2.16 um the cells
+# next to the banks left those wires no room, and the global route
+# overflowed along the bank edges, so the rows keep 6.48 um from a macro's
+# sides. The utilization rule gives the lost rows back in width.
+set halo_x 6.48
 set halo_y 1.08
 set core_height [expr {$slice_rows * $row_height}]
 set cell_area [expr {[standard_cell_area] + [scan_area_growth]}]
@@ -91,27 +95,44 @@ foreach pass {estimate final} {
     -core_area [list $margin_x $margin_y $core_right [expr {$margin_y + $core_height}]]
 
   # turn buffers
-  # Each VN owns one quarter of the centre: VN 0 and 1 above the band, 2
-  # and 3 below it. The even data bank is mirrored and the odd one is not,
-  # so that their pins face each other across the VN's logic strip, and each
-  # side bank stands on the outer end of its data bank with its pins on the
-  # same line. The rows left between the two halves carry both ring passes.
-  # Each strip holds the logic of two VNs, which is about as much as the
-  # host, register and read logic in the middle of the centre, so the width
-  # left by the macros is split equally between the three.
-  set strip [expr {($center_right - $center_left - 4 * $data_width) / 3.0}]
+  # VN 0 and 1 stand above the band at the two ends of the centre, and VN 2
+  # and 3 below it, back to back in the middle. The even data bank is
+  # mirrored and the odd one is not, so that their pins face each other
+  # across the VN's logic strip, and each side bank stands on the outer end
+  # of its data bank with its pins on the same line. The rows left between
+  # the two halves carry both ring passes.
+  # The halves are staggered so that no column of the centre has a bank
+  # both above and below the band. Over a bank only M6 runs horizontally,
+  # and two banks in one column left too few tracks for the read and write
+  # buses between the strips and the middle. The strip is taken halfway
+  # between the narrowest that keeps a lower even bank and its halo clear
+  # of the upper odd bank and the widest that keeps a lower odd bank under
+  # the upper middle.
+  set half [expr {($center_right - $center_left) / 2.0}]
+  set narrowest [expr {($half - 2 * $data_width) / 2.0}]
+  set widest [expr {$half - $halo_x - 3 * $data_width}]
+  if {$narrowest > $widest} {
+    error "a centre of [expr {2 * $half}] um is too narrow to stagger the banks"
+  }
+  set strip [expr {($narrowest + $widest) / 2.0}]
+  set middle_x [expr {$center_left + $half}]
   set core_top [expr {$margin_y + $core_height}]
   set lower_side_y $margin_y
   set lower_data_y [on_rows [expr {$lower_side_y + $side_height}] up]
   set upper_side_y [on_rows [expr {$core_top - $side_height}] down]
   set upper_data_y [on_rows [expr {$upper_side_y - $data_height}] down]
-  set left_even_x $center_left
-  set left_odd_x [on_sites [expr {$left_even_x + $data_width + $strip}] up]
-  set right_odd_x [on_sites [expr {$center_right - $data_width}] down]
-  set right_even_x [on_sites [expr {$right_odd_x - $strip - $data_width}] down]
-  foreach {vn even_x odd_x half} [list 0 $left_even_x $left_odd_x upper 1 $right_even_x $right_odd_x upper \
-                                      2 $left_even_x $left_odd_x lower 3 $right_even_x $right_odd_x lower] {
-    if {$half eq "upper"} {
+  set vn0_even_x $center_left
+  set vn0_odd_x [on_sites [expr {$vn0_even_x + $data_width + $strip}] up]
+  set vn1_odd_x [on_sites [expr {$center_right - $data_width}] down]
+  set vn1_even_x [on_sites [expr {$vn1_odd_x - $strip - $data_width}] down]
+  set vn2_odd_x [on_sites [expr {$middle_x - $halo_x - $data_width}] down]
+  set vn2_even_x [on_sites [expr {$vn2_odd_x - $strip - $data_width}] down]
+  set vn3_even_x [on_sites [expr {$middle_x + $halo_x}] up]
+  set vn3_odd_x [on_sites [expr {$vn3_even_x + $data_width + $strip}] up]
+  foreach {vn half_name} {0 upper 1 upper 2 lower 3 lower} {
+    set even_x [set vn${vn}_even_x]
+    set odd_x [set vn${vn}_odd_x]
+    if {$half_name eq "upper"} {
       set data_y $upper_data_y
       set side_y $upper_side_y
       set even_orientation MY
@@ -190,7 +211,9 @@ foreach port [dict keys $partitions] {
 # The core clock enters mid north edge. A port that joins only one
 # partition (its scan chains) stands on the north edge over it, and the
 # host, register, reset and common scan pins take the north edge of the
-# centre.
+# upper middle, between the inner banks of VN 0 and 1. Spread over the
+# whole centre, the host pins drew the host queues into the strip of VN 0
+# and 2, and with them the write registers of VN 1 and 3.
 set middle [on_track M5 [expr {($center_left + $center_right) / 2.0}]]
 place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] -force_to_die_boundary
 set center_pins {}
@@ -210,7 +233,8 @@ foreach name [unplaced_ports] {
     lappend center_pins $name
   }
 }
-set_io_pin_constraint -pin_names $center_pins -region top:[format %.3f $center_left]-[format %.3f $center_right]
+set upper_middle_left [expr {$vn0_odd_x + $data_width}]
+set_io_pin_constraint -pin_names $center_pins -region top:[format %.3f $upper_middle_left]-[format %.3f $vn1_even_x]
 dict for {owner pins} $partition_pins {
   set box [[$block findInst $owner] getBBox]
   set_io_pin_constraint -pin_names $pins -region top:[format %.3f [expr {double([$box xMin]) / $dbu}]]-[format %.3f [expr {double([$box xMax]) / $dbu}]]
