@@ -26,6 +26,7 @@
     "rtl/rtr_rr_arbiter.sv",
     "rtl/rtr_secded_dec.sv",
     "rtl/rtr_secded_enc.sv",
+    "rtl/rtr_secded_syndrome.sv",
     "rtl/rtr_selector.sv",
     "rtl/rtr_slice.sv",
     "rtl/rtr_sram_64x256.sv",

@@ -91,11 +91,12 @@ module rtr_read_pipe
 
     assign word[k] = picked;
 
+    assign syndrome = word[k][WORD_W-1:FLIT_W];
+
     rtr_secded_dec u_decoder (
       .data         (word[k][FLIT_W-1:0]),
-      .check        (word[k][WORD_W-1:FLIT_W]),
-      .corrected    (fixed),
       .syndrome     (syndrome),
+      .corrected    (fixed),
       .single_error (single_error),
       .double_error (double_error)
     );

@@ -2,9 +2,8 @@ module rtr_secded_dec
   import rtr_secded_pkg::*;
 (
   input  logic [DATA_W-1:0]  data,
-  input  logic [CHECK_W-1:0] check,
+  input  logic [CHECK_W-1:0] syndrome,
   output logic [DATA_W-1:0]  corrected,
-  output logic [CHECK_W-1:0] syndrome,
   output logic               single_error,
   output logic               double_error
 );
@@ -12,12 +11,6 @@ module rtr_secded_dec
   logic [31:0]       low_hit;
   logic [31:0]       high_hit;
   logic [DATA_W-1:0] flip;
-
-  always_comb begin
-    for (int row = 0; row < CHECK_W; row++) begin
-      syndrome[row] = check[row] ^ (^(data & ROW[row]));
-    end
-  end
 
   // each half of the syndrome decoded once for all columns
   always_comb begin

@@ -270,8 +270,20 @@ module rtr_turn_buffer
     .gated_clk   (capture_clk)
   );
 
+  // the syndrome is computed in the strip, beside the bank select, so that the consumers only correct
+  logic [FLIT_W-1:0] bank_flit;
+  logic [ECC_W-1:0]  bank_syndrome;
+
+  assign bank_flit = {bank_side[captured_bank][15:0], bank_data[captured_bank]};
+
+  rtr_secded_syndrome u_syndrome (
+    .data     (bank_flit),
+    .check    (bank_side[captured_bank][25:16]),
+    .syndrome (bank_syndrome)
+  );
+
   always_ff @(posedge capture_clk) begin
-    read_word <= {bank_side[captured_bank][25:0], bank_data[captured_bank]};
+    read_word <= {bank_syndrome, bank_flit};
   end
 
   // queues, status and header copies
