@@ -17,3 +17,5 @@ slice_halo_6,rtr_slice,place,-43.0,-2389.5,-6.4,760,,15820.3
 slice_halo_8,rtr_slice,place,-42.6,-524.3,-6.4,207,,16137.6
 slice_old_floorplan_resynthesized,rtr_slice,place,-135.1,-5438.8,-6.4,14247,,15660.5
 slice_congestion,rtr_slice,place,-131.7,-78958.1,-6.4,2442,,16317.8
+slice_syndrome_in_strip,rtr_slice,place,-9.8,-161.2,-6.4,615,,15701.1
+port_depth6,rtr_port,place,36.6,0.0,37.9,,,5472.3
