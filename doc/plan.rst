@@ -363,8 +363,9 @@ A read takes 4 cycles from selection.
 
 #. The selection is registered.
 #. The SRAM is accessed.
-#. The even or odd bank of the VN is selected in its logic strip and registered, one word per VN.
-#. Each consumer selects its VN's word, and syndrome, correction and a register follow.
+#. The even or odd bank of the VN is selected in its logic strip, its syndrome is computed, and word and syndrome are
+   registered, one of each per VN.
+#. Each consumer selects its VN's word and syndrome, and correction and a register follow.
 
 The result then enters the injection queue of the pass or the host ejection queue of the class. There are three
 decoders, one per consumer after VN selection. The outgoing flit takes its data and type from the corrected word, its
@@ -707,8 +708,11 @@ The central region, about 225 um wide, holds the 16 SRAMs, the ring stages, the 
 register block. The ``core_clk`` entry and the host and AXI pins are on its north edge. SRAM pins are all on one side
 edge (M4), so each macro faces its turn-buffer logic. The odd bank of each VN mirrors the even bank across a common
 logic strip, and each 64x28 bank sits beside its data bank. The two ring passes cross the region in a horizontal band at
-mid height that no macro blocks. Macros sit on the placement grid with halos that keep every row beside them at least
-14 um long or empty, because shorter rows get no tap cells.
+mid height that no macro blocks. VN 0 and VN 1 stand at the two ends of the region above the band, and VN 2 and VN 3
+back to back in its middle below it, so that no column holds a bank both above and below the band: over a bank only M6
+runs horizontally, and two such columns overflowed the global route (``runs/slice_congestion.rst``). The host and
+register pins are held to the middle of the north edge. Macros sit on the placement grid with halos of 6.48 um, which
+keep every row beside them at least 14 um long or empty, because shorter rows get no tap cells.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. A partition's supply pins are
 M6 straps, which the top reaches from M7. Power enters at M9 bumps, whose positions the top flow names as sign-off's
@@ -899,10 +903,11 @@ SRAM read and check
 ^^^^^^^^^^^^^^^^^^^
 
 A read has a full cycle for the 218 ps access, plus 10% derate on the typical-only macro model, and the wire to the
-VN's output register in its strip. The VN selection, the wire from the strip to the consumer, the syndrome (an XOR tree
-about nine levels deep) and the correction fit one cycle from that register. Selecting the bank once per VN keeps one
-284-bit bus per VN leaving its strip, where a selection per consumer crossed three times as many nets over the inner
-banks (runs/slice_read_select.rst).
+VN's output register in its strip, and the syndrome (an XOR tree about nine levels deep) fits in the same cycle. The VN
+selection, the wire from the strip to the consumer and the correction fit one cycle from that register. Selecting the
+bank once per VN keeps one 282-bit bus per VN leaving its strip, where a selection per consumer crossed three times as
+many nets over the inner banks (runs/slice_read_select.rst). With the syndrome computed at the consumer, the wire from
+the strip and the XOR tree together missed the clock by 131.7 ps at placement (runs/slice_syndrome_in_strip.rst).
 
 IR drop
 ^^^^^^^
