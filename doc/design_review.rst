@@ -88,7 +88,7 @@ planned does not exist yet or has not been run.
        selection, each write source has one encoder, and the SRAM clock is balanced to cut hold buffers. The planned
        size is corrected from the first synthesis if the top stays above its estimate.
      - ``runs/port_place.rst`` and ``runs/slice_place.rst``. The top came to 58,782 cells at first synthesis and
-       needs a centre 308 um wide at 52%, so the outline does not hold yet. The planned size is corrected to 145,121
+       needs a centre 308 um wide at 52%, so the outline does not hold yet. The planned size is corrected to 144,761
        cells.
    * - 10
      - The ungated branch at each tap clocks its registers 110 to 170 ps before the gated leaves, which breaks the

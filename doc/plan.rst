@@ -24,13 +24,13 @@ Levels
    * - top
      - ``rtr_slice``
      - one
-     - 60,325 of its own, partitions as black boxes
+     - 59,965 of its own, partitions as black boxes
    * - port partition
      - ``rtr_port``
      - ``u_port_xpos``, ``u_port_xneg``, ``u_port_ypos``, ``u_port_yneg``
      - 21,199 each
 
-The slice synthesizes to 145,121 cells in all, against 112,000 in the first estimate (see Sizes and margins). A
+The slice synthesizes to 144,761 cells in all, against 112,000 in the first estimate (see Sizes and margins). A
 partition serves one direction of travel. For example ``u_port_xpos`` receives flits that travel in +X from the -X
 neighbour and sends them on to the +X neighbour. Ports are numbered as follows, so that bit 1 of the index selects the
 Y dimension and bit 0 the negative direction.
@@ -838,9 +838,9 @@ boxes, so its count does not depend on the depth.
    * - ``rtr_slice``
      - current
      -
-     - 60,325
+     - 59,965
 
-With depth 6 the slice has 4 x 21,199 + 60,325 = 145,121 cells, against the 112,000 planned. The planned size is
+With depth 6 the slice has 4 x 21,199 + 59,965 = 144,761 cells, against the 112,000 planned. The planned size is
 corrected to this figure, and nothing was padded or cut to meet the old one.
 
 Link credit count
