@@ -54,10 +54,11 @@ module rtr_port_rx_link
         request_next = 1'b1;
       end
     end else if (!up) begin
-      if (!sender_up_rx || !enable_rx) begin
-        request_next = 1'b0;
-      end else if (ack_rx) begin
+      // a request is withdrawn only after its acknowledge, so the core always sees a full handshake
+      if (ack_rx && sender_up_rx && enable_rx) begin
         up_next = 1'b1;
+      end else if (ack_rx) begin
+        request_next = 1'b0;
       end
     end else if (!ack_rx || !sender_up_rx || !enable_rx) begin
       request_next = 1'b0;
