@@ -40,7 +40,7 @@ planned does not exist yet or has not been run.
      - Output contention holds the FIFO read and never diverts. A flit diverted for lack of credit keeps its output,
        and later straight flits of its VN follow it onto the ring until it has left. The source assigns turn-buffer
        entries. Direct ejection waits for earlier host-bound flits of its input and VN.
-     - order check in every testbench run, ``test=skip``. ``make model`` (pipeline model, order) is planned.
+     - order check in every testbench run, ``test=skip``. ``make model`` (pipeline model, order) passes.
    * - 4
      - A quiet partition closes its gate while other ports run. A flit that must pass its ring stations is lost, or a
        held one is duplicated.
@@ -54,8 +54,7 @@ planned does not exist yet or has not been run.
      - serious
      - The ejected flit's entry is marked SKIPPED, and the credit returns when the queue head passes it (see row 12,
        which replaced the plan's first fix of a counted release bus).
-     - credit balance at the end of every testbench run, ``test=skip``. ``make model`` (pipeline model) is
-       planned.
+     - credit balance at the end of every testbench run, ``test=skip``. ``make model`` (pipeline model) passes.
    * - 6
      - A double error in the header bits of a turn-buffer word sends the flit on with a wrong VN or hop count. It
        overruns another VN's queue downstream, skews the credits for good, and can turn an escape flit against
@@ -72,8 +71,7 @@ planned does not exist yet or has not been run.
      - Credits are initialized by the receiver with the ``rx_up`` and ``tx_up`` handshake. A transmitter's counters
        are zero after its own reset and while ``tx_up`` is low. Counts cross as Gray-coded running counts. The
        specification lists the flits each reset loses.
-     - ``test=reset_core``, ``test=reset_rx``, ``test=reset_tx``, and the cfg reset in ``test=axi``. ``make model``
-       (link credit model) is planned.
+     - ``test=reset_core``, ``test=reset_rx``, ``test=reset_tx``, and the cfg reset in ``test=axi``. ``make model`` (link credit model) passes.
    * - 8
      - One ejection queue serves both classes. A host that holds off requests lets requests fill it, and a response
        that the host waits for can never leave.
@@ -112,7 +110,7 @@ planned does not exist yet or has not been run.
      - serious
      - The ejection stage marks the entry SKIPPED. The head steps over it and returns the credit then, so entries
        are freed in queue order.
-     - ``test=skip``. ``make model`` (pipeline model) is planned.
+     - ``test=skip``. ``make model`` (pipeline model) passes.
    * - 13
      - Two hosts send requests to each other and each stops taking requests while it has a response to send. Requests
        fill the single two-entry input register, and the responses behind them can never enter.
@@ -125,23 +123,20 @@ planned does not exist yet or has not been run.
      - serious
      - The transmitter drives ``tx_sender_up`` to the receiver's ``rx_sender_up``. When it falls the receiver drops
        ``rx_up`` and flushes, and when it rises the receiver returns its credits again.
-     - ``test=reset_tx``, including a transmitter reset on an idle link that holds every credit. ``make model``
-       (link credit model) is planned.
+     - ``test=reset_tx``, including a transmitter reset on an idle link that holds every credit. ``make model`` (link credit model) passes.
    * - 15
      - A straight return and a release of one input and VN in one cycle step the Gray-coded credit count by two. An
        ``rx_clk`` edge between the two bit changes reads a wrong count, and the receive side sends false credits.
      - serious
      - Returns collect in a pending count, and the Gray count steps at most once a core cycle.
-     - check in every testbench run that no upstream holds more than 24 credits of a VN. ``make model`` (link credit
-       model) is planned.
+     - check in every testbench run that no upstream holds more than 24 credits of a VN. ``make model`` (link credit model) passes.
    * - 16
      - A station inserts a flit just as ring-awake falls. The low value reaches a gate later and closes a region for a
        cycle while the flit moves into it, and the flit and its credit are lost.
      - serious
      - Every ring region's gate stays open 8 cycles after ring-awake falls, longer than its collection and
        distribution. A station inserts only after ring-awake has been high for 8 consecutive cycles.
-     - ``test=gates``, with turning flits at every offset from the last ring activity. ``make model`` (pipeline
-       model) is planned.
+     - ``test=gates``, with turning flits at every offset from the last ring activity. ``make model`` (pipeline model) passes.
    * - 17
      - A diverted adaptive flit times out into escape. If it keeps its output it turns from Y to X on escape and can
        close a deadlock cycle. If it leaves by dimension order, its source partition waits for it forever and diverts
@@ -149,7 +144,7 @@ planned does not exist yet or has not been run.
      - serious
      - Dimension order overrides the kept output on a move, and the top sends a ``divert_clear`` pulse with the
        original VN to the source partition, which retires the flit.
-     - ``test=divert``, ``test=starve``. ``make model`` (pipeline model) is planned.
+     - ``test=divert``, ``test=starve``. ``make model`` (pipeline model) passes.
    * - 18
      - Router A sends VN 0 to router B at line rate, and B's receive domain is reset. Flits that A had already
        committed wait in its transmit FIFO and staging queue, and the top may hold allowance credits for the port. B
@@ -160,7 +155,7 @@ planned does not exist yet or has not been run.
        uncommitted credits are held at minus the credits committed to flits not yet in the transmit FIFO, so those
        flits take the first credits of the next session. The core side counts the link as up only after the transmit
        side does.
-     - ``test=reset_rx``, ``test=reset_tx``. ``make model`` (link credit model) is planned.
+     - ``test=reset_rx``, ``test=reset_tx``. ``make model`` (link credit model) passes.
    * - 19
      - The receive side raises ``rx_up`` and sends its first credit in the same cycle. The transmitter's synchronizer
        sees the credit before ``tx_up``, drops it, and the link is left one credit short for good.
@@ -168,7 +163,7 @@ planned does not exist yet or has not been run.
      - ``rx_credit`` pulses only while ``rx_up`` is high, the first no earlier than the fourth ``rx_clk`` cycle after
        it rises. The transmitter ignores credits while its synchronized ``tx_up`` is low.
      - check in every testbench run that ``rx_credit`` never pulses in the first three cycles of ``rx_up``,
-       ``test=reset_rx``. ``make model`` (link credit model) is planned.
+       ``test=reset_rx``. ``make model`` (link credit model) passes.
    * - 20
      - The transmitter clears its set-aside credits when its link goes down, while the top keeps its allowance. The
        top's next spend underflows the partition's count, and new allowances overflow the top's counter.
@@ -182,7 +177,7 @@ planned does not exist yet or has not been run.
        decrements the adaptive one.
      - serious
      - A moved flit leaves the top without the diverted mark, and its ``divert_clear`` pulse alone retires it.
-     - ``test=divert``. ``make model`` (pipeline model) is planned.
+     - ``test=divert``. ``make model`` (pipeline model) passes.
    * - 22
      - A host that refuses requests holds host-bound adaptive heads in the turn buffer. The RTL left host-bound heads
        out of the timeout, so they stayed on the adaptive VN for good and ``MOVES`` missed them (no move after about

@@ -553,6 +553,32 @@ flit of its input and VN waits in the turn buffer. The same holds from one input
 channel and VN to each output. A flit that moves to escape is exempt, because straight flits of its old VN may overtake
 it once its ``divert_clear`` pulse has retired it.
 
+Protocol models
+---------------
+
+Two Murphi models (``make model``, ``model/README.rst``) check the rules above at the smallest size at which requests
+collide. The link model holds one link with two VNs and two credits over four clock domains in any interleaving, with
+resets of each domain alone. The pipeline model runs the ring, turn buffers and staging of two ports cycle by cycle with
+at most two flits inside. Both pass, and each was seen to fail on a seeded fault (two Gray steps in one cycle, no
+skip mark, no ``pending_host`` check, no diversion rule, a credit returned at direct ejection).
+
+Writing them settled these rules, which the sections above state:
+
+- The first credit pulse comes some cycles after ``rx_up`` rises, or an upstream that has not yet seen ``tx_up`` drops
+  it and the link comes up with no credit.
+- A core reset and a receive reset each reset the receive link logic on both sides, or a stale acknowledge restarts
+  the handshake and false credits follow.
+- A request is withdrawn only after its acknowledge. Leaving REQ when the sender-up signal falls broke the four-phase
+  handshake in the model; the RTL was changed to match.
+- The receive write pointer is cleared only once the acknowledge is low, so the core never reads a flushed entry.
+- The host gate opens on the ring-awake hold, and the ring gate on reads in flight and non-empty injection queues, or a
+  flit lands in a closed region. A hold of 2 cycles lost a flit, and 3 did not; the design uses 8.
+- A moved diverted flit loses its mark and sends ``divert_clear`` when selected, so it is retired once.
+- ``divert_out`` can exceed the 24 link credits, since it counts diverted flits up to the output register.
+
+The models leave out PHY latency, port enables, the allowance split, the FIFO depths, host injection, the ring hold, SEC-DED
+and the response class, and cannot reach a held write register meeting a new write, which needs three flits inside.
+
 Resets
 ------
 
