@@ -53,9 +53,10 @@ module rtr_link_sink #(
     end
 
     // receive side handshake, down while the transmitter is down and fresh credits when it comes up
-    if (!judge || !sender) begin
+    // a downstream receiver reset drops tx_up, keeping the entries past its receive FIFO
+    if (!judge || !sender || down_reset[PORT]) begin
       if (up)
-        note($sformatf("%s tx_sender_up fell, link down", port_name(PORT)));
+        note($sformatf("%s %s, link down", port_name(PORT), sender ? "downstream receiver reset" : "tx_sender_up fell"));
       up = 1'b0;
     end else if (!up) begin
       up = 1'b1;

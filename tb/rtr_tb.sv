@@ -804,6 +804,65 @@ module rtr_tb;
     cycles(400);
   endtask
 
+  // a downstream receiver reset while straight and turning flits wait for the port behind a slow link. only the
+  // transmit FIFO, the transmit output register and up to 3 flits booked as the link fell may be lost.
+  task automatic reset_downstream(int port, int length);
+    int unsigned waiting[$];
+    int turn_src;
+    int lost;
+    int left;
+    int quiet;
+    int allowed;
+
+    turn_src = (port < 2) ? 2 + port : port - 2;
+    tx_stall[port] = 14;
+    gen_mix[port] = MIX_STRAIGHT;
+    gen_vns[port] = 4'hf;
+    gen_gap[port] = 0;
+    gen_left[port] = 48;
+    gen_on[port] = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      link_directed[turn_src].push_back(turn_flit(turn_src, port, 2'd2 * 2'(i % 2)));
+      host_directed[i % 2].push_back(host_flit(port, 2'(2 * (i % 2)), 1'b0));
+    end
+    cycles(250);
+
+    foreach (outstanding[id])
+      if (records[id].route.outputs[port] && !records[id].may_lose)
+        waiting.push_back(id);
+    note($sformatf("%s downstream receiver reset for %0d cycles, %0d flits waiting for the port", port_name(port),
+                   length, waiting.size()));
+    down_reset[port] = 1'b1;
+    foreach (waiting[i])
+      excuse(waiting[i]);
+    cycles(length);
+    tx_stall[port] = 0;
+    down_reset[port] = 1'b0;
+    wait_link_back(port, 600);
+    wait_delivered(2000);
+    gen_on[port] = 1'b0;
+
+    // excused flits are not counted as pending, so wait until none has left for a while
+    quiet = 0;
+    lost = waiting.size();
+    while (quiet < 300) begin
+      cycles(1);
+      left = 0;
+      foreach (waiting[i])
+        if (!records[waiting[i]].delivered)
+          left += 1;
+      quiet = (left == lost) ? quiet + 1 : 0;
+      lost = left;
+    end
+    allowed = TX_FIFO_DEPTH + 1 + 3;
+    if (lost > allowed)
+      error("reset", $sformatf("%s lost %0d of %0d waiting flits across a downstream receiver reset, at most %0d may be lost",
+                               port_name(port), lost, waiting.size(), allowed));
+    else
+      note($sformatf("%s lost %0d of %0d waiting flits across the downstream receiver reset", port_name(port), lost,
+                     waiting.size()));
+  endtask
+
   // each transmit side alone in traffic, then on an idle link holding every credit
   task automatic test_reset_tx();
     foreach (tx_stall[p])
@@ -818,6 +877,9 @@ module rtr_tb;
     foreach (tx_stall[p])
       tx_stall[p] = 0;
     drain(4000);
+
+    for (int p = 0; p < ports; p++)
+      reset_downstream((p + 1) % 4, 40 + 7 * p);
 
     note("idle xpos link: transmitter reset alone");
     reset_tx(0, 6);
@@ -956,6 +1018,48 @@ module rtr_tb;
       error("host", "no host-bound adaptive head moved to escape after waiting far past ADAPTIVE_TIMEOUT");
   endtask
 
+  // host flits to one port with every gate closed, against the same flits sent with the ring already awake. the
+  // least of nine offsets covers every phase of the transmit clock.
+  task automatic wake_latency(int port);
+    bit closed;
+    real when_ns;
+    real cold;
+    real warm;
+    flit_t flit;
+
+    cold = 1.0e9;
+    warm = 1.0e9;
+    for (int offset = 0; offset < 9; offset++) begin
+      wait_gates_closed(500, closed, when_ns);
+      cycles(offset);
+      flit = host_flit(port, 2'd2, 1'b0);
+      host_directed[1].push_back(flit);
+      wait_delivered(400);
+      if (records[flit[31:0]].latency_ns < cold)
+        cold = records[flit[31:0]].latency_ns;
+
+      // the other pass keeps ring-awake high
+      wait_gates_closed(500, closed, when_ns);
+      for (int i = 0; i < 6; i++) begin
+        host_directed[0].push_back(host_flit((port + 2) % 4, 2'd0, 1'b0));
+        cycles(6);
+      end
+      cycles(offset);
+      flit = host_flit(port, 2'd2, 1'b0);
+      host_directed[1].push_back(flit);
+      wait_delivered(400);
+      if (records[flit[31:0]].latency_ns < warm)
+        warm = records[flit[31:0]].latency_ns;
+    end
+    note($sformatf("%s host flit latency: %0.3f ns from closed gates, %0.3f ns with the ring awake", port_name(port),
+                   cold, warm));
+
+    // waking the ring costs 4 to 5 core cycles beyond the read, so half a cycle more means a late injection
+    if (cold - warm > 5.5 * period_ns)
+      error("gates", $sformatf("%s host flit from closed gates took %0.3f ns more than with the ring awake, at most %0.3f ns",
+                               port_name(port), cold - warm, 5.5 * period_ns));
+  endtask
+
   // one flit at a time once every gate is closed, then flits entering as ring-awake falls
   task automatic test_gates();
     bit closed;
@@ -996,6 +1100,9 @@ module rtr_tb;
     gen_on[1] = 1'b0;
     wait_delivered(2000);
     wait_gates_closed(500, closed, when_ns);
+
+    for (int p = 0; p < ports; p++)
+      wake_latency(p);
   endtask
 
   // all four inputs turn on one VN

@@ -53,6 +53,7 @@ package rtr_tb_pkg;
   int       down_held[4][4] = '{default: '{default: 0}};
   int       down_to_issue[4][4] = '{default: '{default: 0}};
   bit       down_up[4] = '{default: 0};
+  bit       down_reset[4] = '{default: 0};
 
   // host
   bit       host_gen_on = 0;
