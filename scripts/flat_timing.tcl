@@ -1,0 +1,115 @@
+set platform_dir $::env(FLAT_PLATFORM)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set report $::env(FLAT_REPORT)
+
+proc input {name} {
+  set path $::env($name)
+  if {![file exists $path]} {
+    error "no file $path ($name)"
+  }
+  return $path
+}
+
+# libraries of one corner
+# The SRAM models are typical only, and the SDC derates them for the corners.
+foreach threshold {RVT LVT SLVT} {
+  foreach family {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${threshold}_${corner}_nldm_2*]] 0]
+  }
+}
+foreach sram {fakeram7_64x256 fakeram7_64x28} {
+  read_liberty $platform_dir/lib/NLDM/$sram.lib
+}
+
+# both levels' netlists
+read_verilog [input FLAT_PORT_NETLIST]
+read_verilog [input FLAT_TOP_NETLIST]
+link_design rtr_slice
+
+# Modules missing from the netlists are linked as empty boxes with only a
+# warning, so every leaf other than a tap, fill or decap must have a cell.
+set copies {}
+set boxes {}
+set leaves {}
+foreach inst [get_cells -hierarchical *] {
+  set name [get_full_name $inst]
+  if {[get_property $inst is_hierarchical]} {
+    if {[get_property $inst ref_name] eq "rtr_port"} {
+      lappend copies $name
+    }
+  } elseif {[$inst liberty_cell] ne "NULL"} {
+    dict incr leaves [expr {[regexp {^([^/]+)/} $name -> copy] ? $copy : "top"}]
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [get_property $inst ref_name]]} {
+    dict incr boxes [get_property $inst ref_name]
+  }
+}
+if {[dict size $boxes]} {
+  error "cells without a model: $boxes"
+}
+if {[llength $copies] != 4} {
+  error "expected four copies of rtr_port, found [llength $copies]: $copies"
+}
+
+# parasitics, the partition's once for each copy
+read_spef [input FLAT_TOP_SPEF]
+foreach copy $copies {
+  read_spef -path $copy [input FLAT_PORT_SPEF]
+}
+
+# A SPEF whose names do not match, or a copy read under the wrong path, is
+# only seen as drivers without parasitics. Nets that are dangling or held
+# constant may lack them, so a level fails only past a tenth of its cells.
+set unannotated_file [file rootname $report].unannotated
+report_parasitic_annotation -report_unannotated > $unannotated_file
+set unannotated {}
+set file [open $unannotated_file]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s+(\S+)$} $line -> pin]} {
+    dict incr unannotated [expr {[regexp {^([^/]+)/.*/} $pin -> copy] && $copy in $copies ? $copy : "top"}]
+  }
+}
+close $file
+dict for {part cells} $leaves {
+  set missing [expr {[dict exists $unannotated $part] ? [dict get $unannotated $part] : 0}]
+  puts "$part: $missing drivers without parasitics, $cells cells"
+  if {$missing > 0.1 * $cells} {
+    error "$part has $missing drivers without parasitics for $cells cells"
+  }
+}
+
+# The SDC takes its port delays from the tree's mean arrival, as in
+# sign-off, once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc [input FLAT_SDC]
+set_propagated_clock [all_clocks]
+
+# results
+set file [open $report w]
+puts $file "flat timing of rtr_slice, mode $mode, corner $corner"
+close $file
+set figures {}
+foreach {side check} {max setup min hold} {
+  set worst [sta::worst_slack_cmd $side]
+  if {abs($worst) > 1e-3} {
+    error "no $check path is timed in mode $mode"
+  }
+  set worst [sta::time_sta_ui $worst]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  lappend figures $check $worst $total
+  report_checks -path_delay $side -group_path_count 5 -format full_clock -digits 1 >> $report
+}
+
+set faults 0
+foreach {check worst total} $figures {
+  set line [format "%-6s %-5s %-5s WNS %8.1f ps  TNS %10.1f ps" $mode $corner $check $worst $total]
+  if {$worst < 0} {
+    puts "FAULT: $line"
+    incr faults
+  } else {
+    puts "pass: $line"
+  }
+}
+if {$faults} {
+  exit 1
+}
