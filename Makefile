@@ -34,6 +34,8 @@ synth-slice: $(BUILD)/rtr_slice/synth.v
 include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
+-include tools/sim.mk
 
 # checks on the placed partition, each mode in a session of its own
 check_modes := func shift
@@ -75,3 +77,21 @@ test-flow:
 	$(MAKE) -s synth-slice
 	$(SIGNOFF) run signoff/rtr_port.toml -j 4 --early $(BUILD)/rtr_port/place.def --out $(BUILD)/signoff/test_rtr_port.early
 	$(SIGNOFF) run signoff/rtr_slice.toml -j 4 --early $(BUILD)/rtr_slice/synth.v --out $(BUILD)/signoff/test_rtr_slice.early
+
+# hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+handoff_files = $(foreach level,rtr_port rtr_slice,$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v \
+  $(BUILD)/$(level)/final.spef $(foreach file,.lef _slow.lib _fast.lib _typical.lib .sdc,$(BUILD)/$(level)/views/$(level)$(file)))
+
+.PHONY: handoff signoff
+handoff: $(handoff_files)
+	@ls -l $(handoff_files)
+
+# every level from the RTL to GDS, the sign-off of each, then the project's own checks; every step runs and the
+# target fails at the end if any did
+signoff_checks ?= check-reset check-scan check-flat-timing check-ir check-slvt check-utilization check-clocks check-idle-power
+signoff: handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/rtr_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rtr_port || status=1; \
+	$(SIGNOFF) run signoff/rtr_slice.toml -j 4 --out $(BUILD)/signoff/rtr_slice || status=1; \
+	for check in $(signoff_checks); do $(MAKE) $$check || status=1; done; \
+	exit $$status

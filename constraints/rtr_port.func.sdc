@@ -28,6 +28,9 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# port_id is tied to constants at the top, a different pattern for each copy, so nothing ever travels on its paths
+set_false_path -from [get_ports port_id*]
+
 # a ring hop spends about 200 ps from the sending register to its pin and 200 ps in the top's wire and stage logic
 set core_inputs [get_ports {port_id* port_enable ring_center_in* ring_far_in* ring_hold_in ring_awake allow_spend* release* divert_clear*}]
 set core_outputs [get_ports {ring_far_out* ring_center_out* ring_hold_out ring_busy stage_grant allow_give* credit_count* busy}]
@@ -37,23 +40,27 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 660 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
-# the top adds about 40 ps of port buffer and south-edge wire to the 380 ps that the link gives
+# link ports
+# At the top the link ports count from the clock's edge at the die's pin,
+# since no register of the top is on a link clock, so here they count from
+# the edge at this block's pin too, and the tree's insertion falls inside
+# the budget. The top adds about 40 ps of buffer and south-edge wire to
+# the 380 ps that the link gives its inputs. Its outputs add the top's
+# clock path to this pin, up to 60 ps, and the minimum input delay lets
+# data change that much before the edge reaches this pin.
 set rx_inputs [get_ports {rx_valid rx_flit*}]
 set rx_outputs [get_ports {rx_ready rx_credit* rx_up}]
-set outside [at_mean_arrival rx_clk]
-set_input_delay {*}$outside -max 420 $rx_inputs
-set_input_delay {*}$outside -min 0 $rx_inputs
-set_output_delay {*}$outside -max 420 $rx_outputs
-set_output_delay {*}$outside -min 0 $rx_outputs
+set_input_delay -clock rx_clk -max 420 $rx_inputs
+set_input_delay -clock rx_clk -min -60 $rx_inputs
+set_output_delay -clock rx_clk -max 450 $rx_outputs
+set_output_delay -clock rx_clk -min 0 $rx_outputs
 
-# transmit link, with the same 40 ps of top wire
 set tx_inputs [get_ports {tx_ready tx_credit*}]
 set tx_outputs [get_ports {tx_valid tx_flit* tx_sender_up}]
-set outside [at_mean_arrival tx_clk]
-set_input_delay {*}$outside -max 420 $tx_inputs
-set_input_delay {*}$outside -min 0 $tx_inputs
-set_output_delay {*}$outside -max 420 $tx_outputs
-set_output_delay {*}$outside -min 0 $tx_outputs
+set_input_delay -clock tx_clk -max 420 $tx_inputs
+set_input_delay -clock tx_clk -min -60 $tx_inputs
+set_output_delay -clock tx_clk -max 450 $tx_outputs
+set_output_delay -clock tx_clk -min 0 $tx_outputs
 
 # asynchronous inputs, each on the clock of its synchronizer
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
@@ -79,9 +86,10 @@ set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 
 # scan ports
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside 0 [get_ports scan_in*]
-set_output_delay {*}$outside 0 [get_ports scan_out*]
+# They count from the clock's edge at the port, not from the registers'
+# mean arrival, so that the bound below does not carry the tree's latency.
+set_input_delay 0 -clock core_clk [get_ports scan_in*]
+set_output_delay 0 -clock core_clk [get_ports scan_out*]
 
 # scan_in and scan_out reach only the chains, which shift mode times, so here they keep a loose bound of one period
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports scan_in*]

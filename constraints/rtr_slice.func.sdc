@@ -100,9 +100,10 @@ foreach port {xpos xneg ypos yneg} {
 }
 
 # scan ports
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside 0 [get_ports scan_in*]
-set_output_delay {*}$outside 0 [get_ports scan_out*]
+# They count from the clock's edge at the port, not from the registers'
+# mean arrival, so that the bound below does not carry the tree's latency.
+set_input_delay 0 -clock core_clk [get_ports scan_in*]
+set_output_delay 0 -clock core_clk [get_ports scan_out*]
 
 # scan_in and scan_out reach only the chains, which shift mode times, so here they keep a loose bound of one period
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports scan_in*]

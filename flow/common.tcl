@@ -33,13 +33,40 @@ proc corner_name {corner} {
   return [dict get {SS slow FF fast TT typical} $corner]
 }
 
-proc read_kit_liberty {corner} {
+proc kit_liberty {corner} {
   global platform_dir
+  set files {}
   foreach vt {RVT LVT SLVT} {
     foreach family {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*]] 0]
+      lappend files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*]] 0]
     }
   }
+  return $files
+}
+
+proc read_kit_liberty {corner} {
+  foreach file [kit_liberty $corner] {
+    read_liberty $file
+  }
+}
+
+# modes and corners
+# The stages after the clock tree time both modes at the slow and the fast
+# corner, so that repair mends hold at the fast corner and in shift as well.
+# libraries holds the files of each corner, read already.
+proc read_scenes {libraries} {
+  read_sdc -mode func $::env(SDC_FILE)
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  foreach mode {func shift} {
+    foreach corner [dict keys $libraries] {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner]
+    }
+  }
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  unset_case_analysis [get_ports scan_en]
 }
 
 proc set_kit_parasitics {} {
@@ -56,12 +83,13 @@ proc set_kit_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
-# Cells that repair may not pick. The x4 flip-flop has no scan twin, scan
-# flops and clock gates come only from the swap and the RTL, the weakest
-# drives crowd the pins, and SLVT is kept for synthesis so that its share
-# stays under the cap.
+# Cells that repair may not pick. The x4 flip-flop has no scan twin, the
+# weakest drives crowd the pins, and SLVT is kept for synthesis so that its
+# share stays under the cap. Scan flops and clock gates may be resized, since
+# repair adds only buffers, but not to the DC gates, whose enable setup is
+# three times that of the plain ones.
 proc set_kit_dont_use {} {
-  set_dont_use [get_lib_cells {DFFHQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7* *_SL}]
+  set_dont_use [get_lib_cells {DFFHQx4_* ICG*DC_* *x1p*_ASAP7* *xp*_ASAP7* *_SL}]
 }
 
 proc make_kit_tracks {} {
@@ -188,7 +216,7 @@ proc standard_cell_area {} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match DECAP* [$master getName]]} {
       continue
     }
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
@@ -246,4 +274,43 @@ proc report_stage {stage} {
     cell_area_um2 [format %.1f $area] \
     instances [llength [[ord::get_db_block] getInsts]] \
     utilization_pct [format %.1f [expr {100 * $area / $rows}]]]
+}
+
+# the one cell that a clock port drives
+proc clock_entry_cell {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [$iterm getInst]
+  }
+  set cells [lsort -unique $cells]
+  if {[llength $cells] != 1} {
+    error "clock port $port_name drives [llength $cells] cells, not one"
+  }
+  return [lindex $cells 0]
+}
+
+# moves a cell next to a port's pin, inside the core; legalization follows
+proc place_at_pin {inst port_name} {
+  set block [ord::get_db_block]
+  if {$inst eq "NULL"} {
+    error "no cell to place at $port_name"
+  }
+  set pin [[$block findBTerm $port_name] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# decaps and fillers of every threshold, widest first
+proc kit_fillers {} {
+  set masters {}
+  foreach vt {R L SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend masters ${name}_ASAP7_75t_$vt
+    }
+  }
+  return $masters
 }

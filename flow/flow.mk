@@ -6,17 +6,27 @@ PYTHON3 ?= /usr/bin/python3
 port_dir := $(BUILD)/rtr_port
 slice_dir := $(BUILD)/rtr_slice
 flow_common := flow/common.tcl flow/scan.tcl
-port_views := $(port_dir)/views/rtr_port.lef $(port_dir)/views/rtr_port_slow.lib
+port_views := $(port_dir)/views/rtr_port.lef $(port_dir)/views/rtr_port_slow.lib $(port_dir)/views/rtr_port_fast.lib \
+  $(port_dir)/views/rtr_port_typical.lib
 
 stage_env = RESULTS_DIR=$(abspath $(1)) NUM_CORES=$(PLACE_THREADS) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: floorplan-port place-port views-port floorplan-slice place-slice picture check-floorplan-port check-floorplan-slice \
+.PHONY: floorplan-port place-port cts-port route-port final-port gds-port views-port floorplan-slice place-slice cts-slice route-slice final-slice gds-slice views-slice picture check-floorplan-port check-floorplan-slice \
   congestion-port congestion-slice
 floorplan-port: $(port_dir)/floorplan.odb
 place-port: $(port_dir)/place.odb
-views-port: $(port_views) $(port_dir)/views/rtr_port_fast.lib $(port_dir)/views/rtr_port_typical.lib
+cts-port: $(port_dir)/cts.odb
+route-port: $(port_dir)/route.odb
+final-port: $(port_dir)/final.odb
+gds-port: $(port_dir)/final.gds
+views-port: $(port_views)
+views-slice: $(foreach file,.lef _slow.lib _fast.lib _typical.lib .sdc,$(slice_dir)/views/rtr_slice$(file))
 floorplan-slice: $(slice_dir)/floorplan.odb
 place-slice: $(slice_dir)/place.odb
+cts-slice: $(slice_dir)/cts.odb
+route-slice: $(slice_dir)/route.odb
+final-slice: $(slice_dir)/final.odb
+gds-slice: $(slice_dir)/final.gds
 picture: $(port_dir)/place.png $(slice_dir)/place.png
 
 # partition
@@ -38,25 +48,72 @@ $(port_dir)/place.odb: $(port_dir)/place.stamp
 	  $(PNR) flow/rtr_port/place.tcl > $(port_dir)/place.log 2>&1 || { tail -n 20 $(port_dir)/place.log; exit 1; }
 	@cat $(port_dir)/place.figures
 
+# clock trees, routing and the final database
+# Each stage starts from the database of the one before and reruns only when
+# the content of its inputs changes. From the clock tree on, both modes are
+# timed at the slow and the fast corner.
+scene_env = CORNERS='SS FF' SHIFT_SDC_FILE=constraints/$(1).shift.sdc SDC_FILE=constraints/$(1).func.sdc DESIGN_NAME=$(1)
+level_env_rtr_port :=
+level_env_rtr_slice = PARTITION_VIEWS=$(abspath $(port_dir))/views PARTITION_LATENCY=$(abspath $(port_dir))/final.latency
+level_inputs_rtr_port :=
+level_inputs_rtr_slice = $(port_views) $(port_dir)/final.latency
+
+define late_stages
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(level_inputs_$(1)) FORCE
+	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/clock.tcl flow/$(1)/setup.tcl flow/$(1)/cts.tcl \
+	  $(BUILD)/$(1)/place.odb $(level_inputs_$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	$(call stage_env,$(BUILD)/$(1)) $(call scene_env,$(1)) $(level_env_$(1)) \
+	  $(PNR) flow/$(1)/cts.tcl > $(BUILD)/$(1)/cts.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/cts.log; exit 1; }
+	@cat $(BUILD)/$(1)/cts.figures
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb FORCE
+	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/$(1)/setup.tcl flow/route.tcl \
+	  $(BUILD)/$(1)/cts.odb $(level_inputs_$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
+	$(call stage_env,$(BUILD)/$(1)) $(call scene_env,$(1)) $(level_env_$(1)) \
+	  $(PNR) flow/route.tcl > $(BUILD)/$(1)/route.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/route.log; exit 1; }
+	@cat $(BUILD)/$(1)/global_route.figures
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb FORCE
+	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/clock.tcl flow/$(1)/setup.tcl flow/final.tcl \
+	  $(BUILD)/$(1)/route.odb $(level_inputs_$(1)) constraints/$(1).func.sdc
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.latency &: $(BUILD)/$(1)/final.stamp
+	$(call stage_env,$(BUILD)/$(1)) DESIGN_NAME=$(1) SDC_FILE=constraints/$(1).func.sdc $(level_env_$(1)) \
+	  $(PNR) flow/final.tcl > $(BUILD)/$(1)/final.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/final.log; exit 1; }
+	@cat $(BUILD)/$(1)/final.figures
+endef
+
+$(eval $(call late_stages,rtr_port))
+$(eval $(call late_stages,rtr_slice))
+
 # The timing views come from an SDC without driving cells, one corner a session.
-$(port_dir)/views.sdc: constraints/rtr_port.func.sdc
-	grep -v set_driving_cell $< > $@
+define views
+$(BUILD)/$(1)/views.sdc: constraints/$(1).func.sdc
+	grep -v set_driving_cell $$< > $$@
 
-$(port_dir)/views.stamp: $(port_dir)/place.odb $(port_dir)/views.sdc FORCE
-	@scripts/stamp.sh $@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/rtr_port/setup.tcl flow/rtr_port/views.tcl \
-	  $(port_dir)/place.odb $(port_dir)/views.sdc
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views.sdc FORCE
+	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/$(1)/setup.tcl flow/views.tcl \
+	  $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/views.sdc $(level_inputs_$(1))
 
-$(port_dir)/views/rtr_port.lef $(port_dir)/views/rtr_port_slow.lib &: $(port_dir)/views.stamp
-	$(call stage_env,$(port_dir)) SDC_FILE=$(port_dir)/views.sdc CORNER=SS \
-	  $(PNR) flow/rtr_port/views.tcl > $(port_dir)/views_SS.log 2>&1 || { tail -n 20 $(port_dir)/views_SS.log; exit 1; }
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1).sdc &: $(BUILD)/$(1)/views.stamp
+	$(call stage_env,$(BUILD)/$(1)) DESIGN_NAME=$(1) SDC_FILE=$(BUILD)/$(1)/views.sdc CORNER=SS $(level_env_$(1)) \
+	  $(PNR) flow/views.tcl > $(BUILD)/$(1)/views_SS.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/views_SS.log; exit 1; }
 
-$(port_dir)/views/rtr_port_fast.lib: $(port_dir)/views.stamp
-	$(call stage_env,$(port_dir)) SDC_FILE=$(port_dir)/views.sdc CORNER=FF \
-	  $(PNR) flow/rtr_port/views.tcl > $(port_dir)/views_FF.log 2>&1 || { tail -n 20 $(port_dir)/views_FF.log; exit 1; }
+$(BUILD)/$(1)/views/$(1)_fast.lib: $(BUILD)/$(1)/views.stamp
+	$(call stage_env,$(BUILD)/$(1)) DESIGN_NAME=$(1) SDC_FILE=$(BUILD)/$(1)/views.sdc CORNER=FF $(level_env_$(1)) \
+	  $(PNR) flow/views.tcl > $(BUILD)/$(1)/views_FF.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/views_FF.log; exit 1; }
 
-$(port_dir)/views/rtr_port_typical.lib: $(port_dir)/views.stamp
-	$(call stage_env,$(port_dir)) SDC_FILE=$(port_dir)/views.sdc CORNER=TT \
-	  $(PNR) flow/rtr_port/views.tcl > $(port_dir)/views_TT.log 2>&1 || { tail -n 20 $(port_dir)/views_TT.log; exit 1; }
+$(BUILD)/$(1)/views/$(1)_typical.lib: $(BUILD)/$(1)/views.stamp
+	$(call stage_env,$(BUILD)/$(1)) DESIGN_NAME=$(1) SDC_FILE=$(BUILD)/$(1)/views.sdc CORNER=TT $(level_env_$(1)) \
+	  $(PNR) flow/views.tcl > $(BUILD)/$(1)/views_TT.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/views_TT.log; exit 1; }
+endef
+
+$(eval $(call views,rtr_port))
+$(eval $(call views,rtr_slice))
 
 # top
 $(slice_dir)/floorplan.stamp: $(slice_dir)/synth.v $(port_views) FORCE
@@ -76,6 +133,29 @@ $(slice_dir)/place.odb: $(slice_dir)/place.stamp
 	$(call stage_env,$(slice_dir)) PARTITION_VIEWS=$(abspath $(port_dir))/views SDC_FILE=constraints/rtr_slice.func.sdc \
 	  $(PNR) flow/rtr_slice/place.tcl > $(slice_dir)/place.log 2>&1 || { tail -n 20 $(slice_dir)/place.log; exit 1; }
 	@cat $(slice_dir)/place.figures
+
+# GDS
+# The open layout viewer streams the final DEF with the kit's cell layouts,
+# and at the top with the partition's own GDS. The SRAM models have no
+# layout in the kit, so their cells stay empty.
+KLAYOUT ?= klayout
+kit_lefs := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+kit_gds := $(foreach flavor,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+gds_lefs_rtr_port := $(kit_lefs)
+gds_lefs_rtr_slice = $(kit_lefs) $(sram_lefs) $(abspath $(port_dir))/views/rtr_port.lef
+gds_cells_rtr_port := $(kit_gds)
+gds_cells_rtr_slice = $(kit_gds) $(port_dir)/final.gds
+gds_empty_rtr_port :=
+gds_empty_rtr_slice := fakeram7_.*
+
+$(port_dir)/final.gds: $(port_dir)/final.def scripts/merge_gds.py
+$(slice_dir)/final.gds: $(slice_dir)/final.def $(port_dir)/final.gds scripts/merge_gds.py
+
+$(BUILD)/%/final.gds:
+	$(KLAYOUT) -zz -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def=$(BUILD)/$*/final.def -rd lefs='$(gds_lefs_$*)' \
+	  -rd gds='$(gds_cells_$*)' -rd top=$* -rd empty='$(gds_empty_$*)' -rd out=$@ -r scripts/merge_gds.py \
+	  > $(BUILD)/$*/gds.log 2>&1 || { tail -n 20 $(BUILD)/$*/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(BUILD)/$*/gds.log
 
 # pictures
 # The open tool draws the placed DEF large enough to show the cells, and the

@@ -300,24 +300,35 @@ proc scan_stitch {chains stripe lockup_master buffer_master} {
   return $lengths
 }
 
-# The RTL ties each scan output low. Its port buffer, or a new one, is fed
-# from the last flop instead.
+# The RTL ties each scan output low. The last flop now drives it through an
+# AND with scan_mode, so that the port stays low outside test, as the RTL's
+# does, and never shows a flop that has no reset. The port buffer, if any,
+# follows the gate.
 proc drive_scan_out {port_name net last_inst buffer_master} {
   set block [ord::get_db_block]
+  set db [ord::get_db]
   set out_net [port_net $port_name]
+  set bit [regsub -all {[^0-9]} $port_name {}]
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$bit"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$bit"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [port_net scan_mode]
+  [$gate findITerm Y] connect $gated
+  $gate setLocation [[$last_inst getBBox] xMin] [[$last_inst getBBox] yMin]
+  $gate setPlacementStatus PLACED
+
   set driver [$out_net getFirstOutput]
   if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
     $input disconnect
-    $input connect $net
+    $input connect $gated
     return
   }
   if {$driver ne "NULL"} {
     $driver disconnect
   }
-  set name "scan_out_buffer_[regsub -all {[^0-9]} $port_name {}]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
-  [$buffer findITerm A] connect $net
+  set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "scan_out_buffer_$bit"]
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $out_net
   $buffer setLocation [[$last_inst getBBox] xMin] [[$last_inst getBBox] yMin]
   $buffer setPlacementStatus PLACED

@@ -76,7 +76,7 @@ check-flat-timing:
 	  for corner in SS FF; do \
 	    name=$$([ $$corner = SS ] && echo slow || echo fast); \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(flat_dir)/$$mode-$$corner.txt FLAT_PLATFORM=$(PLATFORM) \
-	      FLAT_SDC=$(CONSTRAINTS)/rtr_slice.$$mode.sdc FLAT_TOP_NETLIST=$(SLICE_NETLIST) FLAT_PORT_NETLIST=$(PORT_NETLIST) \
+	      FLAT_SDC=$(CONSTRAINTS)/rtr_slice.$$mode.sdc FLAT_CROSSINGS_SDC=$(CONSTRAINTS)/rtr_slice.flat_$$mode.sdc FLAT_TOP_NETLIST=$(SLICE_NETLIST) FLAT_PORT_NETLIST=$(PORT_NETLIST) \
 	      FLAT_TOP_SPEF=$(subst %,$$name,$(SLICE_PARASITICS)) FLAT_PORT_SPEF=$(subst %,$$name,$(PORT_PARASITICS)) \
 	      $(STA) -no_splash -exit scripts/flat_timing.tcl > $(flat_dir)/$$mode-$$corner.log 2>&1 & \
 	    jobs="$$jobs $$!"; \

@@ -82,6 +82,7 @@ dict for {part cells} $leaves {
 # sign-off, once the tree is marked as built.
 set ::clock_tree_built 1
 read_sdc [input FLAT_SDC]
+read_sdc [input FLAT_CROSSINGS_SDC]
 set_propagated_clock [all_clocks]
 
 # results

@@ -28,6 +28,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
+reason = "each domain's reset is asserted at once and released through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tx_up", "rx_sender_up", "port_enable"]
+reason = "static levels from the downstream link, the upstream link and the register block, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_sending", "tx_live", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_rx_link.ack", "u_rx_link.issued_gray", "u_rx_link.request", "u_tx_credit.received_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray"]
+reason = "Gray-coded FIFO and credit counts and the link's request and acknowledge levels, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tx_credit.received", "u_rx_fifo.g_entry[*].data"]
+to = ["scan_out"]
+reason = "the last flop of a chain drives scan_out, which carries data only in shift mode, where every domain runs on scan_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_entry[*].data"]
+reason = "receive FIFO words, written on rx_clk and read on core_clk only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.g_entry[*].data"]
+to = ["u_tx_fifo.tx_flit"]
+reason = "transmit FIFO words, written on core_clk and read into the output register on tx_clk only at entries that the synchronized write pointer has passed"
+
 # the partition's own port budgets, derived from the slice's in constraints/rtr_port.func.sdc
 [[timing.port]]
 name = ["port_id*", "port_enable", "ring_*", "allow_*", "release_credit*", "divert_clear*", "stage_grant", "credit_count*", "busy"]
@@ -39,7 +77,8 @@ output_ns = [0.0, 0.66]
 name = ["rx_valid", "rx_flit*", "rx_ready", "rx_credit*", "rx_up", "tx_valid", "tx_flit*", "tx_ready", "tx_credit*", "tx_sender_up"]
 modes = ["func"]
 input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.42]
+output_ns = [0.0, 0.45]
+against = "pin"
 
 [[timing.port]]
 name = ["*_rst_n", "rx_sender_up", "tx_up", "scan_in*", "scan_out*"]
@@ -52,8 +91,24 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+against = "pin"
 
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[extra_bench]]
+top = "rtr_cover_tb"
+files = ["rtl/rtr_buffer_pkg.sv", "rtl/rtr_secded_pkg.sv", "rtl/rtr_buffer.sv", "rtl/rtr_event_pulse.sv", "rtl/rtr_host.sv",
+         "rtl/rtr_queue_ctrl.sv", "rtl/rtr_read_pipe.sv", "rtl/rtr_regs.sv", "rtl/rtr_ring_pass.sv", "rtl/rtr_rr_arbiter.sv",
+         "rtl/rtr_secded_dec.sv", "rtl/rtr_secded_enc.sv", "rtl/rtr_secded_syndrome.sv", "rtl/rtr_selector.sv",
+         "rtl/rtr_slice.sv", "rtl/rtr_sram_64x256.sv", "rtl/rtr_sram_64x28.sv", "rtl/rtr_turn_buffer.sv",
+         "tb/rtr_fault_pkg.sv", "tb/rtr_tb_pkg.sv", "tb/rtr_ref_model.sv", "tb/rtr_scoreboard.sv", "tb/rtr_link_source.sv",
+         "tb/rtr_link_sink.sv", "tb/rtr_host_agent.sv", "tb/rtr_axi_master.sv", "tb/rtr_cover_tb.sv"]
+plusargs = ["+test=links +seed=21"]
+
+[[coverage.exclude]]
+module = "rtr_clock_mux"
+text = ["select ? clk1 : clk0"]
+reason = "scan_clk is selected only in shift mode, and scan_mode is held at 0 outside it ([[inserted]])"

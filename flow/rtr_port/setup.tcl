@@ -1,7 +1,14 @@
 set design rtr_port
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
-read_kit_liberty $corner
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set libraries {}
+foreach name $corners {
+  dict set libraries $name [kit_liberty $name]
+  foreach file [dict get $libraries $name] {
+    read_liberty $file
+  }
+}
 if {[info exists stage_input]} {
   read_db $stage_input
 } else {

@@ -30,9 +30,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "unbuffered lanes between partitions: $lanes"
 
-global_placement -timing_driven -density 0.62
-
-# The top's own chains are the scan ports that no partition drives.
+# The top's own chains are the scan ports that no partition drives, taken
+# before placement buffers the partitions' outputs.
 set chains {}
 foreach name [port_names scan_out*] {
   set driver [[[[ord::get_db_block] findBTerm $name] getNet] getFirstOutput]
@@ -41,6 +40,12 @@ foreach name [port_names scan_out*] {
     lappend chains $bit
   }
 }
+if {[llength $chains] != 8} {
+  error "the top should own eight scan chains, found [llength $chains]: $chains"
+}
+
+global_placement -timing_driven -density 0.62
+
 scan_stitch $chains 10.8 DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 estimate_parasitics -placement

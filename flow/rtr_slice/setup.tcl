@@ -3,11 +3,18 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set views_dir $::env(PARTITION_VIEWS)
 
 # The SRAM views are typical only; the SDC derates them for the corners.
-read_kit_liberty $corner
-foreach sram {fakeram7_64x256 fakeram7_64x28} {
-  read_liberty $platform_dir/lib/NLDM/$sram.lib
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set libraries {}
+foreach name $corners {
+  dict set libraries $name [concat [kit_liberty $name] \
+    [lmap sram {fakeram7_64x256 fakeram7_64x28} {expr {"$platform_dir/lib/NLDM/$sram.lib"}}] \
+    [list $views_dir/rtr_port_[corner_name $name].lib]]
+  foreach file [dict get $libraries $name] {
+    if {[get_libs -quiet [file rootname [file tail $file]]] eq ""} {
+      read_liberty $file
+    }
+  }
 }
-read_liberty $views_dir/rtr_port_[corner_name $corner].lib
 if {[info exists stage_input]} {
   read_db $stage_input
 } else {

@@ -1,0 +1,185 @@
+source [file join [file dirname [file normalize [info script]]] .. common.tcl]
+source $flow_dir/clock.tcl
+set stage_input $results_dir/place.odb
+source $flow_dir/rtr_slice/setup.tcl
+set_block_layers
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set trunk_master BUFx24_ASAP7_75t_L
+set tap_master BUFx12f_ASAP7_75t_L
+set delay_master BUFx2_ASAP7_75t_R
+set repeater_pitch 100.0
+
+# geometry
+set partitions {}
+set partition_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rtr_port"} {
+    regexp {u_port_(.*)$} [$inst getName] -> port
+    dict set partitions $port [get_pins [$inst getName]/core_clk]
+    set partition_top [expr {max($partition_top, double([[$inst getBBox] yMax]) / $dbu)}]
+  }
+}
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set channel_y [expr {($partition_top + $core_top) / 2.0}]
+set entry [[$block findBTerm core_clk] getBBox]
+set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2.0 / $dbu}]
+set root_y [expr {$core_top - 4 * $row_height}]
+
+set core_mux ""
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]]] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_macro]} {
+    set core_mux $cell
+  }
+}
+set cfg_mux [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects [get_ports cfg_clk]]] 0]]
+set region_gates [dict create u_ring_gate.u_icg ring u_buffer.u_region_gate.u_icg buffer u_host.u_gate.u_icg host]
+
+# trunk
+# The core clock enters mid north edge into one root buffer. Repeaters run
+# west and east along the north channel up to 100 um apart, and each
+# partition's tap hangs off the last repeater before its clock pin. The
+# centre's tap is the top's clock mux under the root, with the regional
+# gates of the ring, the turn buffers and the host beside it.
+set root [insert_buffer -buffer_cell $trunk_master -net core_clk -location [list $entry_x $root_y] \
+  -buffer_name clk_trunk_root -net_name clk_trunk_root]
+set trunk [list $root]
+foreach side {west east} {
+  set pins {}
+  set far 0.0
+  dict for {port pin} $partitions {
+    set x [lindex [pin_location $pin] 0]
+    if {($side eq "west") == ($x < $entry_x)} {
+      lappend pins [list $pin $x]
+      set far [expr {max($far, abs($x - $entry_x))}]
+    }
+  }
+  set count [expr {int(ceil($far / $repeater_pitch))}]
+  set step [expr {($side eq "west" ? -1 : 1) * $far / $count}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$entry_x + $index * $step}]
+    set loads {}
+    foreach item $pins {
+      if {abs([lindex $item 1] - $entry_x) >= abs($x - $entry_x) - 1.0} {
+        lappend loads [lindex $item 0]
+      }
+    }
+    lappend trunk [insert_buffer -buffer_cell $trunk_master -load_pins $loads -location [list $x $channel_y] \
+      -buffer_name clk_trunk_${side}_$index -net_name clk_trunk_${side}_$index]
+  }
+}
+dict for {port pin} $partitions {
+  lassign [pin_location $pin] x y
+  lappend trunk [insert_buffer -buffer_cell $tap_master -load_pins $pin -location [list $x $channel_y] \
+    -buffer_name clk_tap_$port -net_name clk_tap_$port]
+}
+
+# centre tap
+# The top's clock mux stands under the root, with the regional gates of the
+# ring, the turn buffers and the host beside it.
+set centre [list $entry_x [expr {$root_y - 2 * $row_height}]]
+foreach cell [concat [list [get_full_name $core_mux]] [dict keys $region_gates]] {
+  [$block findInst $cell] setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
+}
+detailed_placement
+set_dont_touch $trunk
+
+# centre tree
+# The tree below the mux is built as one, so that its free branches are
+# balanced against the gated ones, while the core clock itself is held off
+# so that the trunk is kept as placed. The SDC's clocks come back after.
+set mux_out [get_pins -of_objects $core_mux -filter "direction == output"]
+delete_clock [get_clocks core_clk]
+create_clock -name centre -period 888.889 $mux_out
+set_cts_config -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 50
+delete_clock [get_clocks centre]
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# balance
+# Every group of leaves is brought to the latest one, which is a far
+# partition's: its tap arrival plus the insertion inside the partition
+# that the partition's own run measured. The centre's common delay goes
+# ahead of the mux, and each region's remainder ahead of its gate.
+set partition_insertion [read_latency $::env(PARTITION_LATENCY) core_clk]
+set roots [dict create [get_full_name $core_mux] centre [get_full_name $cfg_mux] cfg]
+proc group_latencies {} {
+  global partitions partition_insertion roots core_mux
+  estimate_parasitics -placement
+  set latency {}
+  dict for {port pin} $partitions {
+    dict set latency $port [expr {[get_property $pin arrival_max_rise] + $partition_insertion}]
+  }
+  dict for {group pins} [clock_groups core_clk $roots] {
+    if {$group ne "other"} {
+      dict set latency $group [mean_arrival $pins]
+    }
+  }
+  dict set latency cfg [mean_arrival [dict get [clock_groups cfg_clk $roots] cfg]]
+  return $latency
+}
+set latency [group_latencies]
+puts "clock groups before balancing: $latency"
+proc balance {latency unit} {
+  global partitions core_mux cfg_mux delay_master round root
+  set target [tcl::mathfunc::max {*}[dict values [dict remove $latency cfg]]]
+  set steps {}
+  dict for {group value} $latency {
+    dict set steps $group [expr {int(floor(($target - $value) / $unit + 0.5))}]
+  }
+  dict for {port pin} $partitions {
+    if {[dict get $steps $port] > 0} {
+      insert_delay clk_delay_${round}_$port $delay_master [dict get $steps $port] $pin [pin_location $pin]
+    }
+  }
+  set centre [pin_location [lindex [get_pins -of_objects $core_mux] 0]]
+  if {[dict get $steps centre] > 0} {
+    set loads [lmap pin [get_pins -of_objects $core_mux -filter "direction == input"] {
+      expr {[get_full_name [get_nets -of_objects $pin]] eq [get_full_name [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]] ? $pin : [continue]}
+    }]
+    insert_delay clk_delay_${round}_centre $delay_master [dict get $steps centre] $loads $centre
+  }
+  if {[dict get $steps cfg] > 0} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_ports cfg_clk]] -filter "direction == input"]
+    insert_delay clk_delay_${round}_cfg $delay_master [dict get $steps cfg] $loads [pin_location [lindex $loads 0]]
+  }
+  return $steps
+}
+
+# Two rounds: the first with a guess of each delay buffer's delay, the
+# second with what the first one measured.
+set round 0
+set latency [group_latencies]
+puts "clock groups before balancing: $latency"
+set unit 25.0
+set first [balance $latency $unit]
+detailed_placement
+set round 1
+set balanced [group_latencies]
+puts "clock groups after the first round: $balanced"
+balance $balanced $unit
+detailed_placement
+set latency [group_latencies]
+puts "clock groups after balancing: $latency"
+
+# port budgets and repair
+set ::clock_tree_built 1
+read_scenes $libraries
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew > $results_dir/cts.skew
+report_stage cts
+write_stage cts
