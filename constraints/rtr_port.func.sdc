@@ -28,11 +28,13 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# port_id is tied to constants at the top, a different pattern for each copy, so nothing ever travels on its paths
-set_false_path -from [get_ports port_id*]
+# port_id is tied to constants at the top, a different pattern for each copy, so its paths keep only a loose bound
+set_input_delay 0 -clock core_clk [get_ports port_id*]
+set_max_delay 888.889 -ignore_clock_latency -from [get_ports port_id*]
+set_false_path -hold -from [get_ports port_id*]
 
 # a ring hop spends about 200 ps from the sending register to its pin and 200 ps in the top's wire and stage logic
-set core_inputs [get_ports {port_id* port_enable ring_center_in* ring_far_in* ring_hold_in ring_awake allow_spend* release* divert_clear*}]
+set core_inputs [get_ports {port_enable ring_center_in* ring_far_in* ring_hold_in ring_awake allow_spend* release* divert_clear*}]
 set core_outputs [get_ports {ring_far_out* ring_center_out* ring_hold_out ring_busy stage_grant allow_give* credit_count* busy}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 400 $core_inputs
@@ -91,8 +93,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_input_delay 0 -clock core_clk [get_ports scan_in*]
 set_output_delay 0 -clock core_clk [get_ports scan_out*]
 
-# scan_in and scan_out reach only the chains, which shift mode times, so here they keep a loose bound of one period
+# scan_in reaches only the chains, which shift mode times, so here it keeps a loose bound of one period; scan_out is
+# held low by scan_mode outside shift
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 888.889 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
-set_false_path -hold -to [get_ports scan_out*]

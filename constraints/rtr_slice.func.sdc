@@ -105,8 +105,7 @@ foreach port {xpos xneg ypos yneg} {
 set_input_delay 0 -clock core_clk [get_ports scan_in*]
 set_output_delay 0 -clock core_clk [get_ports scan_out*]
 
-# scan_in and scan_out reach only the chains, which shift mode times, so here they keep a loose bound of one period
+# scan_in reaches only the chains, which shift mode times, so here it keeps a loose bound of one period; scan_out is
+# held low by scan_mode outside shift
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 888.889 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
-set_false_path -hold -to [get_ports scan_out*]

@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/clock.tcl
-set stage_input $results_dir/route.odb
+set stage_input $results_dir/eco.odb
 set ::clock_tree_built 1
 source $flow_dir/$::env(DESIGN_NAME)/setup.tcl
 set_propagated_clock [all_clocks]

@@ -11,12 +11,13 @@ port_views := $(port_dir)/views/rtr_port.lef $(port_dir)/views/rtr_port_slow.lib
 
 stage_env = RESULTS_DIR=$(abspath $(1)) NUM_CORES=$(PLACE_THREADS) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: floorplan-port place-port cts-port route-port final-port gds-port views-port floorplan-slice place-slice cts-slice route-slice final-slice gds-slice views-slice picture check-floorplan-port check-floorplan-slice \
+.PHONY: floorplan-port place-port cts-port route-port eco-port final-port gds-port views-port floorplan-slice place-slice cts-slice route-slice eco-slice final-slice gds-slice views-slice picture check-floorplan-port check-floorplan-slice \
   congestion-port congestion-slice
 floorplan-port: $(port_dir)/floorplan.odb
 place-port: $(port_dir)/place.odb
 cts-port: $(port_dir)/cts.odb
 route-port: $(port_dir)/route.odb
+eco-port: $(port_dir)/eco.odb
 final-port: $(port_dir)/final.odb
 gds-port: $(port_dir)/final.gds
 views-port: $(port_views)
@@ -25,6 +26,7 @@ floorplan-slice: $(slice_dir)/floorplan.odb
 place-slice: $(slice_dir)/place.odb
 cts-slice: $(slice_dir)/cts.odb
 route-slice: $(slice_dir)/route.odb
+eco-slice: $(slice_dir)/eco.odb
 final-slice: $(slice_dir)/final.odb
 gds-slice: $(slice_dir)/final.gds
 picture: $(port_dir)/place.png $(slice_dir)/place.png
@@ -77,9 +79,18 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	  $(PNR) flow/route.tcl > $(BUILD)/$(1)/route.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/route.log; exit 1; }
 	@cat $(BUILD)/$(1)/global_route.figures
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb FORCE
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
+	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/$(1)/setup.tcl flow/eco.tcl \
+	  $(BUILD)/$(1)/route.odb $(level_inputs_$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
+	$(call stage_env,$(BUILD)/$(1)) $(call scene_env,$(1)) $(level_env_$(1)) \
+	  $(PNR) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/eco.log; exit 1; }
+	@cat $(BUILD)/$(1)/eco.figures
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb FORCE
 	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/clock.tcl flow/$(1)/setup.tcl flow/final.tcl \
-	  $(BUILD)/$(1)/route.odb $(level_inputs_$(1)) constraints/$(1).func.sdc
+	  $(BUILD)/$(1)/eco.odb $(level_inputs_$(1)) constraints/$(1).func.sdc
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.latency &: $(BUILD)/$(1)/final.stamp
 	$(call stage_env,$(BUILD)/$(1)) DESIGN_NAME=$(1) SDC_FILE=constraints/$(1).func.sdc $(level_env_$(1)) \

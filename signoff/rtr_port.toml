@@ -50,10 +50,9 @@ from = ["core_sending", "tx_live", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray"
 reason = "Gray-coded FIFO and credit counts and the link's request and acknowledge levels, each bit into a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["u_tx_credit.received", "u_rx_fifo.g_entry[*].data"]
-to = ["scan_out"]
-reason = "the last flop of a chain drives scan_out, which carries data only in shift mode, where every domain runs on scan_clk"
+scheme = "static"
+from = ["port_id"]
+reason = "the top ties each copy's port_id to constants"
 
 [[crossing]]
 scheme = "qualified"
@@ -68,7 +67,7 @@ reason = "transmit FIFO words, written on core_clk and read into the output regi
 
 # the partition's own port budgets, derived from the slice's in constraints/rtr_port.func.sdc
 [[timing.port]]
-name = ["port_id*", "port_enable", "ring_*", "allow_*", "release_credit*", "divert_clear*", "stage_grant", "credit_count*", "busy"]
+name = ["port_enable", "ring_*", "allow_*", "release_credit*", "divert_clear*", "stage_grant", "credit_count*", "busy"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.66]
@@ -81,7 +80,7 @@ output_ns = [0.0, 0.45]
 against = "pin"
 
 [[timing.port]]
-name = ["*_rst_n", "rx_sender_up", "tx_up", "scan_in*", "scan_out*"]
+name = ["*_rst_n", "rx_sender_up", "tx_up", "port_id*", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]

@@ -90,23 +90,27 @@ set_dont_touch $trunk
 # centre tree
 # The tree below the mux is built as one, so that its free branches are
 # balanced against the gated ones, while the core clock itself is held off
-# so that the trunk is kept as placed. The SDC's clocks come back after.
+# so that the trunk is kept as placed. The SDCs' clocks come back after.
 set mux_out [get_pins -of_objects $core_mux -filter "direction == output"]
 delete_clock [get_clocks core_clk]
 create_clock -name centre -period 888.889 $mux_out
 set_cts_config -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 50
 delete_clock [get_clocks centre]
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
 detailed_placement
+
+# Balancing reads latencies in the slow corner's scene, where the
+# partition's own insertion was measured; with both corners' libraries read
+# and no scenes, the fast corner's delays would come into it.
+set ::clock_tree_built 1
+read_scenes $libraries
 
 # balance
 # Every group of leaves is brought to the latest one, which is a far
 # partition's: its tap arrival plus the insertion inside the partition
-# that the partition's own run measured. The centre's common delay goes
-# ahead of the mux, and each region's remainder ahead of its gate.
+# that the partition's own run measured. The centre's delay goes ahead of
+# the top's mux, a partition's between its tap and its pin, and cfg_clk's
+# ahead of its own mux.
 set partition_insertion [read_latency $::env(PARTITION_LATENCY) core_clk]
 set roots [dict create [get_full_name $core_mux] centre [get_full_name $cfg_mux] cfg]
 proc group_latencies {} {
@@ -124,53 +128,76 @@ proc group_latencies {} {
   dict set latency cfg [mean_arrival [dict get [clock_groups cfg_clk $roots] cfg]]
   return $latency
 }
-set latency [group_latencies]
-puts "clock groups before balancing: $latency"
-proc balance {latency unit} {
-  global partitions core_mux cfg_mux delay_master round root
-  set target [tcl::mathfunc::max {*}[dict values [dict remove $latency cfg]]]
+
+# the mux's own clock inputs, found before any delay goes ahead of them
+set mux_clock_pins [lmap pin [get_pins -of_objects $core_mux -filter "direction == input"] {
+  expr {[get_full_name [get_nets -of_objects $pin]] eq [get_full_name [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]] ? $pin : [continue]}
+}]
+set cfg_clock_pins [get_pins -of_objects [get_nets -of_objects [get_ports cfg_clk]] -filter "direction == input"]
+
+proc balance {latency units target} {
+  global partitions core_mux delay_master round mux_clock_pins cfg_clock_pins
   set steps {}
   dict for {group value} $latency {
-    dict set steps $group [expr {int(floor(($target - $value) / $unit + 0.5))}]
+    dict set steps $group [expr {max(0, int(floor(($target - $value) / [dict get $units $group])))}]
   }
   dict for {port pin} $partitions {
     if {[dict get $steps $port] > 0} {
       insert_delay clk_delay_${round}_$port $delay_master [dict get $steps $port] $pin [pin_location $pin]
     }
   }
-  set centre [pin_location [lindex [get_pins -of_objects $core_mux] 0]]
   if {[dict get $steps centre] > 0} {
-    set loads [lmap pin [get_pins -of_objects $core_mux -filter "direction == input"] {
-      expr {[get_full_name [get_nets -of_objects $pin]] eq [get_full_name [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]] ? $pin : [continue]}
-    }]
-    insert_delay clk_delay_${round}_centre $delay_master [dict get $steps centre] $loads $centre
+    insert_delay clk_delay_${round}_centre $delay_master [dict get $steps centre] $mux_clock_pins [pin_location [lindex $mux_clock_pins 0]]
   }
   if {[dict get $steps cfg] > 0} {
-    set loads [get_pins -of_objects [get_nets -of_objects [get_ports cfg_clk]] -filter "direction == input"]
-    insert_delay clk_delay_${round}_cfg $delay_master [dict get $steps cfg] $loads [pin_location [lindex $loads 0]]
+    set loads [get_pins -of_objects [get_nets -of_objects [lindex $cfg_clock_pins 0]] -filter "direction == input"]
+    insert_delay clk_delay_${round}_cfg $delay_master [dict get $steps cfg] $loads [pin_location [lindex $cfg_clock_pins 0]]
   }
   return $steps
 }
 
-# Two rounds: the first with a guess of each delay buffer's delay, the
-# second with what the first one measured.
-set round 0
+# Rounds until every group is within one delay buffer of the latest one as
+# first measured, each round short of the target rather than past it. A
+# delay buffer's delay depends on where it stands, so each round takes it
+# from what the round before measured in that group.
 set latency [group_latencies]
 puts "clock groups before balancing: $latency"
-set unit 25.0
-set first [balance $latency $unit]
-detailed_placement
-set round 1
-set balanced [group_latencies]
-puts "clock groups after the first round: $balanced"
-balance $balanced $unit
-detailed_placement
-set latency [group_latencies]
-puts "clock groups after balancing: $latency"
+set units {}
+foreach group [dict keys $latency] {
+  dict set units $group 25.0
+}
+set target [tcl::mathfunc::max {*}[dict values [dict remove $latency cfg]]]
+for {set round 0} {$round < 4} {incr round} {
+  set steps [balance $latency $units $target]
+  detailed_placement
+  set measured [group_latencies]
+  puts "clock groups after round $round: $measured"
+  dict for {group count} $steps {
+    set gained [expr {[dict get $measured $group] - [dict get $latency $group]}]
+    if {$count > 0 && $gained > 0} {
+      dict set units $group [expr {$gained / $count}]
+    }
+  }
+  set latency $measured
+}
 
 # port budgets and repair
 set ::clock_tree_built 1
 read_scenes $libraries
+
+# The centre's tree was built on a clock of its own, so repair would take it
+# for logic and resize it. Every cell that drives a clock is kept as built.
+set clock_cells {}
+foreach cell [get_cells *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      lappend clock_cells $cell
+      break
+    }
+  }
+}
+puts "cells of the clock network kept as built: [llength $clock_cells]"
+set_dont_touch $clock_cells
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10

@@ -1,0 +1,29 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+set stage_input $results_dir/route.odb
+set ::clock_tree_built 1
+source $flow_dir/$::env(DESIGN_NAME)/setup.tcl
+read_scenes $libraries
+set_block_layers
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage eco_start
+
+# repair
+# The last misses are mended on the routed design. Fill comes out first so
+# that sized and new cells find room, and only the nets that they touch are
+# routed again.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 3
+repair_timing -hold -hold_margin 2
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $results_dir/eco_drc.rpt -droute_end_iter 64
+filler_placement [kit_fillers]
+check_placement
+global_connect
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage eco
+write_stage eco
