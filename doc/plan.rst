@@ -705,6 +705,52 @@ The hold covers a flit inserted just as ring-awake falls, since it keeps every g
 distribution delay. A turn-buffer read raises ring-awake from its selection on, so every gate is open before its result
 can be inserted. With ports quiet, ring-awake is low and every gate can close.
 
+Clock trees as built
+^^^^^^^^^^^^^^^^^^^^
+
+In a partition each clock mux stands at its clock pin and the regional gate beside the core clock's mux. The router
+builds the three trees from the muxes on LVT buffers, with the gated branches balanced against the free ones and a
+skew bound of 30 ps. ``scan_clk`` reaches the three muxes through a buffer beside each. The partition's mean register
+latencies are written by its final stage (``build/rtr_port/final.latency``), and the top reads the core clock's.
+
+At the top the core clock enters one root buffer under the mid north edge. Repeaters run west and east along the north
+channel up to 100 um apart, and each partition's tap buffer stands in the channel over the partition's clock pin. The
+centre's tap buffer feeds the top's clock mux, beside which stand the regional gates of the ring, the turn buffers and
+the host. The tree below the mux is built as one, so that its free branches (synchronizers, counters, enable registers)
+arrive with the gated leaves. The groups (each partition as its tap arrival plus its own insertion, the centre, and
+``cfg_clk``) are then brought to the latest one with delay buffers between a tap and its load, in rounds that stop
+short of the target. The SRAM clock pins hang from their gates inside the centre's tree. Every cell of the clock
+network is kept from repair afterwards.
+
+Timing exceptions
+^^^^^^^^^^^^^^^^^
+
+Every exception stands in the SDC with its reason. Those inside one clock rest on these arguments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Why it holds
+   * - false paths to the D pin of every scan flop
+     - shift
+     - ``scan_en`` is held high, and the kit's scan flop stores SI when SE is high (its next state is SE and SI, or
+       not SE and D), so D is never captured
+   * - false paths to the enable of every clock gate
+     - shift
+     - ``scan_en`` drives SE of every ``ICGx1``, whose latch passes the clock when ENA or SE is high, so ENA is never
+       read
+   * - ``port_id`` bounded by one period, no hold check
+     - func
+     - the top ties each copy's ``port_id`` to constants (``rtr_slice.sv``), so no transition ever starts on it
+   * - ``scan_in`` bounded by one period, no hold check
+     - func
+     - ``scan_en`` is low, so SI is never captured outside shift
+
+Resets are held released for the whole of shift by case analysis in that mode alone. ``scan_out`` is gated by
+``scan_mode`` in the layout, so it is constant outside test.
+
 Scan
 ----
 

@@ -152,5 +152,6 @@ proc pad_input_hold {ports master rounds margin} {
       break
     }
     estimate_parasitics -placement
+    sta::arrivals_invalid
   }
 }

@@ -314,3 +314,26 @@ proc kit_fillers {} {
   }
   return $masters
 }
+
+# An input whose net reaches anything but one buffer gets a buffer of its
+# own, since repair may take the port buffer away while it mends a path.
+proc buffer_bare_inputs {master} {
+  set count 0
+  foreach port [all_inputs] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength $pins] == 0 || [sta::is_clock [lindex $pins 0]]} {
+      continue
+    }
+    set cells [lsort -unique [lmap pin $pins {get_full_name [get_cells -of_objects $pin]}]]
+    if {[llength $cells] == 1 && [string match BUF* [get_property [get_cells [lindex $cells 0]] ref_name]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $master -net [get_full_name $net] -buffer_name port_buffer -net_name port_buffer
+    incr count
+  }
+  puts "inputs buffered again: $count"
+}

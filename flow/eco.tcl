@@ -17,6 +17,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 2
+buffer_bare_inputs BUFx4f_ASAP7_75t_R
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $results_dir/eco_drc.rpt -droute_end_iter 64

@@ -207,7 +207,7 @@ proc feeds_one_flop {inst} {
 }
 
 # Each chain is traced back from its scan output to its scan input, through
-# buffers and lockup latches.
+# buffers, lockup latches and the gate that scan_mode holds on its output.
 proc trace_chain {bit} {
   set block [ord::get_db_block]
   set flops {}
@@ -228,6 +228,10 @@ proc trace_chain {bit} {
       incr latches
       set previous_root ""
       set net [[$source findITerm D] getNet]
+      continue
+    }
+    if {[regexp {^AND2} $master] && [llength $flops] == 0 && [net_source [[$source findITerm B] getNet]] eq "scan_mode"} {
+      set net [[$source findITerm A] getNet]
       continue
     }
     if {![regexp {^SDF[HL]x} $master]} {

@@ -1,6 +1,11 @@
 source [file join [file dirname [file normalize [info script]]] .. common.tcl]
 source $flow_dir/clock.tcl
 set stage_input $results_dir/place.odb
+
+# The trunk is built and balanced with the slow corner's libraries alone,
+# where the partition's own insertion was measured; the fast corner's come
+# in for repair.
+set corners SS
 source $flow_dir/rtr_slice/setup.tcl
 set_block_layers
 unset_case_analysis [get_ports scan_en]
@@ -78,9 +83,16 @@ dict for {port pin} $partitions {
 }
 
 # centre tap
-# The top's clock mux stands under the root, with the regional gates of the
-# ring, the turn buffers and the host beside it.
+# The top's clock mux stands under the root behind a tap buffer of its own,
+# with the regional gates of the ring, the turn buffers and the host beside
+# it. The centre's delay goes ahead of that buffer.
 set centre [list $entry_x [expr {$root_y - 2 * $row_height}]]
+set root_net [get_full_name [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]]
+set mux_root_pins [lmap pin [get_pins -of_objects $core_mux -filter "direction == input"] {
+  expr {[get_full_name [get_nets -of_objects $pin]] eq $root_net ? $pin : [continue]}
+}]
+set centre_tap [insert_buffer -buffer_cell $tap_master -load_pins $mux_root_pins -location $centre \
+  -buffer_name clk_tap_centre -net_name clk_tap_centre]
 foreach cell [concat [list [get_full_name $core_mux]] [dict keys $region_gates]] {
   [$block findInst $cell] setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
 }
@@ -97,13 +109,10 @@ create_clock -name centre -period 888.889 $mux_out
 set_cts_config -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 50
 delete_clock [get_clocks centre]
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 detailed_placement
-
-# Balancing reads latencies in the slow corner's scene, where the
-# partition's own insertion was measured; with both corners' libraries read
-# and no scenes, the fast corner's delays would come into it.
-set ::clock_tree_built 1
-read_scenes $libraries
 
 # balance
 # Every group of leaves is brought to the latest one, which is a far
@@ -116,6 +125,8 @@ set roots [dict create [get_full_name $core_mux] centre [get_full_name $cfg_mux]
 proc group_latencies {} {
   global partitions partition_insertion roots core_mux
   estimate_parasitics -placement
+  # pin properties keep arrivals from before the edit until they are invalidated
+  sta::arrivals_invalid
   set latency {}
   dict for {port pin} $partitions {
     dict set latency $port [expr {[get_property $pin arrival_max_rise] + $partition_insertion}]
@@ -129,10 +140,8 @@ proc group_latencies {} {
   return $latency
 }
 
-# the mux's own clock inputs, found before any delay goes ahead of them
-set mux_clock_pins [lmap pin [get_pins -of_objects $core_mux -filter "direction == input"] {
-  expr {[get_full_name [get_nets -of_objects $pin]] eq [get_full_name [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]] ? $pin : [continue]}
-}]
+# the centre tap's input, and cfg_clk's first cell, found before any delay goes ahead of them
+set mux_clock_pins [get_pins [get_full_name $centre_tap]/A]
 set cfg_clock_pins [get_pins -of_objects [get_nets -of_objects [get_ports cfg_clk]] -filter "direction == input"]
 
 proc balance {latency units target} {
@@ -183,6 +192,7 @@ for {set round 0} {$round < 4} {incr round} {
 
 # port budgets and repair
 set ::clock_tree_built 1
+read_level_liberty FF
 read_scenes $libraries
 
 # The centre's tree was built on a clock of its own, so repair would take it
