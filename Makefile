@@ -58,7 +58,7 @@ check-port: $(PORT_PLACED)
 	$(call show,$(check)/layout.log); \
 	exit $$status
 
-# landing checks, in two chains side by side: the top's design and bench with mutants, and the partition
+# landing checks, in two chains side by side: the top's design and bench with mutants and coverage, and the partition
 # through placement with its checks and equivalence, the top's synthesis and the early sign-off of both levels
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -68,7 +68,7 @@ test:
 	$(MAKE) -j 2 test-bench test-flow
 
 test-bench:
-	$(SIGNOFF) run signoff/rtr_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/test_rtr_slice
+	$(SIGNOFF) run signoff/rtr_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test_rtr_slice
 
 test-flow:
 	$(SIGNOFF) run signoff/rtr_port.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/test_rtr_port

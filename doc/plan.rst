@@ -649,7 +649,7 @@ Clocks
    * - ``scan_clk``
      - 5.0 ns
      - tester, north edge
-     - shift mode only
+     - shift mode, or every domain at once with ``scan_mode`` high
 
 Link clocks are asynchronous to the core clock and to each other. Every control crossing uses ``rtr_sync`` (two flops)
 on a Gray-coded count, a Gray pointer or a level. ``cfg_clk`` and ``core_clk`` are synchronous, so configuration,
@@ -755,7 +755,9 @@ Scan
 ----
 
 In shift mode ``scan_mode`` and ``scan_en`` are high, and each domain's clock mux (``rtr_clock_mux``) selects
-``scan_clk``. ``scan_en`` is the test enable of every clock gate. Each partition has 8 chains and the top 8 more, 40 in
+``scan_clk``. With ``scan_mode`` high and ``scan_en`` low the design works as in functional mode with every domain on
+``scan_clk``, provided the functional clocks are stopped low before ``scan_mode`` changes, and the testbench runs
+traffic so. ``scan_en`` is the test enable of every clock gate. Each partition has 8 chains and the top 8 more, 40 in
 all. Partition *k* uses ``scan_in[8k+7:8k]`` and ``scan_out[8k+7:8k]`` (``xpos`` 0, ``xneg`` 1, ``ypos`` 2, ``yneg``
 3), and the top's own chains are 32 to 39. Every chain stays inside one clock tree or has a lockup latch where it
 changes tree. ``scan_out`` is tied low in the RTL, and chains are stitched in the layout. Clock gates, muxes,
@@ -789,6 +791,13 @@ keep every row beside them at least 14 um long or empty, because shorter rows ge
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. A partition's supply pins are
 M6 straps, which the top reaches from M7. Power enters at M9 bumps, whose positions the top flow names as sign-off's
 power sources.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 76be3c2, the last change to ``rtl/`` and ``models/``. The first routed runs of both levels
+and their sign-off were made on it. Coverage of lines and branches is checked on every landing from here on. A later
+change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``.
 
 Sizes and margins
 -----------------

@@ -19,3 +19,5 @@ slice_old_floorplan_resynthesized,rtr_slice,place,-135.1,-5438.8,-6.4,14247,,156
 slice_congestion,rtr_slice,place,-131.7,-78958.1,-6.4,2442,,16317.8
 slice_syndrome_in_strip,rtr_slice,place,-9.8,-161.2,-6.4,615,,15701.1
 port_depth6,rtr_port,place,36.6,0.0,37.9,,,5472.3
+port_first_route,rtr_port,route,-41.5,-4198.4,-28.9,0,0,6362.8
+port_first_pass,rtr_port,final,-3.1,-3.1,13.9,0,0,6329.8

@@ -107,7 +107,3 @@ files = ["rtl/rtr_buffer_pkg.sv", "rtl/rtr_secded_pkg.sv", "rtl/rtr_buffer.sv", 
          "tb/rtr_link_sink.sv", "tb/rtr_host_agent.sv", "tb/rtr_axi_master.sv", "tb/rtr_cover_tb.sv"]
 plusargs = ["+test=links +seed=21"]
 
-[[coverage.exclude]]
-module = "rtr_clock_mux"
-text = ["select ? clk1 : clk0"]
-reason = "scan_clk is selected only in shift mode, and scan_mode is held at 0 outside it ([[inserted]])"

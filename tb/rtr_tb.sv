@@ -65,6 +65,8 @@ module rtr_tb;
   localparam real TX_PHASE[4] = '{0.061, 0.293, 0.659, 0.887};
 
   localparam int WINDOW_CYCLES = 2250;
+  localparam int STAGING_DEPTH = 6;
+  localparam real SCAN_PERIOD_NS = 5.0;
 
   // a variable bound keeps the simulator from unrolling the port loops at every call site
   int ports = 4;
@@ -82,12 +84,28 @@ module rtr_tb;
   string test_name = "workload";
   int seed = 1;
 
-  // clocks and resets
-  logic core_clk = 1'b0;
-  logic cfg_clk = 1'b0;
+  // scan, idle apart from one phase of traffic on scan_clk
   logic scan_clk = 1'b0;
-  logic [3:0] rx_clk = '0;
-  logic [3:0] tx_clk = '0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+  bit scan_clock_on = 1'b0;
+
+  // oscillators at the design's clock pins
+  logic core_source = 1'b0;
+  logic cfg_source = 1'b0;
+  logic [3:0] rx_source = '0;
+  logic [3:0] tx_source = '0;
+  bit sources_on = 1'b1;
+
+  // the agents run on whatever clock the design's muxes select
+  wire core_clk = scan_mode ? scan_clk : core_source;
+  wire cfg_clk = scan_mode ? scan_clk : cfg_source;
+  wire [3:0] rx_clk = scan_mode ? {4{scan_clk}} : rx_source;
+  wire [3:0] tx_clk = scan_mode ? {4{scan_clk}} : tx_source;
+
+  // resets
   logic core_rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
   logic [3:0] rx_rst_n = '0;
@@ -138,19 +156,13 @@ module rtr_tb;
   logic [31:0] axi_rdata;
   logic [1:0] axi_rresp;
 
-  // scan stays idle
-  logic scan_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic [39:0] scan_in = '0;
-  logic [39:0] scan_out;
-
 
   rtr_slice dut (
-    .core_clk(core_clk),
+    .core_clk(core_source),
     .core_rst_n(core_rst_n),
-    .cfg_clk(cfg_clk),
+    .cfg_clk(cfg_source),
     .cfg_rst_n(cfg_rst_n),
-    .xpos_rx_clk(rx_clk[0]),
+    .xpos_rx_clk(rx_source[0]),
     .xpos_rx_rst_n(rx_rst_n[0]),
     .xpos_rx_valid(rx_valid[0]),
     .xpos_rx_flit(rx_flit[0]),
@@ -158,7 +170,7 @@ module rtr_tb;
     .xpos_rx_credit(rx_credit[0]),
     .xpos_rx_up(rx_up[0]),
     .xpos_rx_sender_up(rx_sender_up[0]),
-    .xpos_tx_clk(tx_clk[0]),
+    .xpos_tx_clk(tx_source[0]),
     .xpos_tx_rst_n(tx_rst_n[0]),
     .xpos_tx_valid(tx_valid[0]),
     .xpos_tx_flit(tx_flit[0]),
@@ -166,7 +178,7 @@ module rtr_tb;
     .xpos_tx_credit(tx_credit[0]),
     .xpos_tx_up(tx_up[0]),
     .xpos_tx_sender_up(tx_sender_up[0]),
-    .xneg_rx_clk(rx_clk[1]),
+    .xneg_rx_clk(rx_source[1]),
     .xneg_rx_rst_n(rx_rst_n[1]),
     .xneg_rx_valid(rx_valid[1]),
     .xneg_rx_flit(rx_flit[1]),
@@ -174,7 +186,7 @@ module rtr_tb;
     .xneg_rx_credit(rx_credit[1]),
     .xneg_rx_up(rx_up[1]),
     .xneg_rx_sender_up(rx_sender_up[1]),
-    .xneg_tx_clk(tx_clk[1]),
+    .xneg_tx_clk(tx_source[1]),
     .xneg_tx_rst_n(tx_rst_n[1]),
     .xneg_tx_valid(tx_valid[1]),
     .xneg_tx_flit(tx_flit[1]),
@@ -182,7 +194,7 @@ module rtr_tb;
     .xneg_tx_credit(tx_credit[1]),
     .xneg_tx_up(tx_up[1]),
     .xneg_tx_sender_up(tx_sender_up[1]),
-    .ypos_rx_clk(rx_clk[2]),
+    .ypos_rx_clk(rx_source[2]),
     .ypos_rx_rst_n(rx_rst_n[2]),
     .ypos_rx_valid(rx_valid[2]),
     .ypos_rx_flit(rx_flit[2]),
@@ -190,7 +202,7 @@ module rtr_tb;
     .ypos_rx_credit(rx_credit[2]),
     .ypos_rx_up(rx_up[2]),
     .ypos_rx_sender_up(rx_sender_up[2]),
-    .ypos_tx_clk(tx_clk[2]),
+    .ypos_tx_clk(tx_source[2]),
     .ypos_tx_rst_n(tx_rst_n[2]),
     .ypos_tx_valid(tx_valid[2]),
     .ypos_tx_flit(tx_flit[2]),
@@ -198,7 +210,7 @@ module rtr_tb;
     .ypos_tx_credit(tx_credit[2]),
     .ypos_tx_up(tx_up[2]),
     .ypos_tx_sender_up(tx_sender_up[2]),
-    .yneg_rx_clk(rx_clk[3]),
+    .yneg_rx_clk(rx_source[3]),
     .yneg_rx_rst_n(rx_rst_n[3]),
     .yneg_rx_valid(rx_valid[3]),
     .yneg_rx_flit(rx_flit[3]),
@@ -206,7 +218,7 @@ module rtr_tb;
     .yneg_rx_credit(rx_credit[3]),
     .yneg_rx_up(rx_up[3]),
     .yneg_rx_sender_up(rx_sender_up[3]),
-    .yneg_tx_clk(tx_clk[3]),
+    .yneg_tx_clk(tx_source[3]),
     .yneg_tx_rst_n(tx_rst_n[3]),
     .yneg_tx_valid(tx_valid[3]),
     .yneg_tx_flit(tx_flit[3]),
@@ -277,14 +289,23 @@ module rtr_tb;
       .tx_sender_up(tx_sender_up[p])
     );
 
+    // a stopped oscillator finishes its high phase and stays low
     initial begin
       #(RX_PHASE[p]);
-      forever #0.5 rx_clk[p] = ~rx_clk[p];
+      forever begin
+        #0.5;
+        if (sources_on || rx_source[p])
+          rx_source[p] = ~rx_source[p];
+      end
     end
 
     initial begin
       #(TX_PHASE[p]);
-      forever #0.5 tx_clk[p] = ~tx_clk[p];
+      forever begin
+        #0.5;
+        if (sources_on || tx_source[p])
+          tx_source[p] = ~tx_source[p];
+      end
     end
   end
 
@@ -323,7 +344,7 @@ module rtr_tb;
     .rresp(axi_rresp)
   );
 
-  // core_clk from the plusarg, cfg_clk at half its rate with rising edges together
+  // core_clk from the plusarg, cfg_clk at half its rate with rising edges together. stopped, both end low.
   initial begin
     real half;
     real next;
@@ -333,12 +354,22 @@ module rtr_tb;
     next = half;
     forever begin
       #(next - $realtime);
-      core_clk = ~core_clk;
-      if (core_clk)
-        cfg_clk = ~cfg_clk;
+      if (sources_on || core_source || cfg_source) begin
+        core_source = ~core_source;
+        if (core_source)
+          cfg_source = ~cfg_source;
+      end
       next += half;
     end
   end
+
+  // scan_clk, stopped low between phases
+  initial
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      if (scan_clock_on || scan_clk)
+        scan_clk = ~scan_clk;
+    end
 
   // watchdog
   initial begin
@@ -1060,6 +1091,77 @@ module rtr_tb;
                                port_name(port), cold - warm, 5.5 * period_ns));
   endtask
 
+  // traffic with scan_mode high and scan_en low, every domain on scan_clk. the oscillators stop low before the muxes
+  // switch and start again only after, so that no domain sees a short pulse.
+  task automatic scan_clocked(int length);
+    int delivered_before[NUM_OUTS];
+
+    sources_on = 1'b0;
+    wait (!core_source && !cfg_source && rx_source == 4'b0 && tx_source == 4'b0);
+    #1;
+    scan_mode = 1'b1;
+    #1;
+    scan_clock_on = 1'b1;
+    note("scan_mode high and scan_en low: every domain on scan_clk");
+    delivered_before = delivered_count;
+    start_traffic(MIX_ANY, 1, 3.0 * SCAN_PERIOD_NS);
+    cycles(length);
+    drain(1500);
+    foreach (delivered_before[out])
+      if (delivered_count[out] == delivered_before[out])
+        error("delivery", $sformatf("no flit left by %s while every domain ran on scan_clk", out_name(out)));
+
+    scan_clock_on = 1'b0;
+    wait (!scan_clk);
+    #1;
+    scan_mode = 1'b0;
+    #1;
+    sources_on = 1'b1;
+    note("scan_mode low: functional clocks again");
+  endtask
+
+  // partition gates against ring-awake in STATUS. a read takes three cfg_clk cycles, so each trial sends the same
+  // host flit to yneg from closed gates and reads once, one cfg_clk cycle later than the trial before. a partition
+  // sees ring-awake a cycle after the top and holds its gate for 8 cycles after that, so every partition gate must
+  // read open for 4 cfg_clk cycles after the last read of ring-awake high.
+  task automatic gate_hold();
+    logic [31:0] status[16];
+    bit closed;
+    real when_ns;
+    int last_awake;
+    int rises;
+
+    foreach (status[delay]) begin
+      wait_gates_closed(500, closed, when_ns);
+      @(negedge cfg_clk);
+      #0.1;
+      host_directed[1].push_back(host_flit(3, 2'd2, 1'b0));
+      repeat (delay) @(negedge cfg_clk);
+      #0.1;
+      reg_read(REG_STATUS, status[delay]);
+      wait_delivered(400);
+    end
+
+    last_awake = -1;
+    rises = 0;
+    foreach (status[delay])
+      if (status[delay][8] === 1'b1) begin
+        if (delay == 0 || status[delay - 1][8] !== 1'b1)
+          rises += 1;
+        last_awake = delay;
+      end
+    if (rises != 1 || last_awake + 4 >= $size(status)) begin
+      error("gates", $sformatf("ring-awake not seen rising and falling once within %0d cfg_clk cycles of a host flit",
+                               $size(status)));
+      return;
+    end
+    for (int delay = last_awake + 1; delay <= last_awake + 4; delay++)
+      if (status[delay][12:9] !== 4'hf)
+        error("gates", $sformatf("partition gates %04b in STATUS %0d cfg_clk cycles after ring-awake last read high",
+                                 status[delay][12:9], delay - last_awake));
+    note($sformatf("ring-awake last read high %0d cfg_clk cycles after a host flit from closed gates", last_awake));
+  endtask
+
   // one flit at a time once every gate is closed, then flits entering as ring-awake falls
   task automatic test_gates();
     bit closed;
@@ -1101,8 +1203,11 @@ module rtr_tb;
     wait_delivered(2000);
     wait_gates_closed(500, closed, when_ns);
 
+    gate_hold();
     for (int p = 0; p < ports; p++)
       wake_latency(p);
+
+    scan_clocked(300);
   endtask
 
   // all four inputs turn on one VN
@@ -1150,6 +1255,83 @@ module rtr_tb;
       error("skip", "the turning flit left without downstream credit");
     credit_hold[2] = 4'b0000;
     wait_delivered(2000);
+  endtask
+
+  // xpos takes nothing from its link while ypos turns flits into it. a flit for xpos leaves the turn buffer only
+  // against a staging grant, so the ypos upstream gets back one credit for each place between the turn buffer and
+  // the link: staging queue, transmit FIFO and transmit output register.
+  task automatic staging_capacity();
+    int credits_before;
+    int returned;
+
+    credits_before = up_credits[2][0];
+    tx_stall[0] = 16;
+    for (int i = 0; i < 20; i++)
+      link_directed[2].push_back(turn_flit(2, 0, 2'd0));
+    cycles(400);
+    returned = up_credits[2][0] - (credits_before - 20);
+    note($sformatf("xpos link stopped: %0d of 20 turning flits for it left the turn buffer", returned));
+    if (returned != STAGING_DEPTH + TX_FIFO_DEPTH + 1)
+      error("staging", $sformatf("%0d turning flits for a stopped xpos link left the turn buffer, expected %0d",
+                                 returned, STAGING_DEPTH + TX_FIFO_DEPTH + 1));
+    tx_stall[0] = 0;
+    wait_delivered(1500);
+  endtask
+
+  // a slow xpos link with straight flits waiting in its receive FIFO and turned flits in its staging queue. none of
+  // the straight flits is ring-bound, so the turn passes at every booking and the two kinds leave one by one.
+  task automatic output_turns();
+    flit_t flits[$];
+    real left_ns[$];
+    bit turned[$];
+    int first;
+    int last;
+    int pairs;
+
+    for (int i = 0; i < 48; i++) begin
+      flits.push_back(straight_flit(0, 2'(i % 4)));
+      link_directed[0].push_back(flits[i]);
+    end
+    for (int i = 0; i < 30; i++) begin
+      flits.push_back(turn_flit(2, 0, 2'd2 * 2'(i % 2)));
+      link_directed[2].push_back(flits[48 + i]);
+    end
+    tx_stall[0] = 12;
+    wait_delivered(3000);
+    tx_stall[0] = 0;
+
+    // kinds in the order they left xpos
+    foreach (flits[i]) begin
+      int unsigned id;
+      real at;
+      int k;
+      id = flits[i][31:0];
+      if (!records.exists(id) || !records[id].delivered)
+        return;
+      at = records[id].sent_ns + records[id].latency_ns;
+      k = 0;
+      while (k < left_ns.size() && left_ns[k] < at)
+        k += 1;
+      left_ns.insert(k, at);
+      turned.insert(k, i >= 48);
+    end
+
+    first = -1;
+    last = -1;
+    foreach (turned[k])
+      if (turned[k]) begin
+        if (first < 0)
+          first = k;
+        last = k;
+      end
+    pairs = 0;
+    for (int k = first; k < last; k++)
+      if (turned[k] == turned[k + 1])
+        pairs += 1;
+    note($sformatf("xpos: 30 turned flits left between positions %0d and %0d of 78", first, last));
+    if (pairs != 0)
+      error("staging", $sformatf("xpos: %0d times two flits of one kind left in a row while the other kind waited",
+                                 pairs));
   endtask
 
   // diverted adaptive flits that time out, then the straight path again
@@ -1579,6 +1761,8 @@ module rtr_tb;
   initial begin
     wait (running == 9);
     test_skip();
+    staging_capacity();
+    output_turns();
     running = -1;
   end
 
@@ -1611,6 +1795,7 @@ module rtr_tb;
       "host_refuse": declare_check("host");
       "skip": begin
         declare_check("skip");
+        declare_check("staging");
         credit_hold[2] = 4'b0010;
       end
       "divert": begin

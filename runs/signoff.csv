@@ -1,0 +1,20 @@
+name,figure,value
+rtr_port,bench_idle_end_ns,3280.9
+rtr_port,bench_idle_start_ns,2925.8
+rtr_port,bench_port_flits_per_1000_cycles,888.4
+rtr_port,bench_rx_ready_low_cycles,0
+rtr_port,bench_workload_end_ns,2683.6
+rtr_port,bench_workload_start_ns,683.6
+rtr_port,cell_area_um2,6329.83
+rtr_port,core_area_um2,9940.26
+rtr_port,die_area_um2,10161.9
+rtr_port,excepted_endpoints,13206
+rtr_port,exceptions,23
+rtr_port,hold_slack_ns,0.00259
+rtr_port,max_delays_ns,1.38889
+rtr_port,period_ns,0.888889
+rtr_port,power_mw,14.8606
+rtr_port,setup_slack_ns,0.00618
+rtr_port,synth_cells,21181
+rtr_port,timed_endpoints,35752
+rtr_port,wire_length_um,266364
