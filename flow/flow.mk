@@ -11,7 +11,7 @@ port_views := $(port_dir)/views/rtr_port.lef $(port_dir)/views/rtr_port_slow.lib
 
 stage_env = RESULTS_DIR=$(abspath $(1)) NUM_CORES=$(PLACE_THREADS) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: floorplan-port place-port cts-port route-port eco-port final-port gds-port views-port floorplan-slice place-slice cts-slice route-slice eco-slice final-slice gds-slice views-slice picture check-floorplan-port check-floorplan-slice \
+.PHONY: floorplan-port place-port cts-port route-port eco-port final-port gds-port views-port floorplan-slice place-slice cts-slice route-slice eco-slice final-slice gds-slice views-slice picture picture-final check-floorplan-port check-floorplan-slice \
   congestion-port congestion-slice
 floorplan-port: $(port_dir)/floorplan.odb
 place-port: $(port_dir)/place.odb
@@ -30,6 +30,7 @@ eco-slice: $(slice_dir)/eco.odb
 final-slice: $(slice_dir)/final.odb
 gds-slice: $(slice_dir)/final.gds
 picture: $(port_dir)/place.png $(slice_dir)/place.png
+picture-final: $(port_dir)/final.png $(slice_dir)/final.png
 
 # partition
 $(port_dir)/floorplan.stamp: $(port_dir)/synth.v FORCE
@@ -56,7 +57,8 @@ $(port_dir)/place.odb: $(port_dir)/place.stamp
 # timed at the slow and the fast corner.
 scene_env = CORNERS='SS FF' SHIFT_SDC_FILE=constraints/$(1).shift.sdc SDC_FILE=constraints/$(1).func.sdc DESIGN_NAME=$(1)
 level_env_rtr_port :=
-level_env_rtr_slice = PARTITION_VIEWS=$(abspath $(port_dir))/views PARTITION_LATENCY=$(abspath $(port_dir))/final.latency
+level_env_rtr_slice = PARTITION_VIEWS=$(abspath $(port_dir))/views PARTITION_LATENCY=$(abspath $(port_dir))/final.latency \
+  ROUTE_ALLOW_CONGESTION=1 ROUTE_TIME_LIMIT=1500 ROUTE_SKIP_REPAIR=1
 level_inputs_rtr_port :=
 level_inputs_rtr_slice = $(port_views) $(port_dir)/final.latency
 
@@ -177,11 +179,18 @@ picture_lefs_rtr_slice = $(sram_lefs) $(port_dir)/views/rtr_port.lef
 picture_width_rtr_port := 1600
 picture_width_rtr_slice := 2800
 
+define draw
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(picture_lefs_$(1))' PICTURE_DEF=$(BUILD)/$(1)/$(2).def \
+	  PICTURE_PNG=$(BUILD)/$(1)/$(2)_full.png PICTURE_WIDTH=$(picture_width_$(1)) \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/picture.log; exit 1; }
+	$(PYTHON3) scripts/shrink_png.py $(BUILD)/$(1)/$(2)_full.png $(BUILD)/$(1)/$(2).png 2
+endef
+
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.tcl scripts/shrink_png.py
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(picture_lefs_$*)' PICTURE_DEF=$(BUILD)/$*/place.def \
-	  PICTURE_PNG=$(BUILD)/$*/place_full.png PICTURE_WIDTH=$(picture_width_$*) \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -n 20 $(BUILD)/$*/picture.log; exit 1; }
-	$(PYTHON3) scripts/shrink_png.py $(BUILD)/$*/place_full.png $@ 2
+	$(call draw,$*,place)
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl scripts/shrink_png.py
+	$(call draw,$*,final)
 
 # global route of a placed level, for the overflow of the run table
 congestion-port: $(port_dir)/place.odb

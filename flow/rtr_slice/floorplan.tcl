@@ -67,6 +67,45 @@ proc on_sites {value direction} {
   return [expr {$margin_x + $sites * $site_width}]
 }
 
+# Moves a macro by less than half a pitch, so that the pins of a layer stand
+# on that layer's tracks; a pin between tracks has no access point.
+proc snap_pins_to_tracks {inst layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set origin [lindex $tracks 0]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        set box [$iterm getBBox]
+        set center [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        set offset [expr {($center - $origin) % $pitch}]
+        set delta [expr {$offset > $pitch / 2 ? $pitch - $offset : -$offset}]
+        lassign [$inst getLocation] x y
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        if {$horizontal} {
+          $inst setLocation $x [expr {$y + $delta}]
+        } else {
+          $inst setLocation [expr {$x + $delta}] $y
+        }
+        $inst setPlacementStatus $status
+        return $delta
+      }
+    }
+  }
+  error "[$inst getName] has no $layer_name pin"
+}
+
 foreach pass {estimate final} {
   # outline
   # From west to east: xneg, xpos, the centre, ypos and yneg, with a channel
@@ -149,6 +188,20 @@ foreach pass {estimate final} {
                                              data odd $odd_x $data_y $odd_orientation \
                                              side odd $odd_x $side_y $odd_orientation] {
       place_macro -macro_name [[dict get $srams $vn $kind $bank] getName] -location [list $x $y] -orientation $orientation -exact
+    }
+  }
+
+  # The banks' pins are on M4 at their side edges, and a row's height is no
+  # whole number of M4 pitches, so each bank moves by up to half a pitch to
+  # put its pins on the tracks, or the router finds no way into them.
+  if {$pass eq "final"} {
+    make_kit_tracks
+    dict for {vn kinds} $srams {
+      dict for {kind banks} $kinds {
+        dict for {bank inst} $banks {
+          snap_pins_to_tracks $inst M4
+        }
+      }
     }
   }
 
