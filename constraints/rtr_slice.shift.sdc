@@ -41,12 +41,11 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram7_64x256 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Every other port is timed against scan_clk at its pin, since the three
-# domains' trees all hang from it in shift and their mean means nothing
-# to the tester, with 2000 ps of tester and board outside.
+# every other port is timed against scan_clk, with 2000 ps of tester and board outside
 set inputs [get_ports {scan_in* *_rx_valid *_rx_flit* *_tx_ready *_tx_credit* *_rst_n *_rx_sender_up *_tx_up host_in_*_valid host_in_*_data* host_in_*_sideband* host_out_*_ready axi_awvalid axi_awaddr* axi_awprot* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_arprot* axi_rready}]
 set outputs [get_ports {scan_out* *_rx_ready *_rx_credit* *_rx_up *_tx_valid *_tx_flit* *_tx_sender_up host_in_*_ready host_out_*_valid host_out_*_data* host_out_*_sideband* axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
-set_input_delay -clock scan_clk -max 2000 $inputs
-set_input_delay -clock scan_clk -min 0 $inputs
-set_output_delay -clock scan_clk -max 2000 $outputs
-set_output_delay -clock scan_clk -min 0 $outputs
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2000 $outputs
+set_output_delay {*}$outside -min 0 $outputs

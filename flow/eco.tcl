@@ -6,7 +6,13 @@ read_scenes $libraries
 set_block_layers
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# A layout that was routed with overflow still has shorts, so its wires are
+# extracted in spite of them; sign-off judges the faults.
+set extract_options {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)]} {
+  set extract_options -allow_connection_faults
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
 report_stage eco_start
 
 # repair
@@ -36,6 +42,6 @@ if {![info exists ::env(ROUTE_SKIP_REPAIR)]} {
   global_connect
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
 report_stage eco
 write_stage eco

@@ -6,7 +6,12 @@ source $flow_dir/$::env(DESIGN_NAME)/setup.tcl
 set_propagated_clock [all_clocks]
 
 # extraction
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# a layout routed with overflow is extracted in spite of its shorts
+set extract_options {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)]} {
+  set extract_options -allow_connection_faults
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
 write_spef $results_dir/final.spef
 read_spef $results_dir/final.spef
 
