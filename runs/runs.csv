@@ -21,3 +21,5 @@ slice_syndrome_in_strip,rtr_slice,place,-9.8,-161.2,-6.4,615,,15701.1
 port_depth6,rtr_port,place,36.6,0.0,37.9,,,5472.3
 port_first_route,rtr_port,route,-41.5,-4198.4,-28.9,0,0,6362.8
 port_first_pass,rtr_port,final,-3.1,-3.1,13.9,0,0,6329.8
+slice_first_route,rtr_slice,route,-408.3,-336799.6,-127.0,559,11885,16955.2
+slice_first_pass,rtr_slice,final,-281.6,-225404.6,-42.5,559,11885,16955.2
