@@ -100,10 +100,10 @@ foreach port {xpos xneg ypos yneg} {
 }
 
 # scan ports
-# They count from the clock's edge at the port, not from the registers'
+# scan_in counts from the clock's edge at the port, not from the registers'
 # mean arrival, so that the bound below does not carry the tree's latency.
+# scan_out gets no delay, since scan_mode holds it low outside shift.
 set_input_delay 0 -clock core_clk [get_ports scan_in*]
-set_output_delay 0 -clock core_clk [get_ports scan_out*]
 
 # scan_in reaches only the chains, which shift mode times, so here it keeps a loose bound of one period; scan_out is
 # held low by scan_mode outside shift
