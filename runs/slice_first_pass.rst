@@ -84,3 +84,27 @@ Check                       Result                                              
 The clock report's figures are late arrivals with the 5% derate. In the routed top the partitions' registers come
 about 80 ps before the top's, so the balance that the clock stage measured on estimated wires did not hold after
 routing; the note of tap latencies and enable slacks is ``doc/clock_taps.rst``.
+
+Sign-off
+--------
+
+The whole sign-off of the final top (``signoff run signoff/rtr_slice.toml --record -j 4``) was stopped after 75
+minutes, while its DRC deck had finished 25 of 195 windows. By then it had reported::
+
+    PASS  lock, placement, size, grid, design, equiv, rtl, coverage, parasitics, corners, bench, macros, power
+    FAIL  structure    fail unread_input: 34 unread inputs not listed under [[allow]] what = "unread_input"
+    FAIL  crossings    fail unlisted/func: 100 crossings with no [[crossing]] entry
+    FAIL  lvs          fail shorts: 275 shorts
+    FAIL  electrical   fail slew/func/SS: 46 pins over; worst scan_out_gate_39/B 1.354 ns (at most 0.32)
+    FAIL  slack        fail setup/func/SS: -0.24448 ns, scan_in[39] to u_host.g_class[1].g_eject[3].entry_q[178]$_DFF_P_/SI
+                       fail output_setup/func/SS: -0.094044 ns, u_port_yneg/rx_up to yneg_rx_up
+                       fail hold/func/SS: -0.027955 ns, u_port_ypos/ring_center_out[269] to g_pass[1].u_pass.eject_q[269]$_DFF_P_/D
+                       fail setup/func/TT: -0.05506 ns, host_out_req_ready to u_host.g_class[0].g_eject[2].u_gate.u_icg/ENA
+                       fail hold/func/FF: -0.012853 ns, u_buffer.u_vn3.u_write_arbiter.upper[0]$_SDFFE_PP1P_/QN to g_pass[0].u_pass.buffer_q[263]$_DFF_P_/SI
+
+DRC, gate-level simulation, IR drop, clocks, the SDC and exception checks and the routing check had not reported. A
+second run of clocks, sdc, exceptions, ir, routing and constrained alone had not reported either when the session
+ended, so those checks are open without a figure. The electrical failure is ``scan_mode``, which reaches the four
+partitions and the top's scan-out gates with no buffer tree. After this run the top's functional SDC dropped the
+output delay on ``scan_out``, which the early sign-off of the netlist had failed in its sdc check. The run's figures
+are not in ``runs/signoff.csv``, since it did not end.
