@@ -799,6 +799,12 @@ The RTL is frozen at commit 76be3c2, the last change to ``rtl/`` and ``models/``
 and their sign-off were made on it. Coverage of lines and branches is checked on every landing from here on. A later
 change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``.
 
+One change has been made since the freeze. The host's ``out_ready`` reached the clock gates of the ejection queue
+through the queue's count arithmetic, and the top's sign-off missed setup at that gate's enable by 55 ps at the typical
+corner. Each entry's enable is now formed from the registered count for a pop and for none, and ``out_ready`` only
+selects between the two. The change was proved equivalent to the frozen module by induction on every register and
+output (``runs/slice_second_pass.rst``).
+
 Sizes and margins
 -----------------
 

@@ -92,6 +92,8 @@ module rtr_host
     logic [2:0] out_count_next;
     logic [2:0] out_base;
     logic [2:0] out_count_buffered;
+    logic [2:0] out_count_with_buffer;
+    logic [EJECT_DEPTH:0] write_at;
     logic [2:0] out_claimed;
     logic       out_valid_q;
     logic       out_pop;
@@ -173,29 +175,34 @@ module rtr_host
     assign out_base = out_count - {2'b0, out_pop};
     assign out_count_buffered = out_base + {2'b0, ej_valid[cls]};
     assign out_count_next = out_count_buffered + {2'b0, direct_write};
+    assign out_count_with_buffer = out_count + {2'b0, ej_valid[cls]};
+
+    // The host's ready arrives late in the cycle, so each entry's clock enable is formed for a pop and for none
+    // from the registered count, and out_ready only selects between them ahead of the clock gate.
+    for (genvar index = 0; index <= EJECT_DEPTH; index++) begin : g_write_at
+      assign write_at[index] = (ej_valid[cls] && out_count == 3'(index)) || (direct_write && out_count_with_buffer == 3'(index));
+    end
 
     for (genvar index = 0; index < EJECT_DEPTH; index++) begin : g_eject
-      logic  shift;
+      logic  can_shift;
       logic  from_buffer;
-      logic  from_ring;
       logic  entry_clk;
       flit_t entry_next;
       flit_t entry_q;
 
       assign from_buffer = ej_valid[cls] && out_base == 3'(index);
-      assign from_ring = direct_write && out_count_buffered == 3'(index);
 
       if (index < EJECT_DEPTH - 1) begin : g_shift
-        assign shift = out_pop && out_count > 3'(index + 1);
+        assign can_shift = out_count > 3'(index + 1);
         assign entry_next = out_count > 3'(index + 1) ? out_entry[index + 1] : from_buffer ? ej_flit[cls] : direct_flit;
       end else begin : g_last
-        assign shift = 1'b0;
+        assign can_shift = 1'b0;
         assign entry_next = from_buffer ? ej_flit[cls] : direct_flit;
       end
 
       rtr_clock_gate u_gate (
         .clk         (host_clk),
-        .enable      (shift || from_buffer || from_ring),
+        .enable      (out_pop ? can_shift || write_at[index + 1] : write_at[index]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
