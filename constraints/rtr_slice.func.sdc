@@ -105,7 +105,8 @@ foreach port {xpos xneg ypos yneg} {
 # scan_out gets no delay, since scan_mode holds it low outside shift.
 set_input_delay 0 -clock core_clk [get_ports scan_in*]
 
-# scan_in reaches only the chains, which shift mode times, so here it keeps a loose bound of one period; scan_out is
-# held low by scan_mode outside shift
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports scan_in*]
+# scan_in reaches only the chains' SI pins, which scan_en low leaves unread here, and shift mode times them. Its wires
+# carry the hold delay that shift needs against the tree's mean arrival, about 1.1 ns at the slow corner, so the bound
+# here is 2 ns rather than one period.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]

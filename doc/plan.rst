@@ -744,9 +744,10 @@ Every exception stands in the SDC with its reason. Those inside one clock rest o
    * - ``port_id`` bounded by one period, no hold check
      - func
      - the top ties each copy's ``port_id`` to constants (``rtr_slice.sv``), so no transition ever starts on it
-   * - ``scan_in`` bounded by one period, no hold check
+   * - ``scan_in`` bounded by 2 ns, no hold check
      - func
-     - ``scan_en`` is low, so SI is never captured outside shift
+     - ``scan_en`` is low, so SI is never captured outside shift. The bound is longer than a period because the top's
+       chain inputs carry the hold delay that shift needs (about 1.1 ns at the slow corner)
 
 Resets are held released for the whole of shift by case analysis in that mode alone. ``scan_out`` is gated by
 ``scan_mode`` in the layout, so it is constant outside test.
