@@ -46,6 +46,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second", "u_cfg_reset_sync.u_first", "u_cfg_reset_sync.u_second"]
+reason = "each reset is asserted at once and released through its domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_xpos.rx_up", "u_port_xneg.rx_up", "u_port_ypos.rx_up", "u_port_yneg.rx_up",
+        "xpos_tx_up", "xneg_tx_up", "ypos_tx_up", "yneg_tx_up"]
+to = ["u_regs.u_up_sync.meta"]
+reason = "each partition's receive-link level and each downstream link's up level, sampled for STATUS by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "u_regs.port_enable", "xpos_rx_rst_n", "xpos_tx_rst_n", "xpos_rx_sender_up", "xpos_tx_up", "xneg_rx_rst_n", "xneg_tx_rst_n", "xneg_rx_sender_up", "xneg_tx_up", "ypos_rx_rst_n", "ypos_tx_rst_n", "ypos_rx_sender_up", "ypos_tx_up", "yneg_rx_rst_n", "yneg_tx_rst_n", "yneg_rx_sender_up", "yneg_tx_up"]
+to = ["u_port_xpos.core_rst_n", "u_port_xpos.port_enable", "u_port_xpos.rx_rst_n", "u_port_xpos.tx_rst_n", "u_port_xpos.rx_sender_up", "u_port_xpos.tx_up", "u_port_xneg.core_rst_n", "u_port_xneg.port_enable", "u_port_xneg.rx_rst_n", "u_port_xneg.tx_rst_n", "u_port_xneg.rx_sender_up", "u_port_xneg.tx_up", "u_port_ypos.core_rst_n", "u_port_ypos.port_enable", "u_port_ypos.rx_rst_n", "u_port_ypos.tx_rst_n", "u_port_ypos.rx_sender_up", "u_port_ypos.tx_up", "u_port_yneg.core_rst_n", "u_port_yneg.port_enable", "u_port_yneg.rx_rst_n", "u_port_yneg.tx_rst_n", "u_port_yneg.rx_sender_up", "u_port_yneg.tx_up"]
+reason = "each enters a partition pin that leads only to the partition's own reset synchronizers or two-flop synchronizers, which its own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in", "u_port_xpos.scan_out", "u_port_xneg.scan_out", "u_port_ypos.scan_out", "u_port_yneg.scan_out"]
+reason = "scan paths: scan_en is low outside shift, so no scan flop takes its SI, and scan_mode holds every scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word at an aligned address, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot"]
+reason = "the register block grants every access whatever its protection attributes"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[10", "axi_wdata[11", "axi_wdata[12", "axi_wdata[13", "axi_wdata[14", "axi_wdata[15", "axi_wdata[16", "axi_wdata[17", "axi_wdata[18", "axi_wdata[19", "axi_wdata[20", "axi_wdata[21", "axi_wdata[22", "axi_wdata[23", "axi_wdata[24", "axi_wdata[25", "axi_wdata[26", "axi_wdata[27", "axi_wdata[28", "axi_wdata[29", "axi_wdata[30", "axi_wdata[31]"]
+reason = "no register has a writable field above bit 9 (PORT_ENABLE bits 3:0, ADAPTIVE_TIMEOUT bits 9:0; a write that clears a counter does not read the data)"
+
+[[allow]]
+what = "unread_input"
+names = ["host_in_req_sideband[13]", "host_in_rsp_sideband[13]"]
+reason = "sideband bit 13 is the flit's class bit, which the host input forces to the class of its own channel"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
