@@ -800,11 +800,12 @@ The RTL is frozen at commit 76be3c2, the last change to ``rtl/`` and ``models/``
 and their sign-off were made on it. Coverage of lines and branches is checked on every landing from here on. A later
 change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``.
 
-One change has been made since the freeze. The host's ``out_ready`` reached the clock gates of the ejection queue
-through the queue's count arithmetic, and the top's sign-off missed setup at that gate's enable by 55 ps at the typical
-corner. Each entry's enable is now formed from the registered count for a pop and for none, and ``out_ready`` only
-selects between the two. The change was proved equivalent to the frozen module by induction on every register and
-output (``runs/slice_second_pass.rst``).
+One change has been made since the freeze. The host's ``out_ready`` reached the ejection queue's clock gates and the
+select of all its 272-bit entries, since a pop shifted every entry toward the port. The top's sign-off missed setup at
+a gate's enable by 55 ps at the typical corner, and with the enables formed apart from the pop, the clock tree stage
+still missed the entries' data by 121 ps at the slow corner. The queue is now a ring of four entries with a head and a
+tail pointer. Writes go to the tail and the port reads the head, so the ready moves only the head, the count and the
+queue's room flag. Every run of both testbenches passes on it (``runs/slice_second_pass.rst``).
 
 Sizes and margins
 -----------------

@@ -90,11 +90,11 @@ module rtr_host
     flit_t      out_entry [EJECT_DEPTH];
     logic [2:0] out_count;
     logic [2:0] out_count_next;
-    logic [2:0] out_base;
     logic [2:0] out_count_buffered;
-    logic [2:0] out_count_with_buffer;
-    logic [EJECT_DEPTH:0] write_at;
     logic [2:0] out_claimed;
+    logic [1:0] out_head;
+    logic [1:0] out_tail;
+    logic [1:0] ring_tail;
     logic       out_valid_q;
     logic       out_pop;
     logic       direct_from_first;
@@ -164,51 +164,38 @@ module rtr_host
     );
 
     // ejection queue
-    // entry 0 drives the port, and a turn buffer result goes ahead of a direct ejection of the same cycle
 
     assign direct_from_first = eject_grant[0] && eject_class[0] == 1'(cls);
     assign direct_from_second = eject_grant[1] && eject_class[1] == 1'(cls);
     assign direct_write = direct_from_first || direct_from_second;
     assign direct_flit = direct_from_first ? eject_flit[0] : eject_flit[1];
 
+    // The queue is a ring of four entries. Writes go to the tail and the port reads the head, so the host's ready,
+    // which arrives late in the cycle, moves only the head and the count and never reaches an entry's data or clock
+    // gate. A turn buffer result goes ahead of a direct ejection of the same cycle.
     assign out_pop = out_valid_q && out_ready[cls];
-    assign out_base = out_count - {2'b0, out_pop};
-    assign out_count_buffered = out_base + {2'b0, ej_valid[cls]};
+    assign out_count_buffered = out_count - {2'b0, out_pop} + {2'b0, ej_valid[cls]};
     assign out_count_next = out_count_buffered + {2'b0, direct_write};
-    assign out_count_with_buffer = out_count + {2'b0, ej_valid[cls]};
-
-    // The host's ready arrives late in the cycle, so each entry's clock enable is formed for a pop and for none
-    // from the registered count, and out_ready only selects between them ahead of the clock gate.
-    for (genvar index = 0; index <= EJECT_DEPTH; index++) begin : g_write_at
-      assign write_at[index] = (ej_valid[cls] && out_count == 3'(index)) || (direct_write && out_count_with_buffer == 3'(index));
-    end
+    assign ring_tail = out_tail + {1'b0, ej_valid[cls]};
 
     for (genvar index = 0; index < EJECT_DEPTH; index++) begin : g_eject
-      logic  can_shift;
       logic  from_buffer;
+      logic  from_ring;
       logic  entry_clk;
-      flit_t entry_next;
       flit_t entry_q;
 
-      assign from_buffer = ej_valid[cls] && out_base == 3'(index);
-
-      if (index < EJECT_DEPTH - 1) begin : g_shift
-        assign can_shift = out_count > 3'(index + 1);
-        assign entry_next = out_count > 3'(index + 1) ? out_entry[index + 1] : from_buffer ? ej_flit[cls] : direct_flit;
-      end else begin : g_last
-        assign can_shift = 1'b0;
-        assign entry_next = from_buffer ? ej_flit[cls] : direct_flit;
-      end
+      assign from_buffer = ej_valid[cls] && out_tail == 2'(index);
+      assign from_ring = direct_write && ring_tail == 2'(index);
 
       rtr_clock_gate u_gate (
         .clk         (host_clk),
-        .enable      (out_pop ? can_shift || write_at[index + 1] : write_at[index]),
+        .enable      (from_buffer || from_ring),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_q <= entry_next;
+        entry_q <= from_buffer ? ej_flit[cls] : direct_flit;
       end
 
       assign out_entry[index] = entry_q;
@@ -220,11 +207,15 @@ module rtr_host
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_count <= '0;
+        out_head <= '0;
+        out_tail <= '0;
         out_valid_q <= 1'b0;
         reserved <= '0;
         room_q <= 1'b0;
       end else begin
         reserved <= reserved_next;
+        out_head <= out_head + {1'b0, out_pop};
+        out_tail <= ring_tail + {1'b0, direct_write};
         // a direct ejection decides late, so it only chooses between values formed from early terms
         if (direct_write) begin
           out_count <= out_count_buffered + 3'd1;
@@ -239,8 +230,8 @@ module rtr_host
     end
 
     assign out_valid[cls] = out_valid_q;
-    assign out_data[cls] = out_entry[0][DATA_W-1:0];
-    assign out_sideband[cls] = out_entry[0][FLIT_W-1:DATA_W];
+    assign out_data[cls] = out_entry[out_head][DATA_W-1:0];
+    assign out_sideband[cls] = out_entry[out_head][FLIT_W-1:DATA_W];
     assign room_ok[cls] = room_q;
     assign class_busy[cls] = in_count != '0 || out_count != '0 || reserved != '0;
 
