@@ -37,9 +37,11 @@ set utilization 0.52
 # Every M4 track along a bank's pin edge carries a pin, and the wires that
 # cross over a bank come down beside it. With halos of 2.16 um the cells
 # next to the banks left those wires no room, and the global route
-# overflowed along the bank edges, so the rows keep 6.48 um from a macro's
-# sides. The utilization rule gives the lost rows back in width.
-set halo_x 6.48
+# overflowed along the bank edges. At 6.48 um about 600 gcell edges were
+# still short where a bank above the band meets one below it, so the rows
+# keep 8.64 um from a macro's sides. The utilization rule gives the lost
+# rows back in width.
+set halo_x 8.64
 set halo_y 1.08
 set core_height [expr {$slice_rows * $row_height}]
 set cell_area [expr {[standard_cell_area] + [scan_area_growth]}]
