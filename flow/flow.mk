@@ -58,7 +58,7 @@ $(port_dir)/place.odb: $(port_dir)/place.stamp
 scene_env = CORNERS='SS FF' SHIFT_SDC_FILE=constraints/$(1).shift.sdc SDC_FILE=constraints/$(1).func.sdc DESIGN_NAME=$(1)
 level_env_rtr_port :=
 level_env_rtr_slice = PARTITION_VIEWS=$(abspath $(port_dir))/views PARTITION_LATENCY=$(abspath $(port_dir))/final.latency \
-  ROUTE_ALLOW_CONGESTION=1 ROUTE_TIME_LIMIT=1500 ROUTE_SKIP_REPAIR=1
+  ROUTE_ALLOW_CONGESTION=1 ROUTE_TIME_LIMIT=3600 ROUTE_SKIP_REPAIR=1
 level_inputs_rtr_port :=
 level_inputs_rtr_slice = $(port_views) $(port_dir)/final.latency
 

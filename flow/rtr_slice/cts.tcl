@@ -106,6 +106,11 @@ set_dont_touch $trunk
 set mux_out [get_pins -of_objects $core_mux -filter "direction == output"]
 delete_clock [get_clocks core_clk]
 create_clock -name centre -period 888.889 $mux_out
+
+# Each link clock runs from its port straight to one partition pin. A root
+# buffer there adds its delay to the partition's link budgets, so the link
+# clocks are held off the tree builder.
+delete_clock [get_clocks {*_rx_clk *_tx_clk}]
 set_cts_config -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 50
 delete_clock [get_clocks centre]

@@ -44,12 +44,59 @@ if {[llength $chains] != 8} {
   error "the top should own eight scan chains, found [llength $chains]: $chains"
 }
 
+# A partition output that leaves the die and also feeds the top's own logic
+# gets a buffer for the top's loads at the partition's pin, and the wire to
+# the port is kept as it is, so that the link budget pays for the pin alone.
+# The buffer goes back to the pin after global placement.
+set block [ord::get_db_block]
+set isolated {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_top_buffer]
+  set top_net [odb::dbNet_create $block ${name}_top]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $top_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $top_net
+  $net setDoNotTouch 1
+  lappend isolated [list $buffer $driver]
+}
+puts "partition outputs kept apart from the top's loads: [llength $isolated]"
+
 global_placement -timing_driven -density 0.62
+foreach item $isolated {
+  lassign $item buffer driver
+  set box [$driver getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
 scan_stitch $chains 10.8 DLLx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
+# scan_mode is held constant in both modes, so repair passes its net by; with
+# its case analysis lifted for one pass it gets buffers like any long net.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 
 estimate_parasitics -placement
