@@ -86,3 +86,14 @@ The bench had just gained a phase in which ``scan_clk`` clocks the design in pla
 catch a mutant of the clock mux, while the design descriptions still named no period for ``scan_clk``. They now
 name 5.0 ns. The mutant check caught 27 of 30 (90%) on that bench; the two runs before it, on the older bench, caught 24
 and 25 of 30. Figures from this run are in ``runs/signoff.csv``.
+
+A second whole run on the same layout, after the design descriptions gained the period of ``scan_clk``, passed every
+check (``signoff run signoff/rtr_port.toml --record -j 4``, 54 minutes)::
+
+    PASS  slack        33 of 33 items passed, 744 s
+    PASS  bench        18 of 18 items passed, 2351 s
+    PASS  drc          3 of 3 items passed, 2830 s
+    PASS  mutants      2 of 2 items passed, 3028 s
+    SIGNOFF PASS rtr_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal those of the first run in ``runs/signoff.csv``.
