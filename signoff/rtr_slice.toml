@@ -83,7 +83,9 @@ reason = "the register block grants every access whatever its protection attribu
 
 [[allow]]
 what = "unread_input"
-names = ["axi_wdata[10", "axi_wdata[11", "axi_wdata[12", "axi_wdata[13", "axi_wdata[14", "axi_wdata[15", "axi_wdata[16", "axi_wdata[17", "axi_wdata[18", "axi_wdata[19", "axi_wdata[20", "axi_wdata[21", "axi_wdata[22", "axi_wdata[23", "axi_wdata[24", "axi_wdata[25", "axi_wdata[26", "axi_wdata[27", "axi_wdata[28", "axi_wdata[29", "axi_wdata[30", "axi_wdata[31]"]
+names = ["axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]",
+         "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]",
+         "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "no register has a writable field above bit 9 (PORT_ENABLE bits 3:0, ADAPTIVE_TIMEOUT bits 9:0; a write that clears a counter does not read the data)"
 
 [[allow]]
