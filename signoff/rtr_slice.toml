@@ -68,8 +68,8 @@ reason = "each enters a partition pin that leads only to the partition's own res
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["scan_in", "u_port_xpos.scan_out", "u_port_xneg.scan_out", "u_port_ypos.scan_out", "u_port_yneg.scan_out"]
-reason = "scan paths: scan_en is low outside shift, so no scan flop takes its SI, and scan_mode holds every scan_out low"
+from = ["scan_in"]
+reason = "scan paths: scan_en is low outside shift, so no scan flop in a partition takes its SI"
 
 [[allow]]
 what = "unread_input"
