@@ -125,3 +125,49 @@ Check                       Result                                              
 The clock report's figures are late arrivals with the 5% derate; the note of tap latencies is ``doc/clock_taps.rst``.
 The partitions' registers still come 40 to 125 ps before the top's. The top's hand-off views (LEF, Liberty at each
 corner from a session of its own, SDC) were built by ``make views-slice``.
+
+Port buffers
+------------
+
+Sign-off's electrical check wants a buffer at every port that switches, and 2,361 of the top's ports meet logic
+directly: the link ports join partition pins, and the scan ports and some host and AXI ports lost or never had one.
+A trial gave every port a buffer (the router's ``buffer_ports``, and ``insert_buffer`` for the link clocks,
+``scan_clk`` and ``scan_mode``). Placed freely, the link port buffers went into the centre, 50 to 100 um from their
+ports (link inputs -547.6 ps at placement, against -216.7 ps without them). Held at their ports, they were legalized
+into the north channel, 110 um away, since the top has no rows between the die's south edge and the partitions
+(-401.1 ps). The trial was dropped. Rows under the partitions mean moving the partitions up, a setting that both
+levels share.
+
+Sign-off
+--------
+
+The whole sign-off of the final top (``signoff run signoff/rtr_slice.toml --record -j 6``) ran to its end in 135
+minutes, the DRC deck on 201 windows of 10 um taking most of it. It passed 16 checks, among them equivalence, the RTL
+comparison, the bench and gate-level simulation, coverage, mutants, size (59,396 cells), placement, grid, power and
+the macros' pins::
+
+    FAIL  structure    fail unread_input: 21 unread inputs not listed under [[allow]] ...: axi_wdata[10] ...
+    OPEN  crossings    fail other/scan_in: u_port_xpos.scan_out, ...: matches no crossing that an earlier entry has not taken
+    OPEN  electrical   fail slew/func/SS: 35 pins over; worst scan_out_gate_32/B 1.06 ns (at most 0.32)
+                       fail port_buffers: 2361 ports meet logic with no buffer or pad between
+    FAIL  parasitics   fail SS: 1 of 110298 loaded nets have no or partial parasitics (unrouted or open?): net12206
+    OPEN  slack        fail setup/func/SS: -0.2817 ns, g_pass[1].u_pass.inject_q[189] to u_port_xpos/ring_center_in[189]
+                       fail output_setup/func/SS: -0.16554 ns, u_host.g_class[1].out_head[1] to host_out_rsp_data[246]
+                       fail hold/func/SS: -0.016024 ns, u_port_ypos/ring_center_out[131] to g_pass[1].u_pass.eject_q[131]
+                       fail hold/func/FF: -0.006939 ns, ...g_copy[23].stored[7] to u_buffer.u_read_pipe.access[54]/SI
+    OPEN  lvs          fail shorts: 365 shorts; fail opens: 1 of 111476 nets open: net12206
+    FAIL  ir           fail drop/VDD: 2.1311 % (at most 2); fail drop/VSS: 2.5209 % (at most 2)
+    OPEN  routing      3 of 44 items passed (opens and spacing rules from the unfinished detailed route)
+    OPEN  drc          3 of 12 items passed (M4.S.2 1,731, M6.S.2 622, M5.S.2 544, V5 353, V6 282 and more)
+    ERROR sdc, exceptions, constrained, clocks
+                       error run: openroad had not finished after 60 minutes; see timing/func/SS/audit.log
+    SIGNOFF FAIL rtr_slice (not signed off): 16 passed; failed: structure, ir, parasitics, clocks, sdc,
+    constrained, exceptions; open: crossings, routing, drc, lvs, slack, electrical
+
+The structure and crossings failures came from the configuration: the list of ``axi_wdata[31:10]`` had lost its
+closing brackets, and the scan entry named the partitions' ``scan_out`` pins, from which no crossing runs. Both were
+mended after the run, and a run of those two checks alone on the same layout (``--only structure,crossings``)
+found nothing but their two pending rows, which were then taken out. The audit of the SDC ran past its tools' time-out on the routed top, so the configuration now
+sets ``patience = 3``; clocks, the SDC, exceptions and constrained endpoints have no result from this run. The DRC
+markers and the routing rules lie in the columns that detailed routing left unfinished. The figures are in
+``runs/signoff.csv``.

@@ -1,6 +1,8 @@
 include = "signoff/rtr_slice.limits.toml"
 design = "designs/rtr_slice.json"
 related_clocks = [["core_clk", "cfg_clk"]]
+# the SDC audit of the routed top did not end within the default time-out of its tools
+patience = 3
 
 [files]
 synth = "build/rtr_slice/synth.v"
