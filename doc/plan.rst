@@ -782,12 +782,15 @@ control, grant and scan pins on its north edge.
 The central region, about 225 um wide, holds the 16 SRAMs, the ring stages, the selector, the host logic and the
 register block. The ``core_clk`` entry and the host and AXI pins are on its north edge. SRAM pins are all on one side
 edge (M4), so each macro faces its turn-buffer logic. The odd bank of each VN mirrors the even bank across a common
-logic strip, and each 64x28 bank sits beside its data bank. The two ring passes cross the region in a horizontal band at
-mid height that no macro blocks. VN 0 and VN 1 stand at the two ends of the region above the band, and VN 2 and VN 3
-back to back in its middle below it, so that no column holds a bank both above and below the band: over a bank only M6
-runs horizontally, and two such columns overflowed the global route (``runs/slice_congestion.rst``). The host and
-register pins are held to the middle of the north edge. Macros sit on the placement grid with halos of 6.48 um, which
-keep every row beside them at least 14 um long or empty, because shorter rows get no tap cells.
+logic strip, and each 64x28 bank sits beside its data bank. The two ring passes cross the region in a horizontal band
+at mid height that no macro blocks. VN 0 and VN 1 stand at the two ends of the region above the band, and VN 2 and VN
+3 back to back in its middle below it, so that no column holds a bank both above and below the band: over a bank only
+M6 runs horizontally, and two such columns overflowed the global route (``runs/slice_congestion.rst``). The host and
+register pins are held to the middle of the north edge. Macros sit on the placement grid with halos of 8.64 um, which
+keep every row beside them at least 14 um long or empty, because shorter rows get no tap cells. The banks are the
+exception to the grid in height: each moves by up to half an M4 pitch (24 nm) so that its pins stand on the M4 tracks,
+since a row is no whole number of M4 pitches; moving the banks by whole rows instead costs up to 2.4 um of the ring
+band (``runs/slice_second_pass.rst``).
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. A partition's supply pins are
 M6 straps, which the top reaches from M7. Power enters at M9 bumps, whose positions the top flow names as sign-off's
