@@ -50,7 +50,7 @@ halos of 6.48 um, narrowest logic strip      737       wider gaps where a bank a
 halos of 6.48 um, routability-driven         609       the same placement
 halos of 8.64 um                             109
 halos of 8.64 um, banks on the row grid      526       the band loses 2.4 um
-halos of 12.96 um                            1         outline 793.6 um wide
+halos of 12.96 um                            1         outline 793.6 um wide, see below
 halos of 8.64 um, adjustment 0.25 on M2-M7   67,411    the same placement, tracks derated by a quarter
 ===========================================  ========  ==============================================
 
@@ -171,3 +171,8 @@ found nothing but their two pending rows, which were then taken out. The audit o
 sets ``patience = 3``; clocks, the SDC, exceptions and constrained endpoints have no result from this run. The DRC
 markers and the routing rules lie in the columns that detailed routing left unfinished. The figures are in
 ``runs/signoff.csv``.
+
+A last trial took halos of 12.96 um (outline 793.6 um wide) through the clock tree (-272.6 ps, hold -120.2 ps before
+routing) and into detailed routing at six threads. Its global route was 95 edges short. Detailed routing fell to 5,322
+violations in its seventh round and rose again to 17,803 by its eleventh, after 44 minutes, when it was stopped. Wider
+halos alone do not close the top either.
