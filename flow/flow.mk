@@ -196,12 +196,12 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl scripts/shrink_png.p
 congestion-port: $(port_dir)/place.odb
 	$(call stage_env,$(port_dir)) DESIGN_NAME=rtr_port SDC_FILE=constraints/rtr_port.func.sdc \
 	  $(PNR) flow/congestion.tcl > $(port_dir)/congestion.log 2>&1 || { tail -n 20 $(port_dir)/congestion.log; exit 1; }
-	@grep -h "^Total\|GRT-9012" $(port_dir)/congestion.log
+	@grep -h "^Total" $(port_dir)/congestion.log
 
 congestion-slice: $(slice_dir)/place.odb
 	$(call stage_env,$(slice_dir)) DESIGN_NAME=rtr_slice PARTITION_VIEWS=$(abspath $(port_dir))/views SDC_FILE=constraints/rtr_slice.func.sdc \
 	  $(PNR) flow/congestion.tcl > $(slice_dir)/congestion.log 2>&1 || { tail -n 20 $(slice_dir)/congestion.log; exit 1; }
-	@grep -h "^Total\|GRT-9012" $(slice_dir)/congestion.log
+	@grep -h "^Total" $(slice_dir)/congestion.log
 
 # floorplan and scan targets, held at the floorplan and after placement
 check_floorplan = for stage in floorplan place; do \

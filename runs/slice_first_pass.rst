@@ -39,10 +39,9 @@ Routing
 The first detailed route stopped at once: 4,088 SRAM pins had no access point, since a row is no whole number of M4
 pitches and the banks' side-edge pins fell between tracks. Each bank now moves by up to half a pitch onto the tracks.
 Global routing still overflows, as it did at placement, in a column at the west edge of VN 2's odd bank above the
-lower banks and in the ring band::
-
-    [WARNING GRT-9012] 20% of the die asks for more than detailed routing can fill, up to 169% near (323.8, 70.7) um.
-    With 23636 tracks over 115% and 559 gcell edges short of free tracks
+lower banks and in the ring band. The router found 20% of the die asking for more than detailed routing can fill,
+up to 169% near (323.8, 70.7) um, and 559 gcell edges short of free tracks (its lines are in
+``tools/router_excerpts.rst``).
 
 The incremental repair on global routes ran for over half an hour without an end on this die, so the top now goes to
 detailed routing as the clock tree stage left it, with congestion allowed and 25 minutes for each detailed route.
@@ -103,8 +102,8 @@ minutes, while its DRC deck had finished 25 of 195 windows. By then it had repor
                        fail hold/func/FF: -0.012853 ns, u_buffer.u_vn3.u_write_arbiter.upper[0]$_SDFFE_PP1P_/QN to g_pass[0].u_pass.buffer_q[263]$_DFF_P_/SI
 
 DRC, gate-level simulation, IR drop, clocks, the SDC and exception checks and the routing check had not reported. A
-second run of clocks, sdc, exceptions, ir, routing and constrained alone had not reported either when the session
-ended, so those checks are open without a figure. The electrical failure is ``scan_mode``, which reaches the four
+second run of clocks, sdc, exceptions, ir, routing and constrained alone had not reported either when it was
+stopped, so those checks are open without a figure. The electrical failure is ``scan_mode``, which reaches the four
 partitions and the top's scan-out gates with no buffer tree. After this run the top's functional SDC dropped the
 output delay on ``scan_out``, which the early sign-off of the netlist had failed in its sdc check. The run's figures
 are not in ``runs/signoff.csv``, since it did not end.

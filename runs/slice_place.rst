@@ -7,10 +7,8 @@ SRAMs. That is about twice the plan's area and three times its cell count, and a
 of about 5:1. ``make check-floorplan-slice`` reports that, and nothing else.
 
 Timing at placement is met at the slow corner with ideal clocks, but a global route of the placed top (``make
-congestion-slice``) leaves 17% of the die above what detailed routing can fill::
-
-   [WARNING GRT-9012] 17% of the die asks for more than detailed routing can fill, up to 424% near (299.8, 118.6) um.
-   With 124051 tracks over 115% and 54369 gcell edges short of free tracks
+congestion-slice``) leaves 17% of the die above what detailed routing can fill, up to 424% near (299.8, 118.6) um,
+with 54,369 gcell edges short of free tracks (the router's lines are in ``tools/router_excerpts.rst``).
 
 Cause
 -----

@@ -71,11 +71,9 @@ Routing
 The repair on global routes stayed off: its incremental global route ran for over five minutes without output on a
 die 180 gcell edges short, and was stopped. On the final netlist the clock tree stage added 6,648 cells, of which its hold
 passes inserted 5,462 buffers for 1,602 endpoints, and the global route was 526 edges short. Detailed routing began with 101,223 violations and stopped after
-nine rounds at 37,300::
-
-    [WARNING DRT-9910] 37300 violations are left after 9 rounds; this layout does not close.
-    [INFO DRT-9984] Why: the count falls too little from its peak (21054 to 42568 in 14 passes). Cure: more room at
-    the places above: a lower density or more padding, a larger die, or more layers.
+nine rounds at 37,300. The router reported that the layout does not close, since the count fell too little from
+its peak, and named more room as the cure: a lower density, more padding, a larger die or more layers (its lines are
+in ``tools/router_excerpts.rst``).
 
 Shorts (14,347) and end-of-line rules (16,912) make up most of them, on M6, M4 and M2, between x = 400 and 480 um
 over the full height: the column where VN 3's even bank below the band meets VN 1's even bank above it, with the
