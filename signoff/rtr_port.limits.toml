@@ -34,3 +34,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+# outline at 52% starting utilization: 10,162 um2 at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 10200
