@@ -67,7 +67,7 @@
       "rtl/rtr_queue_ctrl.sv",
       "rtl/rtr_read_pipe.sv",
       "rtl/rtr_regs.sv",
-      "rtl/rtr_ring_pass.sv",
+      "rtl/rtr_host_station.sv",
       "rtl/rtr_rr_arbiter.sv",
       "rtl/rtr_secded_dec.sv",
       "rtl/rtr_secded_enc.sv",
@@ -77,6 +77,7 @@
       "rtl/rtr_sram_64x256.sv",
       "rtl/rtr_sram_64x28.sv",
       "rtl/rtr_turn_buffer.sv",
+      "rtl/rtr_vn_station.sv",
       "tb/rtr_fault_pkg.sv",
       "tb/rtr_tb_pkg.sv",
       "tb/rtr_ref_model.sv",

@@ -2,62 +2,54 @@ module rtr_buffer
   import rtr_pkg::*;
   import rtr_buffer_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic                              scan_en,
-  input  logic                              ring_awake_hold,
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+  input  logic                                   ring_awake_hold,
 
-  input  logic [1:0]                        wr_valid,
-  input  slot_t [1:0]                       wr_slot,
-  input  logic [1:0][ECC_W-1:0]             wr_check,
-  output logic [1:0]                        wr_accept,
+  input  logic [NUM_VNS-1:0][NUM_LANES-1:0]      wr_request,
+  input  logic [NUM_CLASSES-1:0][NUM_LANES-1:0]  wr_marked,
+  input  slot_t [NUM_CLASSES-1:0][NUM_LANES-1:0] wr_slot,
+  output logic [NUM_VNS-1:0][NUM_LANES-1:0]      wr_accept,
 
-  input  logic [1:0]                        host_wr_valid,
-  input  flit_t [1:0]                       host_wr_flit,
-  input  logic [1:0][ECC_W-1:0]             host_wr_check,
-  output logic [1:0]                        host_wr_accept,
+  input  logic [NUM_CLASSES-1:0]                 host_wr_valid,
+  input  flit_t [NUM_CLASSES-1:0]                host_wr_flit,
+  output logic [NUM_CLASSES-1:0]                 host_wr_accept,
 
-  input  logic [1:0]                        skip_valid,
-  input  logic [1:0][1:0]                   skip_vn,
-  input  logic [1:0][1:0]                   skip_port,
-  input  logic [1:0][4:0]                   skip_entry,
+  input  logic [NUM_LANES-1:0]                   skip_valid,
+  input  logic [NUM_LANES-1:0][1:0]              skip_vn,
+  input  logic [NUM_LANES-1:0][1:0]              skip_port,
+  input  logic [NUM_LANES-1:0][4:0]              skip_entry,
 
-  input  logic [NUM_PORTS-1:0]              stage_grant,
-  input  logic [NUM_PORTS-1:0][NUM_VNS-1:0] allow_give,
-  output logic [NUM_PORTS-1:0][NUM_VNS-1:0] allow_spend,
-  output logic [NUM_PORTS-1:0][NUM_VNS-1:0] credit_release,
-  output logic [NUM_PORTS-1:0][NUM_VNS-1:0] divert_clear,
+  input  logic [NUM_PORTS-1:0]                   stage_grant,
+  input  logic [NUM_PORTS-1:0][NUM_VNS-1:0]      allow_give,
+  output logic [NUM_PORTS-1:0][NUM_VNS-1:0]      allow_spend,
+  output logic [NUM_PORTS-1:0][NUM_VNS-1:0]      credit_release,
+  output logic [NUM_PORTS-1:0][NUM_VNS-1:0]      divert_clear,
 
-  output logic [1:0]                        inj_valid,
-  output slot_t [1:0]                       inj_slot,
-  input  logic [1:0]                        inj_free,
+  output logic [NUM_CLASSES-1:0][NUM_LANES-1:0]  read_valid,
+  output read_t [NUM_CLASSES-1:0][NUM_LANES-1:0] read_data,
+  input  logic [NUM_CLASSES-1:0][NUM_LANES-1:0]  read_free,
 
-  input  logic [1:0]                        host_room_ok,
-  output logic [1:0]                        host_sel,
-  output logic [1:0]                        ej_valid,
-  output flit_t [1:0]                       ej_flit,
-  output logic [1:0][1:0]                   ej_port,
-  output logic [1:0][1:0]                   ej_vn,
-  output logic [1:0]                        ej_from_input,
+  input  logic [NUM_CLASSES-1:0]                 host_read_ok,
+  output logic [NUM_CLASSES-1:0]                 host_read_take,
 
-  input  logic [9:0]                        timeout,
-  output logic                              err_corrected,
-  output logic                              err_uncorrectable,
-  output logic                              err_parity,
-  output logic                              moved,
-  output logic [1:0]                        err_log_vn,
-  output logic [6:0]                        err_log_entry,
-  output logic [ECC_W-1:0]                  err_log_syndrome,
+  input  logic [9:0]                             timeout,
+  output logic                                   err_corrected,
+  output logic                                   err_uncorrectable,
+  output logic                                   err_parity,
+  output logic                                   moved,
+  output logic [1:0]                             err_log_vn,
+  output logic [6:0]                             err_log_entry,
+  output logic [ECC_W-1:0]                       err_log_syndrome,
 
-  output logic                              gate_open,
-  output logic                              reads_in_flight
+  output logic                                   gate_open,
+  output logic                                   reads_in_flight
 );
 
   logic region_clk;
   logic region_busy;
 
-  logic [NUM_VNS-1:0][1:0]                   pass_request;
-  logic [NUM_VNS-1:0][1:0]                   pass_accept;
   logic [NUM_VNS-1:0]                        host_request;
   logic [NUM_VNS-1:0]                        host_accept;
   logic [NUM_VNS-1:0][1:0]                   skip_hit;
@@ -78,8 +70,8 @@ module rtr_buffer
   sel_t [NUM_CONSUMERS-1:0]                  sel;
   logic [NUM_PORTS-1:0][NUM_VNS-1:0]         spend;
   logic [NUM_PORTS-1:0][NUM_VNS-1:0]         selected_divert_clear;
-  logic [2:0]                                moved_event;
-  logic                                      read_busy;
+  logic [NUM_CONSUMERS-1:0]                  moved_event;
+  logic [NUM_CLASSES-1:0]                    read_busy;
 
   logic [NUM_CONSUMERS-1:0]                  corrected;
   logic [NUM_CONSUMERS-1:0]                  uncorrectable;
@@ -104,14 +96,14 @@ module rtr_buffer
     .gated_clk   (region_clk)
   );
 
-  assign region_busy = ring_awake_hold || |wr_valid || |host_wr_valid || |skip_valid ||
-                       |buffer_busy || read_busy || |pulse_pending;
+  assign region_busy = ring_awake_hold || |wr_request || |host_wr_valid || |skip_valid ||
+                       |buffer_busy || |read_busy || |pulse_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_in_flight <= 1'b0;
     end else begin
-      reads_in_flight <= |buffer_busy || read_busy;
+      reads_in_flight <= |buffer_busy || |read_busy;
     end
   end
 
@@ -122,14 +114,12 @@ module rtr_buffer
   always_comb begin
     for (int v = 0; v < NUM_VNS; v++) begin
       for (int k = 0; k < 2; k++) begin
-        pass_request[v][k] = wr_valid[k] && wr_slot[k].flit[VN_HI:VN_LO] == 2'(v);
         skip_hit[v][k] = skip_valid[k] && skip_vn[k] == 2'(v);
       end
       host_request[v] = host_wr_valid[v / 2] && host_wr_flit[v / 2][VN_LO] == 1'(v % 2);
     end
     for (int k = 0; k < 2; k++) begin
       skip_index[k] = 7'(skip_port[k]) * 7'd24 + 7'(skip_entry[k]);
-      wr_accept[k] = pass_accept[0][k] || pass_accept[1][k] || pass_accept[2][k] || pass_accept[3][k];
       host_wr_accept[k] = host_accept[2 * k] || host_accept[2 * k + 1];
     end
   end
@@ -142,13 +132,12 @@ module rtr_buffer
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .gate_open     (gate_open),
-    .pass_request  (pass_request[0]),
-    .pass_slot     (wr_slot),
-    .pass_check    (wr_check),
-    .pass_accept   (pass_accept[0]),
+    .pass_request  (wr_request[0]),
+    .pass_marked   (wr_marked[0]),
+    .pass_slot     (wr_slot[0]),
+    .pass_accept   (wr_accept[0]),
     .host_request  (host_request[0]),
     .host_flit     (host_wr_flit[0]),
-    .host_check    (host_wr_check[0]),
     .host_accept   (host_accept[0]),
     .skip_valid    (skip_hit[0]),
     .skip_index    (skip_index),
@@ -172,13 +161,12 @@ module rtr_buffer
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .gate_open     (gate_open),
-    .pass_request  (pass_request[1]),
-    .pass_slot     (wr_slot),
-    .pass_check    (wr_check),
-    .pass_accept   (pass_accept[1]),
+    .pass_request  (wr_request[1]),
+    .pass_marked   (wr_marked[0]),
+    .pass_slot     (wr_slot[0]),
+    .pass_accept   (wr_accept[1]),
     .host_request  (host_request[1]),
     .host_flit     (host_wr_flit[0]),
-    .host_check    (host_wr_check[0]),
     .host_accept   (host_accept[1]),
     .skip_valid    (skip_hit[1]),
     .skip_index    (skip_index),
@@ -202,13 +190,12 @@ module rtr_buffer
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .gate_open     (gate_open),
-    .pass_request  (pass_request[2]),
-    .pass_slot     (wr_slot),
-    .pass_check    (wr_check),
-    .pass_accept   (pass_accept[2]),
+    .pass_request  (wr_request[2]),
+    .pass_marked   (wr_marked[1]),
+    .pass_slot     (wr_slot[1]),
+    .pass_accept   (wr_accept[2]),
     .host_request  (host_request[2]),
     .host_flit     (host_wr_flit[1]),
-    .host_check    (host_wr_check[1]),
     .host_accept   (host_accept[2]),
     .skip_valid    (skip_hit[2]),
     .skip_index    (skip_index),
@@ -232,13 +219,12 @@ module rtr_buffer
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .gate_open     (gate_open),
-    .pass_request  (pass_request[3]),
-    .pass_slot     (wr_slot),
-    .pass_check    (wr_check),
-    .pass_accept   (pass_accept[3]),
+    .pass_request  (wr_request[3]),
+    .pass_marked   (wr_marked[1]),
+    .pass_slot     (wr_slot[1]),
+    .pass_accept   (wr_accept[3]),
     .host_request  (host_request[3]),
     .host_flit     (host_wr_flit[1]),
-    .host_check    (host_wr_check[1]),
     .host_accept   (host_accept[3]),
     .skip_valid    (skip_hit[3]),
     .skip_index    (skip_index),
@@ -257,46 +243,59 @@ module rtr_buffer
 
   // selection
   rtr_selector u_selector (
-    .clk          (region_clk),
-    .free_clk     (clk),
-    .rst_n        (rst_n),
-    .gate_open    (gate_open),
-    .cand         (cand),
-    .bank_block   (bank_block),
-    .host_room_ok (host_room_ok),
-    .stage_grant  (stage_grant),
-    .allow_give   (allow_give),
-    .inj_free     (inj_free),
-    .select       (select),
-    .read_request (read_request),
-    .read_entry   (read_entry),
-    .sel          (sel),
-    .host_sel     (host_sel),
-    .spend        (spend),
-    .divert_clear (selected_divert_clear),
-    .moved        (moved_event)
+    .clk            (region_clk),
+    .free_clk       (clk),
+    .rst_n          (rst_n),
+    .gate_open      (gate_open),
+    .cand           (cand),
+    .bank_block     (bank_block),
+    .host_read_ok   (host_read_ok),
+    .host_read_take (host_read_take),
+    .stage_grant    (stage_grant),
+    .allow_give     (allow_give),
+    .read_free      (read_free),
+    .select         (select),
+    .read_request   (read_request),
+    .read_entry     (read_entry),
+    .sel            (sel),
+    .spend          (spend),
+    .divert_clear   (selected_divert_clear),
+    .moved          (moved_event)
   );
 
-  // reads
-  rtr_read_pipe u_read_pipe (
+  // reads, corrected beside each class's stations
+  rtr_read_pipe #(
+    .CLASS (1'b0)
+  ) u_read_request (
     .clk            (region_clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .sel            (sel),
-    .read_word      (read_word),
-    .inj_valid      (inj_valid),
-    .inj_slot       (inj_slot),
-    .ej_valid       (ej_valid),
-    .ej_flit        (ej_flit),
-    .ej_port        (ej_port),
-    .ej_vn          (ej_vn),
-    .ej_from_input  (ej_from_input),
-    .corrected      (corrected),
-    .uncorrectable  (uncorrectable),
-    .error_vn       (error_vn),
-    .error_entry    (error_entry),
-    .error_syndrome (error_syndrome),
-    .busy           (read_busy)
+    .sel            (sel[1:0]),
+    .read_word      (read_word[1:0]),
+    .read_valid     (read_valid[0]),
+    .read_data      (read_data[0]),
+    .corrected      (corrected[1:0]),
+    .uncorrectable  (uncorrectable[1:0]),
+    .error_vn       (error_vn[1:0]),
+    .error_entry    (error_entry[1:0]),
+    .error_syndrome (error_syndrome[1:0]),
+    .busy           (read_busy[0])
+  );
+
+  rtr_read_pipe #(
+    .CLASS (1'b1)
+  ) u_read_response (
+    .clk            (region_clk),
+    .rst_n          (rst_n),
+    .sel            (sel[3:2]),
+    .read_word      (read_word[3:2]),
+    .read_valid     (read_valid[1]),
+    .read_data      (read_data[1]),
+    .corrected      (corrected[3:2]),
+    .uncorrectable  (uncorrectable[3:2]),
+    .error_vn       (error_vn[3:2]),
+    .error_entry    (error_entry[3:2]),
+    .error_syndrome (error_syndrome[3:2]),
+    .busy           (read_busy[1])
   );
 
   // pulses to the rest of the top
@@ -347,7 +346,7 @@ module rtr_buffer
   );
 
   rtr_event_pulse #(
-    .WIDTH (3)
+    .WIDTH (NUM_CONSUMERS)
   ) u_moved_pulse (
     .clk     (clk),
     .rst_n   (rst_n),

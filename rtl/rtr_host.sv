@@ -18,41 +18,42 @@ module rtr_host
 
   output logic [1:0]             wr_valid,
   output flit_t [1:0]            wr_flit,
-  output logic [1:0][ECC_W-1:0]  wr_check,
   input  logic [1:0]             wr_accept,
 
-  input  logic [1:0]             sel,
-  input  logic [1:0]             ej_valid,
-  input  flit_t [1:0]            ej_flit,
-  input  logic [1:0][1:0]        ej_port,
-  input  logic [1:0][1:0]        ej_vn,
-  input  logic [1:0]             ej_from_input,
-  output logic [1:0]             room_ok,
+  output logic [1:0]             read_ok,
+  input  logic [1:0]             read_take,
+  output logic [1:0]             reserve_ok,
+  input  logic [1:0]             reserve_take,
+  output logic [1:0]             direct_ok,
+  input  logic [1:0]             direct_take,
 
-  input  logic [1:0]             eject_want,
+  input  logic [1:0]             eject_valid,
   input  logic [1:0]             eject_class,
   input  flit_t [1:0]            eject_flit,
-  output logic [1:0]             eject_grant,
-  input  logic [1:0]             decline_valid,
-  input  logic [1:0][1:0]        decline_port,
-  input  logic [1:0][1:0]        decline_vn,
+  input  logic [1:0]             arrive_claimed,
+  input  logic [1:0]             read_arrive,
+  input  logic [1:0][1:0]        read_port,
+  input  logic [1:0][1:0]        read_vn,
+
+  input  logic [3:0]             decline_valid,
+  input  logic [3:0][1:0]        decline_port,
+  input  logic [3:0][1:0]        decline_vn,
   output logic [3:0][3:0]        pending_zero
 );
 
   localparam int INPUT_DEPTH = 2;
   localparam int EJECT_DEPTH = 4;
+  localparam int RING_DEPTH = EJECT_DEPTH - 1;
   localparam int CLASS_BIT = VN_HI - DATA_W;
 
   logic       gate_enable_d;
   logic       gate_enable_q;
   logic       host_clk;
   logic [1:0] class_busy;
-  logic       turn_q;
-  logic       same_class;
 
   // regional clock gate
 
-  assign gate_enable_d = !rst_n || ring_awake_hold || in_valid != '0 || class_busy != '0 || sel != '0 || ej_valid != '0 || eject_want != '0;
+  assign gate_enable_d = !rst_n || ring_awake_hold || in_valid != '0 || class_busy != '0 || eject_valid != '0;
 
   always_ff @(posedge clk) begin
     gate_enable_q <= gate_enable_d;
@@ -67,16 +68,6 @@ module rtr_host
 
   assign gate_open = gate_enable_q;
 
-  // direct ejection, one pass per class and cycle, priority alternating
-
-  assign same_class = eject_want[0] && eject_want[1] && eject_class[0] == eject_class[1];
-  assign eject_grant[0] = eject_want[0] && !(same_class && turn_q);
-  assign eject_grant[1] = eject_want[1] && !(same_class && !turn_q);
-
-  always_ff @(posedge clk) begin
-    turn_q <= rst_n && !turn_q;
-  end
-
   for (genvar cls = 0; cls < 2; cls++) begin : g_class
     flit_t      in_entry [INPUT_DEPTH];
     flit_t      in_write;
@@ -87,26 +78,8 @@ module rtr_host
     logic       in_pop;
     logic       in_ready_q;
 
-    flit_t      out_entry [EJECT_DEPTH];
-    logic [2:0] out_count;
-    logic [2:0] out_count_next;
-    logic [2:0] out_count_buffered;
-    logic [2:0] out_claimed;
-    logic [1:0] out_head;
-    logic [1:0] out_tail;
-    logic [1:0] ring_tail;
-    logic       out_valid_q;
-    logic       out_pop;
-    logic       direct_from_first;
-    logic       direct_from_second;
-    logic       direct_write;
-    flit_t      direct_flit;
-    logic [2:0] reserved;
-    logic [2:0] reserved_next;
-    logic       room_q;
-
     // input register with the class forced into the vn
-    // entry 0 is always the head, so the encoder and the turn buffer write start at a register
+    // entry 0 is always the head, so the turn buffer write starts at a register
 
     assign in_push = in_valid[cls] && in_ready_q;
     assign in_pop = wr_accept[cls];
@@ -158,135 +131,189 @@ module rtr_host
     assign wr_valid[cls] = in_count != '0;
     assign wr_flit[cls] = in_entry[0];
 
-    rtr_secded_enc u_encoder (
-      .data  (in_entry[0]),
-      .check (wr_check[cls])
-    );
-
     // ejection queue
+    // Flits arrive from both lanes' host stations into a ring of three entries, and the head register behind
+    // it drives the port. The host's ready, which arrives late in the cycle, reaches only the head register's
+    // clock gate and the counts.
+    logic       arrive_first;
+    logic       arrive_second;
+    logic [1:0] ring_tail;
+    logic [1:0] ring_head;
+    logic [1:0] ring_count;
+    logic [1:0] second_tail;
+    logic       head_valid;
+    logic       head_load;
+    logic       head_clk;
+    logic       pop;
+    flit_t      ring_entry [RING_DEPTH];
+    flit_t      head_flit;
 
-    assign direct_from_first = eject_grant[0] && eject_class[0] == 1'(cls);
-    assign direct_from_second = eject_grant[1] && eject_class[1] == 1'(cls);
-    assign direct_write = direct_from_first || direct_from_second;
-    assign direct_flit = direct_from_first ? eject_flit[0] : eject_flit[1];
+    function automatic logic [1:0] ring_next(logic [1:0] index);
+      return index == 2'(RING_DEPTH - 1) ? 2'd0 : index + 2'd1;
+    endfunction
 
-    // The queue is a ring of four entries. Writes go to the tail and the port reads the head, so the host's ready,
-    // which arrives late in the cycle, moves only the head and the count and never reaches an entry's data or clock
-    // gate. A turn buffer result goes ahead of a direct ejection of the same cycle.
-    assign out_pop = out_valid_q && out_ready[cls];
-    assign out_count_buffered = out_count - {2'b0, out_pop} + {2'b0, ej_valid[cls]};
-    assign out_count_next = out_count_buffered + {2'b0, direct_write};
-    assign ring_tail = out_tail + {1'b0, ej_valid[cls]};
+    assign arrive_first = eject_valid[0] && eject_class[0] == 1'(cls);
+    assign arrive_second = eject_valid[1] && eject_class[1] == 1'(cls);
+    assign second_tail = arrive_first ? ring_next(ring_tail) : ring_tail;
+    assign pop = head_valid && out_ready[cls];
+    assign head_load = (!head_valid || out_ready[cls]) && ring_count != '0;
 
-    for (genvar index = 0; index < EJECT_DEPTH; index++) begin : g_eject
-      logic  from_buffer;
-      logic  from_ring;
+    for (genvar index = 0; index < RING_DEPTH; index++) begin : g_eject
+      logic  from_first;
+      logic  from_second;
       logic  entry_clk;
       flit_t entry_q;
 
-      assign from_buffer = ej_valid[cls] && out_tail == 2'(index);
-      assign from_ring = direct_write && ring_tail == 2'(index);
+      assign from_first = arrive_first && ring_tail == 2'(index);
+      assign from_second = arrive_second && second_tail == 2'(index);
 
       rtr_clock_gate u_gate (
         .clk         (host_clk),
-        .enable      (from_buffer || from_ring),
+        .enable      (from_first || from_second),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_q <= from_buffer ? ej_flit[cls] : direct_flit;
+        entry_q <= from_first ? eject_flit[0] : eject_flit[1];
       end
 
-      assign out_entry[index] = entry_q;
+      assign ring_entry[index] = entry_q;
     end
 
-    assign reserved_next = reserved + {2'b0, sel[cls]} - {2'b0, ej_valid[cls]};
-    assign out_claimed = out_count_buffered + reserved_next;
+    rtr_clock_gate u_head_gate (
+      .clk         (host_clk),
+      .enable      (head_load),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_flit <= ring_entry[ring_head];
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        out_count <= '0;
-        out_head <= '0;
-        out_tail <= '0;
-        out_valid_q <= 1'b0;
-        reserved <= '0;
-        room_q <= 1'b0;
+        ring_head <= '0;
+        ring_tail <= '0;
+        ring_count <= '0;
+        head_valid <= 1'b0;
       end else begin
-        reserved <= reserved_next;
-        out_head <= out_head + {1'b0, out_pop};
-        out_tail <= ring_tail + {1'b0, direct_write};
-        // a direct ejection decides late, so it only chooses between values formed from early terms
-        if (direct_write) begin
-          out_count <= out_count_buffered + 3'd1;
-          out_valid_q <= 1'b1;
-          room_q <= out_claimed <= 3'd1;
-        end else begin
-          out_count <= out_count_buffered;
-          out_valid_q <= out_count_buffered != '0;
-          room_q <= out_claimed <= 3'd2;
+        if (head_load) begin
+          ring_head <= ring_next(ring_head);
         end
+        ring_tail <= arrive_second ? ring_next(second_tail) : second_tail;
+        ring_count <= ring_count + 2'(arrive_first) + 2'(arrive_second) - 2'(head_load);
+        head_valid <= head_load || (head_valid && !out_ready[cls]);
       end
     end
 
-    assign out_valid[cls] = out_valid_q;
-    assign out_data[cls] = out_entry[out_head][DATA_W-1:0];
-    assign out_sideband[cls] = out_entry[out_head][FLIT_W-1:DATA_W];
-    assign room_ok[cls] = room_q;
-    assign class_busy[cls] = in_count != '0 || out_count != '0 || reserved != '0;
+    assign out_valid[cls] = head_valid;
+    assign out_data[cls] = head_flit[DATA_W-1:0];
+    assign out_sideband[cls] = head_flit[FLIT_W-1:DATA_W];
+
+    // room arbiter
+    // Three claims can meet on one class in a cycle: a read selected for the host, a reservation at the vn
+    // station ahead of the host station, and a direct ejection at the host station of the other lane. Each
+    // cycle sets one entry aside for each claim that may be made in the next, as far as the free entries go.
+    // The read comes first, since reads drain the flits that were declined, and its permit then holds from one
+    // cycle to the next while an entry is free, as the selector picks a cycle ahead of its read. The other two
+    // take turns for the next entry. A claim without its permit is not made.
+    logic       claimed_arrival;
+    logic       direct_arrival;
+    logic [2:0] held;
+    logic [2:0] held_next;
+    logic [2:0] in_flight;
+    logic [2:0] in_flight_next;
+    logic [2:0] free_next;
+    logic       direct_first;
+    logic [2:0] permit_next;
+
+    assign claimed_arrival = (arrive_first && arrive_claimed[0]) || (arrive_second && arrive_claimed[1]);
+    assign direct_arrival = (arrive_first && !arrive_claimed[0]) || (arrive_second && !arrive_claimed[1]);
+    assign held = {1'b0, ring_count} + {2'b0, head_valid};
+    assign held_next = held + {2'b0, claimed_arrival} + {2'b0, direct_arrival} - {2'b0, pop};
+    assign in_flight_next = in_flight + {2'b0, read_take[cls]} + {2'b0, reserve_take[cls]} - {2'b0, claimed_arrival};
+    assign free_next = 3'(EJECT_DEPTH) - held_next - in_flight_next;
+
+    assign permit_next[0] = free_next != '0;
+    assign permit_next[1] = free_next >= 3'd3 || (free_next == 3'd2 && !direct_first);
+    assign permit_next[2] = free_next >= 3'd3 || (free_next == 3'd2 && direct_first);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_flight <= '0;
+        direct_first <= 1'b0;
+        read_ok[cls] <= 1'b0;
+        reserve_ok[cls] <= 1'b0;
+        direct_ok[cls] <= 1'b0;
+      end else begin
+        in_flight <= in_flight_next;
+        direct_first <= !direct_first;
+        read_ok[cls] <= permit_next[0];
+        reserve_ok[cls] <= permit_next[1];
+        direct_ok[cls] <= permit_next[2];
+      end
+    end
+
+    assign class_busy[cls] = in_count != '0 || held != '0 || in_flight != '0;
 
     input_accept_needs_valid: assert property (@(posedge clk) rst_n !== 1'b1 || !in_pop || (in_count != '0));
 
-    eject_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || (out_count_next <= 3'(EJECT_DEPTH)));
+    eject_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || (held_next + in_flight_next <= 3'(EJECT_DEPTH)));
 
-    reserved_no_underflow: assert property (@(posedge clk) rst_n !== 1'b1 || !ej_valid[cls] || (reserved != '0));
+    ring_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 ||
+                                       ({1'b0, ring_count} + 3'(arrive_first) + 3'(arrive_second) - 3'(head_load) <= 3'(RING_DEPTH)));
 
-    reserved_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || !sel[cls] || room_q);
+    in_flight_no_underflow: assert property (@(posedge clk) rst_n !== 1'b1 || !claimed_arrival || (in_flight != '0));
 
-    result_has_class: assert property (@(posedge clk) rst_n !== 1'b1 || !ej_valid[cls] || (ej_vn[cls][1] == 1'(cls)));
+    claims_have_permits: assert property (@(posedge clk) rst_n !== 1'b1 ||
+                                          ((!read_take[cls] || read_ok[cls]) && (!reserve_take[cls] || reserve_ok[cls]) &&
+                                           (!direct_take[cls] || direct_ok[cls])));
 
-    storage_clock_open: assert property (@(posedge clk) rst_n !== 1'b1 || !(ej_valid[cls] || direct_write) || gate_enable_q);
+    storage_clock_open: assert property (@(posedge clk) rst_n !== 1'b1 || !(arrive_first || arrive_second || head_load) || gate_enable_q);
   end
 
+  // one arrival of a class from each lane at most
+  eject_classes_differ: assert property (@(posedge clk) rst_n !== 1'b1 || !(eject_valid[0] && eject_valid[1]) ||
+                                         eject_class[0] != eject_class[1] || arrive_claimed[0] != arrive_claimed[1]);
+
   // count of declined host-bound flits per input and vn not yet ejected from the turn buffer
+  // Each input and vn has one place where its flits can be declined: the first station on the lane it enters
+  // that decides for its class.
 
   for (genvar source = 0; source < NUM_PORTS; source++) begin : g_source
     for (genvar vn = 0; vn < NUM_VNS; vn++) begin : g_vn
-      logic       add_first;
-      logic       add_second;
+      logic [3:0] add;
       logic       remove;
-      logic [4:0] count_after_remove;
       logic [4:0] count_q;
       logic       zero_q;
 
-      assign add_first = decline_valid[0] && decline_port[0] == 2'(source) && decline_vn[0] == 2'(vn);
-      assign add_second = decline_valid[1] && decline_port[1] == 2'(source) && decline_vn[1] == 2'(vn);
-      assign remove = (ej_valid[0] && ej_from_input[0] && ej_port[0] == 2'(source) && ej_vn[0] == 2'(vn)) || (ej_valid[1] && ej_from_input[1] && ej_port[1] == 2'(source) && ej_vn[1] == 2'(vn));
-
-      // the late decline only chooses among sums formed from early terms
-      assign count_after_remove = count_q - {4'b0, remove};
+      for (genvar site = 0; site < 4; site++) begin : g_site
+        assign add[site] = decline_valid[site] && decline_port[site] == 2'(source) && decline_vn[site] == 2'(vn);
+      end
+      assign remove = (read_arrive[0] && read_port[0] == 2'(source) && read_vn[0] == 2'(vn)) ||
+                      (read_arrive[1] && read_port[1] == 2'(source) && read_vn[1] == 2'(vn));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           count_q <= '0;
           zero_q <= 1'b1;
         end else begin
-          if (add_first && add_second) begin
-            count_q <= count_after_remove + 5'd2;
-          end else if (add_first || add_second) begin
-            count_q <= count_after_remove + 5'd1;
-          end else begin
-            count_q <= count_after_remove;
-          end
-          zero_q <= count_after_remove == '0 && !add_first && !add_second;
+          count_q <= count_q + 5'(add != '0) - 5'(remove);
+          zero_q <= count_q + 5'(add != '0) - 5'(remove) == '0;
         end
       end
 
       assign pending_zero[source][vn] = zero_q;
 
+      pending_one_site: assert property (@(posedge clk) rst_n !== 1'b1 || $onehot0(add));
+
       pending_no_underflow: assert property (@(posedge clk) rst_n !== 1'b1 || !remove || (count_q != '0));
 
-      pending_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || (count_q <= 5'(LINK_CREDITS)));
+      // a read returns its entry's credit when it is selected and leaves the count when it reaches the host
+      // station, so the reads in flight, at most the queue's depth, come on top of the input's credits
+      pending_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || (count_q <= 5'(LINK_CREDITS + EJECT_DEPTH)));
     end
   end
 

@@ -9,33 +9,43 @@ module rtr_selector
 
   input  cand_t [NUM_VNS-1:0][NUM_QUEUES-1:0]     cand,
   input  logic [NUM_VNS-1:0][1:0]                 bank_block,
-  input  logic [1:0]                              host_room_ok,
+  input  logic [NUM_CLASSES-1:0]                  host_read_ok,
+  output logic [NUM_CLASSES-1:0]                  host_read_take,
 
   input  logic [NUM_PORTS-1:0]                    stage_grant,
   input  logic [NUM_PORTS-1:0][NUM_VNS-1:0]       allow_give,
-  input  logic [1:0]                              inj_free,
+  input  logic [NUM_CONSUMERS-1:0]                read_free,
 
   output logic [NUM_VNS-1:0][NUM_QUEUES-1:0]      select,
   output logic [NUM_VNS-1:0]                      read_request,
   output logic [NUM_VNS-1:0][6:0]                 read_entry,
   output sel_t [NUM_CONSUMERS-1:0]                sel,
-  output logic [1:0]                              host_sel,
   output logic [NUM_PORTS-1:0][NUM_VNS-1:0]       spend,
   output logic [NUM_PORTS-1:0][NUM_VNS-1:0]       divert_clear,
   output logic [NUM_CONSUMERS-1:0]                moved
 );
 
+  // consumer 2c + lane is the insertion queue of class c's station on that lane. Lane 0 feeds ypos and yneg,
+  // lane 1 xpos and xneg.
+  function automatic int consumer_of(int class_index, int lane);
+    return 2 * class_index + lane;
+  endfunction
+
+  function automatic logic [1:0] lane_port(int lane, logic low);
+    return {lane == 0, low};
+  endfunction
+
   // counters and their flags, on the free-running clock
   logic [NUM_PORTS-1:0][2:0]              grant;
   logic [NUM_PORTS-1:0][NUM_VNS-1:0][1:0] allowance;
-  logic [1:0][2:0]                        inj_credit;
+  logic [NUM_CONSUMERS-1:0][2:0]          inj_credit;
   logic [NUM_PORTS-1:0]                   spend_grant;
-  logic [1:0]                             spend_inj;
+  logic [NUM_CONSUMERS-1:0]               spend_inj;
 
   logic [NUM_PORTS-1:0]                   grant_ok;
   logic [NUM_PORTS-1:0][NUM_VNS-1:0]      allow_one;
   logic [NUM_PORTS-1:0][NUM_VNS-1:0]      allow_two;
-  logic [1:0]                             credit_ok;
+  logic [NUM_CONSUMERS-1:0]               credit_ok;
   logic [1:0][1:0]                        y_more;
 
   function automatic logic [2:0] step(logic [2:0] count, logic up, logic down);
@@ -47,14 +57,14 @@ module rtr_selector
     return count;
   endfunction
 
-  // resources a pick may need, one flag per pass, port, vn and need
-  logic [1:0][15:0] ready;
+  // resources a pick may need, one flag per consumer, port, vn and need
+  logic [NUM_CONSUMERS-1:0][15:0] ready;
 
   always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       grant <= '0;
       allowance <= '0;
-      inj_credit <= {3'd4, 3'd4};
+      inj_credit <= {NUM_CONSUMERS{3'd4}};
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         grant[p] <= step(grant[p], stage_grant[p], spend_grant[p]);
@@ -62,8 +72,8 @@ module rtr_selector
           allowance[p][v] <= 2'(step(3'(allowance[p][v]), allow_give[p][v], spend[p][v]));
         end
       end
-      for (int k = 0; k < 2; k++) begin
-        inj_credit[k] <= step(inj_credit[k], inj_free[k], spend_inj[k]);
+      for (int k = 0; k < NUM_CONSUMERS; k++) begin
+        inj_credit[k] <= step(inj_credit[k], read_free[k], spend_inj[k]);
       end
     end
   end
@@ -72,8 +82,8 @@ module rtr_selector
   logic [NUM_PORTS-1:0]              grant_ok_next;
   logic [NUM_PORTS-1:0][NUM_VNS-1:0] allow_one_next;
   logic [NUM_PORTS-1:0][NUM_VNS-1:0] allow_two_next;
-  logic [1:0]                        credit_ok_next;
-  logic [1:0][15:0]                  ready_next;
+  logic [NUM_CONSUMERS-1:0]          credit_ok_next;
+  logic [NUM_CONSUMERS-1:0][15:0]    ready_next;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -84,15 +94,15 @@ module rtr_selector
                                                  allow_one[p][v] && allow_give[p][v] && !spend[p][v];
       end
     end
-    for (int k = 0; k < 2; k++) begin
-      credit_ok_next[k] = inj_free[k] || inj_credit[k] >= 3'd2 || (credit_ok[k] && !spend_inj[k]);
+    for (int k = 0; k < NUM_CONSUMERS; k++) begin
+      credit_ok_next[k] = read_free[k] || inj_credit[k] >= 3'd2 || (credit_ok[k] && !spend_inj[k]);
     end
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < NUM_CONSUMERS; k++) begin
       for (int low = 0; low < 2; low++) begin
         for (int v = 0; v < NUM_VNS; v++) begin
           logic [1:0] p;
 
-          p = {k == 0, 1'(low)};
+          p = lane_port(k % 2, 1'(low));
           ready_next[k][(low * 4 + v) * 2] = credit_ok_next[k] && grant_ok_next[p] && allow_one_next[p][v];
           ready_next[k][(low * 4 + v) * 2 + 1] = credit_ok_next[k] && grant_ok_next[p] && allow_two_next[p][v];
         end
@@ -127,28 +137,33 @@ module rtr_selector
 
   // pick stage: one queue per vn for the next cycle, from counters that do not yet show this cycle's reads.
   // the queue offered now is left out, as it is read now or has missed its turn.
-  pick_t [NUM_VNS-1:0]                    current;
-  pick_t [NUM_VNS-1:0]                    current_next;
-  pick_t [NUM_VNS-1:0][NUM_CONSUMERS-1:0] pick;
-  logic  [NUM_CONSUMERS-1:0][NUM_VNS-1:0] offers;
-  logic  [NUM_VNS-1:0]                    won;
-  logic  [1:0]                            credit_ahead;
+  pick_t [NUM_VNS-1:0]                current;
+  pick_t [NUM_VNS-1:0]                current_next;
+  pick_t [NUM_VNS-1:0][NUM_LANES-1:0] pick;
+  logic  [NUM_VNS-1:0][NUM_LANES-1:0] offers;
+  logic  [NUM_VNS-1:0]                won;
+  logic  [NUM_CONSUMERS-1:0]          credit_ahead;
 
-  // injection room as it will stand next cycle: the entry freed now counts already, and an offer standing
-  // now for the pass is taken as granted. four credits carry line rate only on this short loop.
+  // insertion room as it will stand next cycle, an offer standing now for the queue taken as granted. the entry
+  // freed now is left out: its station learns that late, after its vn's write port has decided.
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < NUM_CONSUMERS; k++) begin
       logic standing;
 
       standing = 1'b0;
       for (int v = 0; v < NUM_VNS; v++) begin
-        standing |= current[v].valid && current[v].consumer[k];
+        if (v / 2 == k / 2) begin
+          standing |= current[v].valid && current[v].consumer[k % 2];
+        end
       end
-      credit_ahead[k] = inj_free[k] || inj_credit[k] >= 3'd2 || (credit_ok[k] && !standing);
+      credit_ahead[k] = inj_credit[k] >= 3'd2 || (credit_ok[k] && !standing);
     end
   end
 
   for (genvar v = 0; v < NUM_VNS; v++) begin : g_pick
+    localparam int CLASS = v / 2;
+    localparam int HOST_LANE = host_lane(CLASS);
+
     pick_t [NUM_QUEUES-1:0] offer;
     logic  [NUM_QUEUES-1:0] upper;
 
@@ -163,16 +178,18 @@ module rtr_selector
 
         x_port = {1'b0, cand[v][q].port_x};
         y_port = {1'b1, cand[v][q].port_y};
-        x_ok = cand[v][q].opt_x && grant_ok[x_port] && credit_ahead[1] &&
+        x_ok = cand[v][q].opt_x && grant_ok[x_port] && credit_ahead[consumer_of(CLASS, 1)] &&
                (cand[v][q].need_two ? allow_two[x_port][cand[v][q].vn_out] : allow_one[x_port][cand[v][q].vn_out]);
-        y_ok = cand[v][q].opt_y && grant_ok[y_port] && credit_ahead[0] &&
+        y_ok = cand[v][q].opt_y && grant_ok[y_port] && credit_ahead[consumer_of(CLASS, 0)] &&
                (cand[v][q].need_two ? allow_two[y_port][cand[v][q].vn_out] : allow_one[y_port][cand[v][q].vn_out]);
         pick_y = y_ok && (!x_ok || y_more[cand[v][q].port_x][cand[v][q].port_y]);
-        host_ok = cand[v][q].hostbound && host_room_ok[v / 2];
+        host_ok = cand[v][q].hostbound && host_read_ok[CLASS] && credit_ahead[consumer_of(CLASS, HOST_LANE)];
 
         offer[q].valid = cand[v][q].valid && !(current[v].valid && current[v].origin[q]);
         offer[q].origin = NUM_QUEUES'(1) << q;
-        offer[q].consumer = {host_ok, x_ok && !pick_y, pick_y};
+        offer[q].host = host_ok;
+        offer[q].consumer[HOST_LANE] = host_ok || (HOST_LANE == 0 ? pick_y : x_ok && !pick_y);
+        offer[q].consumer[1 - HOST_LANE] = HOST_LANE == 0 ? x_ok && !pick_y : pick_y;
         offer[q].dest = pick_y ? y_port : x_port;
         offer[q].vn_out = cand[v][q].vn_out;
         offer[q].need_two = cand[v][q].need_two;
@@ -185,27 +202,28 @@ module rtr_selector
       end
     end
 
-    // round robin from the queue after the last one read, one pick for each consumer
-    for (genvar k = 0; k < NUM_CONSUMERS; k++) begin : g_consumer
+    // round robin from the queue after the last one read, one pick for each lane
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
       logic [NUM_QUEUES-1:0] eligible;
       logic [NUM_QUEUES-1:0] masked;
       logic [NUM_QUEUES-1:0] first;
 
       always_comb begin
         for (int q = 0; q < NUM_QUEUES; q++) begin
-          eligible[q] = offer[q].valid && offer[q].consumer[k];
+          eligible[q] = offer[q].valid && offer[q].consumer[lane];
         end
         masked = eligible & upper;
         first = masked != '0 ? masked & (~masked + 1'b1) : eligible & (~eligible + 1'b1);
-        pick[v][k] = '0;
+        pick[v][lane] = '0;
         for (int q = 0; q < NUM_QUEUES; q++) begin
           if (first[q]) begin
-            pick[v][k] = pick[v][k] | offer[q];
+            pick[v][lane] = pick[v][lane] | offer[q];
           end
         end
-        pick[v][k].valid = eligible != '0;
-        pick[v][k].consumer = NUM_CONSUMERS'(1) << k;
-        offers[k][v] = eligible != '0;
+        pick[v][lane].valid = eligible != '0;
+        pick[v][lane].consumer = NUM_LANES'(1) << lane;
+        pick[v][lane].host = pick[v][lane].host && lane == HOST_LANE;
+        offers[v][lane] = eligible != '0;
       end
     end
 
@@ -218,42 +236,26 @@ module rtr_selector
     end
   end
 
-  // consumers to vns. each vn offers the consumer it prefers this cycle, or else the next one in turn that
-  // it has an offer for. the preferences rotate and differ between vns, so two vns seldom offer one consumer.
-  logic [NUM_VNS-1:0][NUM_CONSUMERS-1:0] prefer;
-  logic [NUM_CONSUMERS-1:0][NUM_VNS-1:0] offered;
-  logic [NUM_CONSUMERS-1:0][NUM_VNS-1:0] consumer_grant;
+  // lanes to vns. each vn offers the lane it prefers this cycle, or else the other one. the preferences
+  // alternate and differ between the two vns of a class, so they seldom offer one queue.
+  logic [NUM_VNS-1:0] prefer;
 
   always_comb begin
     for (int v = 0; v < NUM_VNS; v++) begin
-      logic [NUM_CONSUMERS-1:0] has;
-      logic [NUM_CONSUMERS-1:0] next;
-      logic [NUM_CONSUMERS-1:0] last;
+      logic lane;
 
-      for (int k = 0; k < NUM_CONSUMERS; k++) begin
-        has[k] = offers[k][v];
-      end
-      next = {prefer[v][NUM_CONSUMERS-2:0], prefer[v][NUM_CONSUMERS-1]};
-      last = {next[NUM_CONSUMERS-2:0], next[NUM_CONSUMERS-1]};
-      for (int k = 0; k < NUM_CONSUMERS; k++) begin
-        offered[k][v] = has[k] && (prefer[v][k] || (next[k] && (has & prefer[v]) == '0) ||
-                                   (last[k] && (has & (prefer[v] | next)) == '0));
-      end
-      current_next[v] = '0;
-      for (int k = 0; k < NUM_CONSUMERS; k++) begin
-        if (offered[k][v]) begin
-          current_next[v] = current_next[v] | pick[v][k];
-        end
-      end
+      lane = offers[v][prefer[v]] ? prefer[v] : !prefer[v];
+      current_next[v] = pick[v][lane];
+      current_next[v].valid = offers[v] != '0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < NUM_VNS; v++) begin
       if (!rst_n) begin
-        prefer[v] <= NUM_CONSUMERS'(1) << (v % NUM_CONSUMERS);
+        prefer[v] <= 1'(v % 2);
       end else begin
-        prefer[v] <= {prefer[v][NUM_CONSUMERS-2:0], prefer[v][NUM_CONSUMERS-1]};
+        prefer[v] <= !prefer[v];
       end
     end
   end
@@ -269,36 +271,77 @@ module rtr_selector
     end
   end
 
+  // output ports shared by the two classes on a lane
+  // Both stations of a lane spend the same staging grants, so a port takes one pick a cycle. The class that
+  // does not hold a port's turn may pick it only when the other class's standing offer does not want it, and
+  // the turn passes to the other class after each pick.
+  logic [NUM_PORTS-1:0]                   port_turn;
+  logic [NUM_CLASSES-1:0][NUM_PORTS-1:0]  port_wanted;
+  logic [NUM_CLASSES-1:0][NUM_PORTS-1:0]  port_open;
+
+  always_comb begin
+    port_wanted = '0;
+    for (int v = 0; v < NUM_VNS; v++) begin
+      if (current[v].valid && !current[v].host) begin
+        port_wanted[v / 2][current[v].dest] = 1'b1;
+      end
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        port_open[c][p] = port_turn[p] == 1'(c) || !port_wanted[1 - c][p];
+      end
+    end
+  end
+
   // grant stage: exact counters, one vn per consumer. While the region is closed its registers hold, so
   // only what reaches the free-running counters and the outputs is qualified by the gate.
   logic [NUM_CONSUMERS-1:0][NUM_VNS-1:0] consumer_request;
+  logic [NUM_CONSUMERS-1:0][NUM_VNS-1:0] consumer_grant;
 
   always_comb begin
+    consumer_request = '0;
     for (int v = 0; v < NUM_VNS; v++) begin
       logic live;
 
       live = current[v].valid && !bank_block[v][current[v].entry[0]];
-      consumer_request[CONS_INJ0][v] = live && current[v].consumer[CONS_INJ0] && |(current[v].want & ready[0]);
-      consumer_request[CONS_INJ1][v] = live && current[v].consumer[CONS_INJ1] && |(current[v].want & ready[1]);
-      consumer_request[CONS_HOST][v] = live && current[v].consumer[CONS_HOST] && host_room_ok[v / 2];
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        int k;
+
+        k = consumer_of(v / 2, lane);
+        if (current[v].host) begin
+          consumer_request[k][v] = live && current[v].consumer[lane] && host_read_ok[v / 2] && credit_ok[k];
+        end else begin
+          consumer_request[k][v] = live && current[v].consumer[lane] && |(current[v].want & ready[k]) &&
+                                   port_open[v / 2][current[v].dest];
+        end
+      end
     end
   end
 
   for (genvar k = 0; k < NUM_CONSUMERS; k++) begin : g_consumer_arbiter
     rtr_rr_arbiter #(
-      .WIDTH (NUM_VNS)
+      .WIDTH (2)
     ) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request (consumer_request[k]),
+      .request (consumer_request[k][2 * (k / 2) +: 2]),
       .update  (1'b1),
-      .grant   (consumer_grant[k])
+      .grant   (consumer_grant[k][2 * (k / 2) +: 2])
     );
+
+    if (k / 2 == 0) begin : g_request_class
+      assign consumer_grant[k][3:2] = '0;
+    end else begin : g_response_class
+      assign consumer_grant[k][1:0] = '0;
+    end
   end
 
   always_comb begin
     for (int v = 0; v < NUM_VNS; v++) begin
-      won[v] = consumer_grant[CONS_INJ0][v] || consumer_grant[CONS_INJ1][v] || consumer_grant[CONS_HOST][v];
+      won[v] = 1'b0;
+      for (int k = 0; k < NUM_CONSUMERS; k++) begin
+        won[v] |= consumer_grant[k][v];
+      end
       select[v] = won[v] ? current[v].origin : '0;
       read_request[v] = won[v];
       read_entry[v] = current[v].entry;
@@ -312,6 +355,7 @@ module rtr_selector
       for (int v = 0; v < NUM_VNS; v++) begin
         if (consumer_grant[k][v]) begin
           sel[k].valid = 1'b1;
+          sel[k].host = sel[k].host | current[v].host;
           sel[k].vn = sel[k].vn | 2'(v);
           sel[k].entry = sel[k].entry | current[v].entry;
           sel[k].vn_out = sel[k].vn_out | current[v].vn_out;
@@ -336,41 +380,60 @@ module rtr_selector
     divert_clear = '0;
     spend_inj = '0;
     moved = '0;
+    host_read_take = '0;
     for (int v = 0; v < NUM_VNS; v++) begin
-      logic inj_won;
+      logic port_won;
+      logic host_won;
 
-      inj_won = gate_open && (consumer_grant[CONS_INJ0][v] || consumer_grant[CONS_INJ1][v]);
-      spend[current[v].dest][current[v].vn_out] |= inj_won;
+      port_won = 1'b0;
+      host_won = 1'b0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        port_won |= gate_open && consumer_grant[consumer_of(v / 2, lane)][v] && !current[v].host;
+        host_won |= gate_open && consumer_grant[consumer_of(v / 2, lane)][v] && current[v].host;
+      end
+      spend[current[v].dest][current[v].vn_out] |= port_won;
+      host_read_take[v / 2] |= host_won;
       for (int q = 0; q < 4; q++) begin
         divert_clear[q][v] = gate_open && won[v] && current[v].origin[q] && current[v].clear_divert;
       end
     end
-    for (int k = 0; k < 2; k++) begin
-      spend_inj[k] = gate_open && |consumer_grant[k];
-    end
     for (int k = 0; k < NUM_CONSUMERS; k++) begin
+      spend_inj[k] = gate_open && |consumer_grant[k];
       moved[k] = gate_open && sel[k].valid && sel[k].moved;
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       spend_grant[p] = |spend[p];
     end
-    host_sel[0] = gate_open && (consumer_grant[CONS_HOST][0] || consumer_grant[CONS_HOST][1]);
-    host_sel[1] = gate_open && (consumer_grant[CONS_HOST][2] || consumer_grant[CONS_HOST][3]);
   end
 
-  // counters stay in range
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_check
-    assert property (@(posedge free_clk) disable iff (!rst_n) !spend_grant[p] || grant[p] != '0);
-    assert property (@(posedge free_clk) disable iff (!rst_n) !(stage_grant[p] && !spend_grant[p]) || (grant[p] != '1));
-    for (genvar v = 0; v < NUM_VNS; v++) begin : g_vn_check
-      assert property (@(posedge free_clk) disable iff (!rst_n) !spend[p][v] || allowance[p][v] != '0);
-      assert property (@(posedge free_clk) disable iff (!rst_n) !(allow_give[p][v] && !spend[p][v]) || (allowance[p][v] < 2'd2));
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      port_turn <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (spend_grant[p]) begin
+          port_turn[p] <= !(spend[p][3] || spend[p][2]);
+        end
+      end
     end
   end
 
-  for (genvar k = 0; k < 2; k++) begin : g_inj_check
-    assert property (@(posedge free_clk) disable iff (!rst_n) !spend_inj[k] || inj_credit[k] != '0);
-    assert property (@(posedge free_clk) disable iff (!rst_n) !(inj_free[k] && !spend_inj[k]) || (inj_credit[k] < 3'd4));
+  // counters stay in range, and a port takes one pick a cycle
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_check
+    grant_no_underflow: assert property (@(posedge free_clk) disable iff (!rst_n) !spend_grant[p] || grant[p] != '0);
+    grant_no_overflow: assert property (@(posedge free_clk) disable iff (!rst_n) !(stage_grant[p] && !spend_grant[p]) || (grant[p] != '1));
+    one_pick_per_port: assert property (@(posedge free_clk) disable iff (!rst_n) $onehot0(spend[p]));
+    for (genvar v = 0; v < NUM_VNS; v++) begin : g_vn_check
+      allowance_no_underflow: assert property (@(posedge free_clk) disable iff (!rst_n) !spend[p][v] || allowance[p][v] != '0);
+      allowance_no_overflow: assert property (@(posedge free_clk) disable iff (!rst_n) !(allow_give[p][v] && !spend[p][v]) || (allowance[p][v] < 2'd2));
+    end
   end
+
+  for (genvar k = 0; k < NUM_CONSUMERS; k++) begin : g_inj_check
+    credit_no_underflow: assert property (@(posedge free_clk) disable iff (!rst_n) !spend_inj[k] || inj_credit[k] != '0);
+    credit_no_overflow: assert property (@(posedge free_clk) disable iff (!rst_n) !(read_free[k] && !spend_inj[k]) || (inj_credit[k] < 3'd4));
+  end
+
+  host_reads_permitted: assert property (@(posedge free_clk) disable iff (!rst_n) (host_read_take & ~host_read_ok) == '0);
 
 endmodule

@@ -1,5 +1,6 @@
 module rtr_slice
   import rtr_pkg::*;
+  import rtr_buffer_pkg::*;
 (
   input  logic          xpos_rx_clk,
   input  logic          xpos_rx_rst_n,
@@ -152,42 +153,65 @@ module rtr_slice
   logic  unused_xneg_hold;
   logic  unused_yneg_hold;
 
-  slot_t [1:0]            pass_in;
-  slot_t [1:0]            pass_out;
-  logic [1:0]             eject_want;
+  // lane stages, in the order a slot meets them
+  slot_t                  lane0_in;
+  slot_t                  request0_out;
+  slot_t                  host0_out;
+  slot_t                  response0_out;
+  slot_t                  lane1_in;
+  slot_t                  response1_out;
+  slot_t                  host1_out;
+  slot_t                  request1_out;
+
+  logic [1:0][1:0]        station_hold;
+  logic [1:0][1:0]        station_stage_busy;
+  logic [1:0][1:0]        station_queue_busy;
+  logic [1:0]             host_stage_busy;
+
+  logic [3:0][1:0]        wr_request;
+  logic [1:0][1:0]        wr_marked;
+  slot_t [1:0][1:0]       wr_slot;
+  logic [3:0][1:0]        wr_accept;
+  logic [1:0][1:0][1:0]   station_request;
+  logic [1:0][1:0][1:0]   station_accept;
+
+  logic [1:0][1:0]        read_valid;
+  read_t [1:0][1:0]       read_data;
+  logic [1:0][1:0]        read_free;
+
+  logic [1:0]             read_ok;
+  logic [1:0]             read_take;
+  logic [1:0]             reserve_ok;
+  logic [1:0]             reserve_take;
+  logic [1:0]             direct_ok;
+  logic [1:0]             direct_take;
+  logic [1:0]             lane_direct_take;
+  logic [3:0]             decline_valid;
+  logic [3:0][1:0]        decline_port;
+  logic [3:0][1:0]        decline_vn;
+  logic [3:0][3:0]        pending_zero;
+
+  logic [1:0]             eject_valid;
   logic [1:0]             eject_class;
   flit_t [1:0]            eject_flit;
-  logic [1:0]             eject_grant;
-  logic [1:0]             decline_valid;
-  logic [1:0][1:0]        decline_port;
-  logic [1:0][1:0]        decline_vn;
-  logic [3:0][3:0]        pending_zero;
-  logic [1:0]             stage_busy;
-  logic [1:0]             queue_busy;
+  logic [1:0]             arrive_claimed;
+  logic [1:0]             read_arrive;
+  logic [1:0][1:0]        read_port;
+  logic [1:0][1:0]        read_vn;
 
-  logic [1:0]             wr_valid;
-  slot_t [1:0]            wr_slot;
-  logic [1:0][ECC_W-1:0]  wr_check;
-  logic [1:0]             wr_accept;
   logic [1:0]             skip_valid;
   logic [1:0][1:0]        skip_vn;
   logic [1:0][1:0]        skip_port;
   logic [1:0][4:0]        skip_entry;
-  logic [1:0]             inj_valid;
-  slot_t [1:0]            inj_slot;
-  logic [1:0]             inj_free;
+
+  logic [1:0]             unused_reserve_take;
+  logic [1:0]             unused_decline_valid;
+  logic [1:0][1:0]        unused_decline_port;
+  logic [1:0][1:0]        unused_decline_vn;
 
   logic [1:0]             host_wr_valid;
   flit_t [1:0]            host_wr_flit;
-  logic [1:0][ECC_W-1:0]  host_wr_check;
   logic [1:0]             host_wr_accept;
-  logic [1:0]             host_room_ok;
-  logic [1:0]             host_sel;
-  logic [1:0]             ej_valid;
-  flit_t [1:0]            ej_flit;
-  logic [1:0][1:0]        ej_port;
-  logic [1:0][1:0]        ej_vn;
-  logic [1:0]             ej_from_input;
 
   logic        err_corrected;
   logic        err_uncorrectable;
@@ -239,7 +263,7 @@ module rtr_slice
     .rst_n_out (reg_rst_n)
   );
 
-  // partitions, ypos and yneg on the ring after pass 0, xpos and xneg after pass 1
+  // partitions, ypos and yneg on the ring after lane 0, xpos and xneg after lane 1
   // each partition muxes its own scan clock, so it takes core_clk ahead of the top's mux
 
   rtr_port u_port_xpos (
@@ -263,11 +287,11 @@ module rtr_slice
     .tx_up           (xpos_tx_up),
     .tx_sender_up    (xpos_tx_sender_up),
     .port_enable     (port_enable[0]),
-    .ring_center_in  (pass_out[1]),
+    .ring_center_in  (request1_out),
     .ring_far_out    (xpos_far_out),
     .ring_far_in     (xneg_center_out),
     .ring_center_out (xpos_center_out),
-    .ring_hold_in    (1'b0),
+    .ring_hold_in    (station_hold[0][0] || station_hold[1][0]),
     .ring_hold_out   (xpos_hold),
     .ring_awake      (ring_awake_out_q),
     .ring_busy       (port_ring_busy[0]),
@@ -310,7 +334,7 @@ module rtr_slice
     .ring_far_out    (xneg_far_out),
     .ring_far_in     (xneg_far_out),
     .ring_center_out (xneg_center_out),
-    .ring_hold_in    (xpos_hold),
+    .ring_hold_in    (xpos_hold || station_hold[0][0] || station_hold[1][0]),
     .ring_hold_out   (unused_xneg_hold),
     .ring_awake      (ring_awake_out_q),
     .ring_busy       (port_ring_busy[1]),
@@ -349,11 +373,11 @@ module rtr_slice
     .tx_up           (ypos_tx_up),
     .tx_sender_up    (ypos_tx_sender_up),
     .port_enable     (port_enable[2]),
-    .ring_center_in  (pass_out[0]),
+    .ring_center_in  (response0_out),
     .ring_far_out    (ypos_far_out),
     .ring_far_in     (yneg_center_out),
     .ring_center_out (ypos_center_out),
-    .ring_hold_in    (1'b0),
+    .ring_hold_in    (station_hold[0][1] || station_hold[1][1]),
     .ring_hold_out   (ypos_hold),
     .ring_awake      (ring_awake_out_q),
     .ring_busy       (port_ring_busy[2]),
@@ -396,7 +420,7 @@ module rtr_slice
     .ring_far_out    (yneg_far_out),
     .ring_far_in     (yneg_far_out),
     .ring_center_out (yneg_center_out),
-    .ring_hold_in    (ypos_hold),
+    .ring_hold_in    (ypos_hold || station_hold[0][1] || station_hold[1][1]),
     .ring_hold_out   (unused_yneg_hold),
     .ring_awake      (ring_awake_out_q),
     .ring_busy       (port_ring_busy[3]),
@@ -430,7 +454,8 @@ module rtr_slice
       awake_run_count <= '0;
       inject_allowed <= 1'b0;
     end else begin
-      ring_awake_q <= port_ring_busy != '0 || stage_busy != '0 || queue_busy != '0 || reads_in_flight;
+      ring_awake_q <= port_ring_busy != '0 || station_stage_busy != '0 || host_stage_busy != '0 ||
+                      station_queue_busy != '0 || reads_in_flight;
       ring_awake_out_q <= ring_awake_q;
       if (ring_awake_q) begin
         awake_hold_count <= 4'(AWAKE_HOLD);
@@ -442,16 +467,16 @@ module rtr_slice
       end else if (awake_run_count != 4'(AWAKE_HOLD)) begin
         awake_run_count <= awake_run_count + 4'd1;
       end
-      // the injection stages insert only once every ring region has seen ring-awake, as the partitions do.
-      // the flag is a register because the injection credit it frees reaches the selector's pick at once.
+      // the stations insert only once every ring region has seen ring-awake, as the partitions do.
+      // the flag is a register because the insertion credit it frees reaches the selector at once.
       inject_allowed <= ring_awake_out_q && awake_run_count >= 4'(AWAKE_HOLD - 1);
     end
   end
 
   assign ring_awake_hold = ring_awake_q || awake_hold_count != '0;
 
-  // ring region gate, also open for reads on their way to an injection queue and during reset
-  assign ring_gate_d = !top_rst_n || ring_awake_hold || reads_in_flight || queue_busy != '0;
+  // ring region gate, also open for reads on their way to an insertion queue and during reset
+  assign ring_gate_d = !top_rst_n || ring_awake_hold || reads_in_flight || station_queue_busy != '0;
 
   always_ff @(posedge top_clk) begin
     ring_gate_q <= ring_gate_d;
@@ -464,46 +489,207 @@ module rtr_slice
     .gated_clk   (ring_clk)
   );
 
-  // pass 0 runs west to east and feeds ypos and yneg, pass 1 runs east to west and feeds xpos and xneg
+  // ring lanes
+  // Lane 0 runs west to east from xpos to ypos past the request, host and response stations, lane 1 east to
+  // west in the reverse order. Station [c][l] is class c's on lane l; the station that stands last on a lane
+  // holds the first one, and both hold the two partitions that feed the lane.
 
-  assign pass_in[0] = xpos_center_out;
-  assign pass_in[1] = ypos_center_out;
+  assign lane0_in = xpos_center_out;
+  assign lane1_in = ypos_center_out;
 
-  for (genvar pass = 0; pass < 2; pass++) begin : g_pass
-    rtr_ring_pass #(
-      .DEST_Y (pass == 0)
-    ) u_pass (
-      .clk            (top_clk),
-      .ring_clk       (ring_clk),
-      .rst_n          (top_rst_n),
-      .scan_en        (scan_en),
-      .inject_allowed (inject_allowed),
-      .slot_in        (pass_in[pass]),
-      .slot_out       (pass_out[pass]),
-      .pending_zero   (pending_zero),
-      .host_room_ok   (host_room_ok),
-      .eject_want     (eject_want[pass]),
-      .eject_class    (eject_class[pass]),
-      .eject_flit     (eject_flit[pass]),
-      .eject_grant    (eject_grant[pass]),
-      .decline_valid  (decline_valid[pass]),
-      .decline_port   (decline_port[pass]),
-      .decline_vn     (decline_vn[pass]),
-      .skip_valid     (skip_valid[pass]),
-      .skip_vn        (skip_vn[pass]),
-      .skip_port      (skip_port[pass]),
-      .skip_entry     (skip_entry[pass]),
-      .wr_valid       (wr_valid[pass]),
-      .wr_slot        (wr_slot[pass]),
-      .wr_check       (wr_check[pass]),
-      .wr_accept      (wr_accept[pass]),
-      .inj_valid      (inj_valid[pass]),
-      .inj_slot       (inj_slot[pass]),
-      .inj_free       (inj_free[pass]),
-      .stage_busy     (stage_busy[pass]),
-      .queue_busy     (queue_busy[pass])
-    );
+  rtr_vn_station #(
+    .CLASS  (1'b0),
+    .AHEAD  (1'b1),
+    .DEST_Y (1'b1)
+  ) u_request_station0 (
+    .clk            (top_clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
+    .inject_allowed (inject_allowed),
+    .hold_in        (station_hold[1][0]),
+    .hold_out       (station_hold[0][0]),
+    .slot_in        (lane0_in),
+    .slot_out       (request0_out),
+    .wr_request     (station_request[0][0]),
+    .wr_marked      (wr_marked[0][0]),
+    .wr_slot        (wr_slot[0][0]),
+    .wr_accept      (station_accept[0][0]),
+    .reserve_ok     (reserve_ok[0]),
+    .pending_zero   (pending_zero),
+    .reserve_take   (reserve_take[0]),
+    .decline_valid  (decline_valid[0]),
+    .decline_port   (decline_port[0]),
+    .decline_vn     (decline_vn[0]),
+    .read_valid     (read_valid[0][0]),
+    .read_data      (read_data[0][0]),
+    .read_free      (read_free[0][0]),
+    .stage_busy     (station_stage_busy[0][0]),
+    .queue_busy     (station_queue_busy[0][0])
+  );
+
+  rtr_host_station #(
+    .AHEAD_CLASS (1'b0)
+  ) u_host_station0 (
+    .clk            (top_clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (top_rst_n),
+    .slot_in        (request0_out),
+    .slot_out       (host0_out),
+    .direct_ok      (direct_ok[1]),
+    .pending_zero   (pending_zero),
+    .direct_take    (lane_direct_take[0]),
+    .decline_valid  (decline_valid[2]),
+    .decline_port   (decline_port[2]),
+    .decline_vn     (decline_vn[2]),
+    .eject_valid    (eject_valid[0]),
+    .eject_class    (eject_class[0]),
+    .eject_flit     (eject_flit[0]),
+    .arrive_claimed (arrive_claimed[0]),
+    .read_arrive    (read_arrive[0]),
+    .read_port      (read_port[0]),
+    .read_vn        (read_vn[0]),
+    .skip_valid     (skip_valid[0]),
+    .skip_vn        (skip_vn[0]),
+    .skip_port      (skip_port[0]),
+    .skip_entry     (skip_entry[0]),
+    .stage_busy     (host_stage_busy[0])
+  );
+
+  rtr_vn_station #(
+    .CLASS  (1'b1),
+    .AHEAD  (1'b0),
+    .DEST_Y (1'b1)
+  ) u_response_station0 (
+    .clk            (top_clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
+    .inject_allowed (inject_allowed),
+    .hold_in        (1'b0),
+    .hold_out       (station_hold[1][0]),
+    .slot_in        (host0_out),
+    .slot_out       (response0_out),
+    .wr_request     (station_request[1][0]),
+    .wr_marked      (wr_marked[1][0]),
+    .wr_slot        (wr_slot[1][0]),
+    .wr_accept      (station_accept[1][0]),
+    .reserve_ok     (1'b0),
+    .pending_zero   (pending_zero),
+    .reserve_take   (unused_reserve_take[0]),
+    .decline_valid  (unused_decline_valid[0]),
+    .decline_port   (unused_decline_port[0]),
+    .decline_vn     (unused_decline_vn[0]),
+    .read_valid     (read_valid[1][0]),
+    .read_data      (read_data[1][0]),
+    .read_free      (read_free[1][0]),
+    .stage_busy     (station_stage_busy[1][0]),
+    .queue_busy     (station_queue_busy[1][0])
+  );
+
+  rtr_vn_station #(
+    .CLASS  (1'b1),
+    .AHEAD  (1'b1),
+    .DEST_Y (1'b0)
+  ) u_response_station1 (
+    .clk            (top_clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
+    .inject_allowed (inject_allowed),
+    .hold_in        (station_hold[0][1]),
+    .hold_out       (station_hold[1][1]),
+    .slot_in        (lane1_in),
+    .slot_out       (response1_out),
+    .wr_request     (station_request[1][1]),
+    .wr_marked      (wr_marked[1][1]),
+    .wr_slot        (wr_slot[1][1]),
+    .wr_accept      (station_accept[1][1]),
+    .reserve_ok     (reserve_ok[1]),
+    .pending_zero   (pending_zero),
+    .reserve_take   (reserve_take[1]),
+    .decline_valid  (decline_valid[1]),
+    .decline_port   (decline_port[1]),
+    .decline_vn     (decline_vn[1]),
+    .read_valid     (read_valid[1][1]),
+    .read_data      (read_data[1][1]),
+    .read_free      (read_free[1][1]),
+    .stage_busy     (station_stage_busy[1][1]),
+    .queue_busy     (station_queue_busy[1][1])
+  );
+
+  rtr_host_station #(
+    .AHEAD_CLASS (1'b1)
+  ) u_host_station1 (
+    .clk            (top_clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (top_rst_n),
+    .slot_in        (response1_out),
+    .slot_out       (host1_out),
+    .direct_ok      (direct_ok[0]),
+    .pending_zero   (pending_zero),
+    .direct_take    (lane_direct_take[1]),
+    .decline_valid  (decline_valid[3]),
+    .decline_port   (decline_port[3]),
+    .decline_vn     (decline_vn[3]),
+    .eject_valid    (eject_valid[1]),
+    .eject_class    (eject_class[1]),
+    .eject_flit     (eject_flit[1]),
+    .arrive_claimed (arrive_claimed[1]),
+    .read_arrive    (read_arrive[1]),
+    .read_port      (read_port[1]),
+    .read_vn        (read_vn[1]),
+    .skip_valid     (skip_valid[1]),
+    .skip_vn        (skip_vn[1]),
+    .skip_port      (skip_port[1]),
+    .skip_entry     (skip_entry[1]),
+    .stage_busy     (host_stage_busy[1])
+  );
+
+  rtr_vn_station #(
+    .CLASS  (1'b0),
+    .AHEAD  (1'b0),
+    .DEST_Y (1'b0)
+  ) u_request_station1 (
+    .clk            (top_clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (top_rst_n),
+    .scan_en        (scan_en),
+    .inject_allowed (inject_allowed),
+    .hold_in        (1'b0),
+    .hold_out       (station_hold[0][1]),
+    .slot_in        (host1_out),
+    .slot_out       (request1_out),
+    .wr_request     (station_request[0][1]),
+    .wr_marked      (wr_marked[0][1]),
+    .wr_slot        (wr_slot[0][1]),
+    .wr_accept      (station_accept[0][1]),
+    .reserve_ok     (1'b0),
+    .pending_zero   (pending_zero),
+    .reserve_take   (unused_reserve_take[1]),
+    .decline_valid  (unused_decline_valid[1]),
+    .decline_port   (unused_decline_port[1]),
+    .decline_vn     (unused_decline_vn[1]),
+    .read_valid     (read_valid[0][1]),
+    .read_data      (read_data[0][1]),
+    .read_free      (read_free[0][1]),
+    .stage_busy     (station_stage_busy[0][1]),
+    .queue_busy     (station_queue_busy[0][1])
+  );
+
+  // write requests by vn and lane; a station's two vns are its class's even and odd one
+  always_comb begin
+    for (int v = 0; v < NUM_VNS; v++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        wr_request[v][lane] = station_request[v / 2][lane][v % 2];
+        station_accept[v / 2][lane][v % 2] = wr_accept[v][lane];
+      end
+    end
   end
+
+  // a class's direct ejection happens on the lane where its station stands after the host station
+  assign direct_take[0] = lane_direct_take[1];
+  assign direct_take[1] = lane_direct_take[0];
 
   // host port, class 0 requests and class 1 responses
 
@@ -523,19 +709,20 @@ module rtr_slice
     .out_sideband    ({host_out_rsp_sideband, host_out_req_sideband}),
     .wr_valid        (host_wr_valid),
     .wr_flit         (host_wr_flit),
-    .wr_check        (host_wr_check),
     .wr_accept       (host_wr_accept),
-    .sel             (host_sel),
-    .ej_valid        (ej_valid),
-    .ej_flit         (ej_flit),
-    .ej_port         (ej_port),
-    .ej_vn           (ej_vn),
-    .ej_from_input   (ej_from_input),
-    .room_ok         (host_room_ok),
-    .eject_want      (eject_want),
+    .read_ok         (read_ok),
+    .read_take       (read_take),
+    .reserve_ok      (reserve_ok),
+    .reserve_take    (reserve_take),
+    .direct_ok       (direct_ok),
+    .direct_take     (direct_take),
+    .eject_valid     (eject_valid),
     .eject_class     (eject_class),
     .eject_flit      (eject_flit),
-    .eject_grant     (eject_grant),
+    .arrive_claimed  (arrive_claimed),
+    .read_arrive     (read_arrive),
+    .read_port       (read_port),
+    .read_vn         (read_vn),
     .decline_valid   (decline_valid),
     .decline_port    (decline_port),
     .decline_vn      (decline_vn),
@@ -549,13 +736,12 @@ module rtr_slice
     .rst_n             (top_rst_n),
     .scan_en           (scan_en),
     .ring_awake_hold   (ring_awake_hold),
-    .wr_valid          (wr_valid),
+    .wr_request        (wr_request),
+    .wr_marked         (wr_marked),
     .wr_slot           (wr_slot),
-    .wr_check          (wr_check),
     .wr_accept         (wr_accept),
     .host_wr_valid     (host_wr_valid),
     .host_wr_flit      (host_wr_flit),
-    .host_wr_check     (host_wr_check),
     .host_wr_accept    (host_wr_accept),
     .skip_valid        (skip_valid),
     .skip_vn           (skip_vn),
@@ -566,16 +752,11 @@ module rtr_slice
     .allow_spend       (allow_spend),
     .credit_release    (credit_release),
     .divert_clear      (divert_clear),
-    .inj_valid         (inj_valid),
-    .inj_slot          (inj_slot),
-    .inj_free          (inj_free),
-    .host_room_ok      (host_room_ok),
-    .host_sel          (host_sel),
-    .ej_valid          (ej_valid),
-    .ej_flit           (ej_flit),
-    .ej_port           (ej_port),
-    .ej_vn             (ej_vn),
-    .ej_from_input     (ej_from_input),
+    .read_valid        (read_valid),
+    .read_data         (read_data),
+    .read_free         (read_free),
+    .host_read_ok      (read_ok),
+    .host_read_take    (read_take),
     .timeout           (timeout),
     .err_corrected     (err_corrected),
     .err_uncorrectable (err_uncorrectable),
@@ -631,11 +812,13 @@ module rtr_slice
     .err_log_syndrome  (err_log_syndrome)
   );
 
-  // protection bits carry no meaning here, and the top chains exist only after stitching
-  assign unused_inputs = ^{axi_awprot, axi_arprot, scan_in[39:32]};
+  // protection bits carry no meaning here, and the top chains exist only after stitching. The vn stations
+  // that stand after the host station on their lane never reserve or decline.
+  assign unused_inputs = ^{axi_awprot, axi_arprot, scan_in[39:32], unused_reserve_take, unused_decline_valid,
+                           unused_decline_port, unused_decline_vn};
 
   // checks
 
-  ring_writes_clocked: assert property (@(posedge top_clk) top_rst_n !== 1'b1 || !(inj_valid != '0 || pass_in[0].valid || pass_in[1].valid) || ring_gate_q);
+  ring_writes_clocked: assert property (@(posedge top_clk) top_rst_n !== 1'b1 || !(read_valid != '0 || lane0_in.valid || lane1_in.valid) || ring_gate_q);
 
 endmodule

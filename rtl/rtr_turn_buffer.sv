@@ -10,12 +10,11 @@ module rtr_turn_buffer
   input  logic                    gate_open,
 
   input  logic [1:0]              pass_request,
+  input  logic [1:0]              pass_marked,
   input  slot_t [1:0]             pass_slot,
-  input  logic [1:0][ECC_W-1:0]   pass_check,
   output logic [1:0]              pass_accept,
   input  logic                    host_request,
   input  flit_t                   host_flit,
-  input  logic [ECC_W-1:0]        host_check,
   output logic                    host_accept,
 
   input  logic [1:0]              skip_valid,
@@ -57,9 +56,15 @@ module rtr_turn_buffer
     read_addr <= read_entry[6:1];
   end
 
-  // write port arbitration: pass 0, pass 1, host
+  // write port arbitration: lane 0, lane 1, host
+  // A flit that lost the port once carries a retry mark and wins over unmarked flits and the host. The two
+  // stations of a vn are an odd number of ring hops apart, so priority that alternated by cycle would keep
+  // failing the same slots. Two marked flits alternate.
   logic [2:0]  write_request;
   logic [2:0]  write_grant;
+  logic [2:0]  fair_grant;
+  logic [1:0]  marked;
+  logic        marked_turn;
   logic        write_load;
   logic        write_full;
   logic        write_held;
@@ -67,17 +72,18 @@ module rtr_turn_buffer
   logic        write_clk;
 
   logic [6:0]          write_entry;
-  logic [DATA_W-1:0]   write_data;
-  logic [27:0]         write_side;
+  flit_t               write_flit;
+  logic                write_diverted;
+  logic [ECC_W-1:0]    write_check;
   logic [HEADER_W-2:0] write_route;
   logic [HEADER_W-1:0] write_header;
 
   logic [6:0]          load_entry;
   flit_t               load_flit;
-  logic [ECC_W-1:0]    load_check;
   logic                load_diverted;
 
   assign write_request = {host_request && host_free_ok, pass_request};
+  assign marked = pass_request & pass_marked;
 
   rtr_rr_arbiter #(
     .WIDTH (3)
@@ -85,9 +91,44 @@ module rtr_turn_buffer
     .clk     (clk),
     .rst_n   (rst_n),
     .request (write_request),
-    .update  (write_load),
-    .grant   (write_grant)
+    .update  (write_load && marked == '0 && !host_urgent),
+    .grant   (fair_grant)
   );
+
+  // A host head that has lost the port for eight cycles in a row wins it next, so that a vn's marked ring flits
+  // cannot hold off host injection for as long as they keep coming.
+  logic [2:0] host_wait;
+  logic       host_urgent;
+
+  assign host_urgent = host_wait == 3'd7 && write_request[2];
+
+  always_comb begin
+    case (marked)
+      2'b01: write_grant = 3'b001;
+      2'b10: write_grant = 3'b010;
+      2'b11: write_grant = marked_turn ? 3'b010 : 3'b001;
+      default: write_grant = fair_grant;
+    endcase
+    if (host_urgent) begin
+      write_grant = 3'b100;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || host_accept || !write_request[2]) begin
+      host_wait <= '0;
+    end else if (host_wait != 3'd7) begin
+      host_wait <= host_wait + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marked_turn <= 1'b0;
+    end else if (write_load && marked == 2'b11 && !host_urgent) begin
+      marked_turn <= !marked_turn;
+    end
+  end
 
   // a held write goes next cycle, so no new write is taken meanwhile. The hold is registered from the
   // next state, so the selector sees it straight from a flop.
@@ -116,6 +157,9 @@ module rtr_turn_buffer
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) write_held == (write_full && read_valid && read_bank == write_entry[0]));
+
+  marked_wins: assert property (@(posedge clk) rst_n !== 1'b1 || !write_load || marked == '0 || host_urgent ||
+                                (write_grant[1:0] & marked) != '0);
   assign write_go = write_full && !write_held;
   assign write_load = gate_open && !write_held && write_grant != '0;
 
@@ -125,14 +169,12 @@ module rtr_turn_buffer
   always_comb begin
     load_entry = {2'b11, host_tail};
     load_flit = host_flit;
-    load_check = host_check;
     load_diverted = 1'b0;
     for (int k = 0; k < 2; k++) begin
       if (write_grant[k]) begin
         load_entry = 7'(pass_slot[k].port) * 7'd24 + 7'(pass_slot[k].entry);
         load_flit = pass_slot[k].flit;
-        load_check = pass_check[k];
-        load_diverted = pass_slot[k].diverted;
+        load_diverted = pass_slot[k].diverted && !host_bound(pass_slot[k].flit);
       end
     end
   end
@@ -154,12 +196,18 @@ module rtr_turn_buffer
 
   always_ff @(posedge write_clk) begin
     write_entry <= load_entry;
-    write_data <= load_flit[DATA_W-1:0];
-    write_side <= {2'b00, load_check, load_flit[FLIT_W-1:DATA_W]};
-    write_route <= {load_diverted, load_flit[267:256]};
+    write_flit <= load_flit;
+    write_diverted <= load_diverted;
   end
 
+  // check bits, once per vn at its write register
+  rtr_secded_enc u_encoder (
+    .data  (write_flit),
+    .check (write_check)
+  );
+
   // parity of the header copy, formed on the way to the copy
+  assign write_route = {write_diverted, write_flit[267:256]};
   assign write_header = {^write_route, write_route};
 
   assign bank_block[0] = write_held && !write_entry[0];
@@ -214,7 +262,7 @@ module rtr_turn_buffer
     .ce    (bank_enable[0]),
     .we    (bank_write[0]),
     .addr  (bank_addr[0]),
-    .wdata (write_data),
+    .wdata (write_flit[DATA_W-1:0]),
     .rdata (bank_data[0])
   );
 
@@ -223,7 +271,7 @@ module rtr_turn_buffer
     .ce    (bank_enable[1]),
     .we    (bank_write[1]),
     .addr  (bank_addr[1]),
-    .wdata (write_data),
+    .wdata (write_flit[DATA_W-1:0]),
     .rdata (bank_data[1])
   );
 
@@ -232,7 +280,7 @@ module rtr_turn_buffer
     .ce    (bank_enable[0]),
     .we    (bank_write[0]),
     .addr  (bank_addr[0]),
-    .wdata (write_side),
+    .wdata ({2'b00, write_check, write_flit[FLIT_W-1:DATA_W]}),
     .rdata (bank_side[0])
   );
 
@@ -241,7 +289,7 @@ module rtr_turn_buffer
     .ce    (bank_enable[1]),
     .we    (bank_write[1]),
     .addr  (bank_addr[1]),
-    .wdata (write_side),
+    .wdata ({2'b00, write_check, write_flit[FLIT_W-1:DATA_W]}),
     .rdata (bank_side[1])
   );
 
@@ -270,7 +318,7 @@ module rtr_turn_buffer
     .gated_clk   (capture_clk)
   );
 
-  // the syndrome is computed in the strip, beside the bank select, so that the consumers only correct
+  // the syndrome is computed in the strip, beside the bank select, so that the read pipes only correct
   logic [FLIT_W-1:0] bank_flit;
   logic [ECC_W-1:0]  bank_syndrome;
 

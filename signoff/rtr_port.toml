@@ -100,9 +100,9 @@ load_ff = 5.0
 [[extra_bench]]
 top = "rtr_cover_tb"
 files = ["rtl/rtr_buffer_pkg.sv", "rtl/rtr_secded_pkg.sv", "rtl/rtr_buffer.sv", "rtl/rtr_event_pulse.sv", "rtl/rtr_host.sv",
-         "rtl/rtr_queue_ctrl.sv", "rtl/rtr_read_pipe.sv", "rtl/rtr_regs.sv", "rtl/rtr_ring_pass.sv", "rtl/rtr_rr_arbiter.sv",
+         "rtl/rtr_queue_ctrl.sv", "rtl/rtr_read_pipe.sv", "rtl/rtr_regs.sv", "rtl/rtr_host_station.sv", "rtl/rtr_rr_arbiter.sv",
          "rtl/rtr_secded_dec.sv", "rtl/rtr_secded_enc.sv", "rtl/rtr_secded_syndrome.sv", "rtl/rtr_selector.sv",
-         "rtl/rtr_slice.sv", "rtl/rtr_sram_64x256.sv", "rtl/rtr_sram_64x28.sv", "rtl/rtr_turn_buffer.sv",
+         "rtl/rtr_slice.sv", "rtl/rtr_sram_64x256.sv", "rtl/rtr_sram_64x28.sv", "rtl/rtr_turn_buffer.sv", "rtl/rtr_vn_station.sv",
          "tb/rtr_fault_pkg.sv", "tb/rtr_tb_pkg.sv", "tb/rtr_ref_model.sv", "tb/rtr_scoreboard.sv", "tb/rtr_link_source.sv",
          "tb/rtr_link_sink.sv", "tb/rtr_host_agent.sv", "tb/rtr_axi_master.sv", "tb/rtr_cover_tb.sv"]
 plusargs = ["+test=links +seed=21"]

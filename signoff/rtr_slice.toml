@@ -107,11 +107,6 @@ files = ["tb/rtr_fault_pkg.sv", "tb/rtr_tb_pkg.sv", "tb/rtr_ref_model.sv", "tb/r
 plusargs = ["+test=links +seed=21", "+test=moves +seed=22"]
 
 [[coverage.exclude]]
-module = "rtr_host"
-text = ["if (add_first && add_second) begin"]
-reason = "pass 0 declines only flits from xpos and xneg and pass 1 only from ypos and yneg, because a host-bound flit is taken or declined at the first ejection stage it reaches, so both passes never decline for one input in a cycle"
-
-[[coverage.exclude]]
 module = "rtr_regs"
 text = ["end else if (err_parity && parity_count != '1) begin"]
 reason = "err_parity needs a parity error in a header copy, which is written with its parity from the same bits, so only a flop upset reaches it and neither an input nor the SRAM fault models can"

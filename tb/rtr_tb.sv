@@ -1085,10 +1085,12 @@ module rtr_tb;
     note($sformatf("%s host flit latency: %0.3f ns from closed gates, %0.3f ns with the ring awake", port_name(port),
                    cold, warm));
 
-    // waking the ring costs 4 to 5 core cycles beyond the read, so half a cycle more means a late injection
-    if (cold - warm > 5.5 * period_ns)
+    // waking the ring costs 5 to 6 core cycles beyond the read, since a corrected read enters its station's
+    // insertion queue three cycles after selection and then waits for ring-awake, so half a cycle more means a late
+    // injection
+    if (cold - warm > 6.5 * period_ns)
       error("gates", $sformatf("%s host flit from closed gates took %0.3f ns more than with the ring awake, at most %0.3f ns",
-                               port_name(port), cold - warm, 5.5 * period_ns));
+                               port_name(port), cold - warm, 6.5 * period_ns));
   endtask
 
   // traffic with scan_mode high and scan_en low, every domain on scan_clk. the oscillators stop low before the muxes
