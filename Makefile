@@ -88,7 +88,8 @@ handoff: $(handoff_files)
 
 # every level from the RTL to GDS, the sign-off of each, then the project's own checks; every step runs and the
 # target fails at the end if any did
-signoff_checks ?= check-reset check-scan check-flat-timing check-ir check-slvt check-utilization check-clocks check-idle-power
+signoff_checks ?= check-reset check-scan check-flat-timing check-ir check-slvt check-utilization check-clocks check-idle-power \
+  check-floorplan-port check-floorplan-slice check-crossings-slice
 signoff: handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/rtr_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rtr_port || status=1; \

@@ -120,6 +120,78 @@ foreach row [$block getRows] {
   }
 }
 
+# macros
+# Only the manufacturing grid holds a macro's origin, since the banks stand
+# up to half an M4 pitch off the rows so that their pins meet the tracks.
+if {![$tech hasManufacturingGrid] || [$tech getManufacturingGrid] <= 0} {
+  error "the technology gives no manufacturing grid"
+}
+set manufacturing_grid [$tech getManufacturingGrid]
+set pin_layer [$tech findLayer M4]
+if {$pin_layer eq "NULL"} {
+  error "the technology has no M4"
+}
+set track_grid [$block findTrackGrid $pin_layer]
+if {$track_grid eq "NULL"} {
+  error "the block has no M4 tracks"
+}
+set horizontal [expr {[$pin_layer getDirection] eq "HORIZONTAL"}]
+set tracks [expr {$horizontal ? [$track_grid getGridY] : [$track_grid getGridX]}]
+if {[llength $tracks] == 0} {
+  error "the M4 track grid is empty"
+}
+# twice each track's position, so that a pin's centre stays whole
+foreach track $tracks {
+  set on_track([expr {2 * $track}]) 1
+}
+
+set macros 0
+set pins_checked 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  incr macros
+  set name [$inst getName]
+  set box [$inst getBBox]
+  foreach edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    if {$edge % $manufacturing_grid} {
+      fault "$name is off the manufacturing grid of [um $manufacturing_grid] um"
+      break
+    }
+  }
+  set transform [$inst getTransform]
+  set off_track {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $pin_layer} {
+          continue
+        }
+        set rect [$shape getBox]
+        $transform apply $rect
+        set center [expr {$horizontal ? [$rect yMin] + [$rect yMax] : [$rect xMin] + [$rect xMax]}]
+        incr pins_checked
+        if {![info exists on_track($center)]} {
+          lappend off_track [list [$mterm getName] $center]
+        }
+      }
+    }
+  }
+  if {[llength $off_track]} {
+    lassign [lindex $off_track 0] pin center
+    fault "$name has [llength $off_track] M4 pins off the M4 tracks, $pin centred at [format %.4f [expr {[um $center] / 2}]] um"
+  }
+}
+if {$macros && $pins_checked == 0} {
+  fault "no macro has a signal pin on M4 to hold to the tracks"
+}
+puts "macros $macros, manufacturing grid [um $manufacturing_grid] um, $pins_checked signal pin shapes on M4 checked against its tracks"
+
 # scan
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -361,10 +433,6 @@ if {$level eq "rtr_slice"} {
       if {[$macro getPlacementStatus] ni {FIRM LOCKED}} {
         fault "[$macro getName] is [$macro getPlacementStatus], not fixed"
       }
-      set box [$macro getBBox]
-      if {([$box xMin] - [$core xMin]) % 54 || ([$box yMin] - [$core yMin]) % 270} {
-        fault "[$macro getName] is off the placement grid"
-      }
     }
   }
 
@@ -419,16 +487,22 @@ if {$level eq "rtr_slice"} {
       fault "the north channel over $port is [format %.2f $north] um, over 12"
     }
   }
-  # The height is fixed by the neighbouring blocks and the width by the
-  # starting utilization of the centre, which the floorplan stage checks, so
-  # the outline may be wider than about 5:1 but not narrower.
   set height [um [$core dy]]
   if {$height < 121.0 || $height > 123.0} {
     fault "the core is [format %.2f $height] um high, not about 122"
   }
+
+  # outline
+  # The height is fixed by the neighbouring blocks, so the ratio follows the
+  # width alone. Within 10% of 5:1 is about 61 um of width either way, a
+  # quarter of the planned centre, which leaves room to recompute the centre
+  # from synthesis but not for one grown by half.
   set aspect [expr {double([$die dx]) / [$die dy]}]
-  if {$aspect < 4.5} {
-    fault "the outline is [format %.2f $aspect]:1, narrower than about 5:1"
+  set outline [format "%.1f x %.1f um, %.2f:1 against about 5:1 (4.50 to 5.50)" [um [$die dx]] [um [$die dy]] $aspect]
+  if {abs($aspect - 5.0) > 0.5} {
+    fault "the outline is $outline"
+  } else {
+    puts "outline $outline"
   }
 
   # the centre band

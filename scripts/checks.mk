@@ -10,6 +10,7 @@ SLICE_NETLIST ?= $(BUILD)/rtr_slice/final.v
 PORT_PARASITICS ?= $(BUILD)/rtr_port/final.spef
 SLICE_PARASITICS ?= $(BUILD)/rtr_slice/final.spef
 PORT_VIEWS ?= $(BUILD)/rtr_port/views
+SLICE_PLACED ?= $(BUILD)/rtr_slice/place.odb
 
 SLVT_PCT ?= 32
 UTILIZATION_PCT ?= 52
@@ -30,7 +31,7 @@ layout_rtr_slice = $(SLICE_LAYOUT)
 # verdict lines of a log, or its last lines where it has none
 verdict = grep -h "^pass:\|^FAULT:\|^result:\|^Error" $(1) || tail -n 5 $(1)
 
-.PHONY: check-slvt check-utilization check-ir check-flat-timing check-clocks
+.PHONY: check-slvt check-utilization check-ir check-flat-timing check-clocks check-crossings-slice
 
 check-slvt check-utilization: check-%:
 	@rm -rf $(checks_dir)/$*
@@ -104,4 +105,22 @@ check-clocks:
 	  $(PNR) scripts/clock_report.tcl > $(clock_dir)/rtr_slice.log 2>&1 || status=1; \
 	$(call verdict,$(clock_dir)/rtr_slice.log); \
 	ls $(clock_dir)/*.taps.rst 2>/dev/null | sed 's/^/tap note: /'; \
+	exit $$status
+
+# horizontal wires across the centre of the placed top, one line of the table a cut
+# The table is read back, so that a run that wrote no cut or an unreadable line fails.
+crossings_dir := $(checks_dir)/crossings
+
+check-crossings-slice:
+	@rm -rf $(crossings_dir)
+	@mkdir -p $(crossings_dir)
+	@test -f $(SLICE_PLACED) || { echo "FAULT: no placed top at $(SLICE_PLACED)"; exit 1; }
+	@status=0; \
+	CHECK_DATABASE=$(SLICE_PLACED) CHECK_TABLE=$(crossings_dir)/rtr_slice.txt \
+	  $(PNR) scripts/check_crossings.tcl > $(crossings_dir)/rtr_slice.log 2>&1 || status=1; \
+	$(call verdict,$(crossings_dir)/rtr_slice.log); \
+	awk 'NR == 1 {next} NF != 7 || $$7 !~ /^[0-9]+[.][0-9]+$$/ {bad = 1; exit} {rows++} END {exit bad || rows == 0}' \
+	  $(crossings_dir)/rtr_slice.txt 2>/dev/null \
+	  || { echo "FAULT: $(crossings_dir)/rtr_slice.txt holds no readable table of cuts"; status=1; }; \
+	test ! -s $(crossings_dir)/rtr_slice.txt || echo "table: $(crossings_dir)/rtr_slice.txt"; \
 	exit $$status
