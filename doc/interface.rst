@@ -350,7 +350,8 @@ slot of ``rtr_pkg::slot_t`` (283 bits, see the ring in ``doc/plan.rst``).
      - in
      - 1
      - core
-     - hold from the nearer station on the inbound lane (low at the near partitions)
+     - hold from the stations downstream on the lane: at a near partition the top's two VN stations of the lane, at an
+       end partition those and the near partition
    * - ``ring_hold_out``
      - out
      - 1
@@ -639,10 +640,17 @@ free, a test must accept either outcome.
      - an empty slot
      - The farther station inserts first. A nearer station whose head has waited 4 cycles raises its hold, and while it
        is high the farther station leaves every empty slot alone.
-   * - pass 0, pass 1 and the host injection register
+   * - a top VN station and the partitions feeding its lane, both with a flit waiting
+     - an empty slot
+     - The partitions insert first. A top station whose head has waited 4 cycles raises its hold, and while it is high
+       both partitions of the lane and the lane's other VN station leave every empty slot alone.
+   * - the VN's stations on lane 0 and lane 1 and the host input register
      - one VN's write port
-     - Round robin, the last winner lowest, in the order pass 0, pass 1, host after reset. A losing pass leaves its slot
-       on the ring, and the flit tries again at the other pass. A losing host head stays in its input register.
+     - A flit with the retry mark wins over an unmarked flit and the host. Two marked flits alternate, by a toggle that
+       moves each time both were marked. Otherwise round robin, the last winner lowest, in the order lane 0, lane 1,
+       host after reset. A host head that has lost for 8 cycles in a row wins next. A refused flit stays on the ring
+       with the retry mark and meets the VN's station on the other lane. A losing host head stays in its input
+       register.
    * - a read and a write of one VN
      - one SRAM bank
      - The read goes first. The write waits one cycle in the write register, the next cycle's read avoids that bank,
@@ -659,19 +667,23 @@ free, a test must accept either outcome.
        reset. The staging flit yields even in its turn while a ring-bound flit is one of the two receive FIFO entries
        behind the straight head. The straight flit keeps its 4-cycle bound because the FIFO is read only once its slot
        is booked.
-   * - a direct ejection of one class at each pass
+   * - a read selected for the host, a reservation at the VN station ahead of the host station and a direct ejection
+       at the host station of the other lane, one class
      - the class's ejection queue
-     - Priority alternates between the passes every cycle. The loser is declined and goes to the turn buffer.
-   * - a turn-buffer result and a direct ejection of one class
+     - Each needs a permit granted in the cycle before, one free entry each: the read first, then reservation and
+       direct by turns. A flit without its permit is declined and goes to the turn buffer, a read without it is not
+       selected.
+   * - arrivals at the host stations of both lanes, one class
      - the class's ejection queue
-     - Both are written, the turn-buffer result first.
+     - Both are written, lane 0's first.
    * - a host input register head whose VN's host queue is full
      - the host queue
      - The head waits. When the two-entry register is full, ready falls. A flit of the same class behind the head waits
        too, even if its own VN has room. The other class is not affected.
    * - selections of several heads
-     - one VN's read port, one consumer
-     - At most one read per VN and one per consumer each cycle. The choice among eligible heads is free.
+     - one VN's read port, one insertion queue, one output port
+     - At most one read per VN, one per insertion queue and one per output port each cycle. Between the two classes of
+       a lane, a port's turn passes after each read for it. The choice among eligible heads is free.
    * - a grant pulse and a selection for one port
      - ``grant[p]``
      - Both apply.
@@ -690,7 +702,7 @@ free, a test must accept either outcome.
    * - a write-clear and a counted event
      - a counter or the log
      - The order is free. The register reads 0 or 1 (or the new event's log) afterwards.
-   * - errors at two or three decoders
+   * - errors at two or more of the four decoders
      - the error counters and log
      - Every event is counted. Which one the log keeps is free.
 

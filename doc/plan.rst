@@ -24,13 +24,13 @@ Levels
    * - top
      - ``rtr_slice``
      - one
-     - 59,965 of its own, partitions as black boxes
+     - 62,403 of its own, partitions as black boxes
    * - port partition
      - ``rtr_port``
      - ``u_port_xpos``, ``u_port_xneg``, ``u_port_ypos``, ``u_port_yneg``
      - 21,199 each
 
-The slice synthesizes to 144,761 cells in all, against 112,000 in the first estimate (see Sizes and margins). A
+The slice synthesizes to 147,199 cells in all, against 112,000 in the first estimate (see Sizes and margins). A
 partition serves one direction of travel. For example ``u_port_xpos`` receives flits that travel in +X from the -X
 neighbour and sends them on to the +X neighbour. Ports are numbered as follows, so that bit 1 of the index selects the
 Y dimension and bit 0 the negative direction.
@@ -186,24 +186,29 @@ Ring
 
 The ring is one cycle of 14 registers. Each partition holds two stations, an outbound station on the lane that runs
 away from the centre and an inbound station on the lane that runs back. At the end partitions (``xneg`` and ``yneg``)
-the outbound lane loops back into the inbound lane at the top level. The top holds two passes of three stages each. A
-slot moves one register a cycle, in this order:
+the outbound lane loops back into the inbound lane at the top level. The top holds two lanes of three stations each,
+one register per station. A slot moves one register a cycle, in this order:
 
-#. top pass 0 (west to east): ejection E0, buffer B0, injection I0
+#. top lane 0 (west to east): request station, host station, response station
 #. ``ypos`` outbound station
 #. ``yneg`` outbound station, then the loop
 #. ``yneg`` inbound station
 #. ``ypos`` inbound station
-#. top pass 1 (east to west): ejection E1, buffer B1, injection I1
+#. top lane 1 (east to west): response station, host station, request station
 #. ``xpos`` outbound station
 #. ``xneg`` outbound station, then the loop
 #. ``xneg`` inbound station
-#. ``xpos`` inbound station, then back to E0
+#. ``xpos`` inbound station, then back to the request station of lane 0
 
-Pass 0 receives inbound flits from the west partitions (``xpos``, ``xneg``) and injects flits for the east partitions
-(``ypos``, ``yneg``). Pass 1 receives from the east partitions and injects for the west ones. The ejection and buffer
-stages of both passes accept an inbound flit from any source, since a circulating flit reaches the other pass. Outbound
-flits are always removed at their destination and never reach a top stage.
+Lane 0 brings the inbound flits of the west partitions (``xpos``, ``xneg``) into the top and carries outbound flits to
+the east partitions (``ypos``, ``yneg``). Lane 1 brings the east partitions' flits and carries flits to the west ones. A
+VN station writes an inbound flit of its VNs from any source, since a flit that one station of its VN could not write
+goes on round the ring to the other lane. An outbound slot addressed to a partition passes the top stations after the
+one that inserted it unchanged and is removed at its destination, so it never returns to the top. An outbound slot for
+the host is removed by the host station, one hop after the station that inserts it.
+
+An inbound flit is host-bound when both its hop counts are zero. Every other inbound flit, turning or diverted, is
+called turning below.
 
 .. list-table:: Ring slot, 283 bits (``rtr_pkg::slot_t``)
    :header-rows: 1
@@ -216,70 +221,155 @@ flits are always removed at their destination and never reach a top stage.
      - the slot holds a flit
    * - 281
      - outbound
-     - 1 travelling to a partition's staging queue, 0 travelling to the top
+     - 1 inserted by the top (for a partition's staging queue, or a read for the host station), 0 travelling to the
+       top
    * - 280:279
      - port
-     - outbound: destination port, inbound: source port
+     - inbound: source port. Outbound: destination port, or for a read for the host the input port of the queue it
+       was read from (0 for the host queue)
    * - 278:274
      - entry
-     - inbound: the flit's entry (0 to 23) in its source's queue of its VN
+     - inbound: the flit's entry (0 to 23) in its source's queue of its VN. Outbound for the host: bit 276 is set for
+       a read from an input queue and bits 275:274 hold the VN it was read from
    * - 273
      - diverted
-     - inbound: a straight flit diverted for lack of credit, outbound: the same mark from the turn buffer
+     - inbound turning: a straight flit diverted for lack of credit. Inbound host-bound: the retry mark. Outbound:
+       the diverted mark from the turn buffer
    * - 272
      - declined
-     - inbound: a host-bound flit that an ejection stage has declined once
+     - inbound turning: the retry mark. Inbound host-bound: declined once by the station that decides it. Outbound:
+       a read for the host
    * - 271:0
      - flit
      -
 
-Fields that an outbound slot does not use (entry, declined) are zero.
+An outbound slot for a partition carries zeros in entry and declined, and one for the host zeros in entry bits 278:277.
+The partitions' ring pins have no spare bit, so the retry mark of a flit that lost its VN's write port (see Turn
+buffers) rides in the flag that its kind leaves unused. A turning flit is never declined, and a host-bound flit is
+never diverted.
 
-Stations on the inbound lane compete for empty slots, and the station farther from the centre sees each slot first. To
-avoid starving the nearer station, a station whose insertion queue head has waited 4 cycles or more raises
-``ring_hold_out`` (registered) and keeps it high while the head waits. It drives ``ring_hold_in`` of the farther station
-on the same lane, which then leaves every empty slot alone while its ``ring_hold_in`` is high. The near partitions'
-``ring_hold_in`` is tied low, and the end partitions' ``ring_hold_out`` is unused.
+Stations that insert on one lane compete for its empty slots, and the station upstream sees each slot first. To avoid
+starving a station downstream, a station whose insertion queue head has waited 4 cycles or more raises
+``ring_hold_out`` (registered) and keeps it high while the head waits. It drives ``ring_hold_in`` of the station
+upstream on the same lane, which then leaves every empty slot alone while its ``ring_hold_in`` is high. The top's VN
+stations take part in the same way. On each lane the last VN station holds the first, and both hold the two partitions
+that feed the lane (``xpos`` and ``xneg`` for lane 0, ``ypos`` and ``yneg`` for lane 1). The near partition's
+``ring_hold_in`` is the OR of the two stations' holds, and the end partition's is that OR with the near partition's
+own ``ring_hold_out``, so an idle near partition does not leave the end partition free to fill every slot. The end
+partitions' ``ring_hold_out`` is unused. The host stations never insert, so they neither raise nor obey a hold.
 
 Top
 ---
 
-Ejection stage
-^^^^^^^^^^^^^^
+The top's six stations stand in the ring band beside what they serve. A VN station serves the two VNs of one class and
+stands at the foot of their turn buffers, and the host station stands under the host logic in the middle.
 
-A slot is host-bound when it is valid, inbound, both hop counts are zero and it is not declined. Its class *c* is the
-flit's bit 269. The ejection stage of a pass takes a host-bound flit directly into host ejection queue *c* when all of
-the following hold:
+.. list-table:: Top stations in lane order
+   :header-rows: 1
 
-* the queue has room for it counting reservations (``host_room_ok[c]``, below)
-* the other pass's ejection stage does not take class *c* in the same cycle (priority between the passes alternates
-  every cycle)
-* no earlier host-bound flit of the same input and VN waits in the turn buffer (``pending_host[src][vn]`` is zero)
+   * - Lane
+     - Instance
+     - Serves
+     - Place on the lane
+   * - 0
+     - ``u_request_station0``
+     - VN 0 and 1
+     - ahead of the host station
+   * - 0
+     - ``u_host_station0``
+     - host
+     -
+   * - 0
+     - ``u_response_station0``
+     - VN 2 and 3
+     - after the host station
+   * - 1
+     - ``u_response_station1``
+     - VN 2 and 3
+     - ahead of the host station
+   * - 1
+     - ``u_host_station1``
+     - host
+     -
+   * - 1
+     - ``u_request_station1``
+     - VN 0 and 1
+     - after the host station
 
-A direct ejection empties the slot and marks the flit's turn-buffer entry SKIPPED. Otherwise the flit is declined. It
-keeps the declined mark, ``pending_host[src][vn]`` is incremented, and it is written into the turn buffer like a
-turning flit. ``pending_host[src][vn]`` is decremented when a turn-buffer read of that input and VN lands in the host
-ejection queue.
+The host logic (``u_host``) holds the host input registers, the ejection queues, one room arbiter per class and the
+pending counts. The buffer (``u_buffer``) holds the four turn buffers, the selector and one read pipeline per class.
 
-Each pass has one SEC-DED encoder, which computes the check bits of the slot in the ejection stage cycle and carries
-them to the buffer stage in a register beside the slot.
+A host-bound flit is decided once, at the first station on its lane that decides for its class. That is the VN station
+ahead of the host station for that station's class, and the host station for the other class. On lane 0 a request flit
+from the west is decided at the request station and a response flit at the host station. On lane 1 a response flit
+from the east is decided at the response station and a request flit at the host station. A flit declined there is
+written into the turn buffer like a turning flit, and ``pending_host[src][vn]`` of its input and VN counts it until
+its read reaches the host station (Host port).
 
-Buffer stage
+VN stations
+^^^^^^^^^^^
+
+A VN station acts on the slot that reaches it as follows. Its VNs are the two VNs of its class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Action
+   * - inbound turning flit of its VNs
+     - requests the VN's write port for the entry named in the slot
+   * - inbound host-bound flit of its VNs, declined
+     - requests the VN's write port
+   * - inbound host-bound flit of its VNs, not declined (reaches only the station ahead of the host station)
+     - passes it on when the reservation permit of its class is set and ``pending_host[src][vn]`` is zero, which
+       makes the reservation. Otherwise declines it (``pending_host[src][vn]`` + 1) and requests the write port.
+   * - any other slot
+     - passes it on unchanged
+
+A written flit leaves the slot empty. A flit that the write port refuses goes on round the ring with the retry mark,
+which is the declined flag of a turning flit and the diverted flag of a host-bound one (whose declined flag is set as
+well). The host station takes a flit passed on with a reservation in the next cycle.
+
+Each VN station has an insertion queue of 4 entries, filled by the corrected reads of its two VNs for its lane (see
+Read pipeline). The station inserts when all of the following hold:
+
+* the slot reaching it is empty, or holds a flit that the station writes in this cycle
+* ring-awake has been high for the last 8 consecutive cycles (see Ring-awake)
+* its ``ring_hold_in`` is low
+* its queue holds a read, or a read reaches the station in this cycle
+
+It inserts the queue head, or with the queue empty the read that arrives in this cycle, so that a read can go from the
+decoder straight into the slot. A read for a port becomes a valid outbound slot addressed to that port, with the
+diverted mark of the read. A read for the host becomes an outbound slot with declined set, the read's input port in
+port and the read's source in entry (see Ring). Only the class's station ahead of the host station carries reads for
+the host, and the host station removes them one hop later. Every insertion returns one credit of the queue to the
+selector.
+
+Host station
 ^^^^^^^^^^^^
 
-Every valid inbound slot in a buffer stage requests the write port of its VN's turn buffer, for the entry named in the
-slot. Pass 0, pass 1 and the host injection register compete for each VN's write port by round robin. The winner's slot
-becomes empty. A losing pass leaves the slot unchanged, and the flit circulates to the other pass's stages and tries
-again there. The source assigned the entry, so a late write cannot reorder a queue.
+The host station acts on the slot that reaches it as follows. The class ahead is the class whose VN station stands
+ahead of the host station on this lane (request on lane 0, response on lane 1).
 
-Injection stage
-^^^^^^^^^^^^^^^
+.. list-table::
+   :header-rows: 1
 
-Each pass has a 4-entry injection queue filled by turn-buffer reads for the ports on its side. The stage inserts the
-queue head into the slot arriving there when that slot is empty, as a valid outbound slot addressed to the destination
-port. A read result that finds the queue empty and the slot free goes straight into the slot. The slot carries the
-diverted mark of a diverted flit that was not moved, so that its partition can retire it. A moved flit leaves without
-the mark, since its ``divert_clear`` pulse retires it.
+   * - Slot
+     - Action
+   * - outbound with declined set (a read for the host)
+     - removes it into the ejection queue of its class, whose room was claimed when the read was selected. A read from
+       an input queue decrements ``pending_host`` of its input port and VN.
+   * - inbound host-bound flit of the class ahead, not declined
+     - removes it into the ejection queue, whose room the VN station ahead reserved in the cycle before
+   * - inbound host-bound flit of the other class, not declined
+     - removes it when the direct permit of its class is set and ``pending_host[src][vn]`` is zero. Otherwise declines
+       it (``pending_host[src][vn]`` + 1), and the flit goes on to its VN station.
+   * - any other slot
+     - passes it on unchanged
+
+A flit removed from an inbound slot never enters the turn buffer. The host station registers its input port, VN and
+entry, and in the next cycle the VN's turn buffer marks that entry SKIPPED. The link credit returns when the queue
+head passes the entry (see Turn buffers).
 
 Turn buffers
 ^^^^^^^^^^^^
@@ -287,7 +377,7 @@ Turn buffers
 Each VN has one turn buffer of 128 entries in four single-port SRAMs: two 64x256 data banks (even and odd) and two
 64x28 side banks. Entry *n* is in bank *n* mod 2 at address *n* / 2. The side word holds the sideband in bits 15:0, the
 10 check bits in bits 25:16 and zeros in bits 27:26. The check bits are a Hsiao (272, 10) SEC-DED code over all 272
-flit bits.
+flit bits, computed by one encoder per VN from its write register as the SRAM is written.
 
 A turn buffer holds five FIFO queues in fixed regions.
 
@@ -304,11 +394,23 @@ A turn buffer holds five FIFO queues in fixed regions.
 A queue per source keeps one input's flits in order and stops a flit that waits for one output from blocking another
 input. The partition is the only writer of its queues, so it assigns the entry of each of its ring-bound flits.
 
+Three sources request a VN's write port: its station on lane 0, its station on lane 1 and the host input register of
+its class. A station's flit with the retry mark wins over an unmarked flit and over the host register. When the flits
+of both lanes are marked they alternate, by a toggle that starts at lane 0 after reset and moves each time both were
+marked and one was written. Without a mark the port goes round robin, the last winner lowest, in the order lane 0,
+lane 1, host after reset, and the round robin moves only on a write without a mark. A host head that has lost the port
+for 8 cycles in a row wins it in the next, ahead of marked flits, so that a VN whose ring flits keep the port busy
+cannot hold off host injection of its class without bound. The two stations of a VN are an
+odd number of hops apart on the ring, so a priority that alternated by cycle would refuse the same slots every time.
+The source assigned the entry, so a late write cannot reorder a queue.
+
 The write port winner is registered into the VN's write register, which writes the SRAM in the next cycle. When the read
 of that cycle uses the same bank, the read goes first. The write then waits one cycle in the write register (holding),
 and the read side avoids that bank in the following cycle. While the write register is full and holding, the VN accepts
-no new write. The entry becomes WRITTEN in the cycle the SRAM write happens, and the control copy of its header (12
-routing bits, the diverted mark and a parity bit) is written with it.
+no new write, and a station's flit refused for that reason goes on with the retry mark like any other. The entry
+becomes WRITTEN in the cycle the SRAM write happens, and the control copy of its header (12 routing bits, the diverted
+mark and a parity bit) is written with it. The diverted mark is stored only for a turning flit, since the diverted
+flag of a host-bound flit is its retry mark.
 
 Each entry of the input queues is EMPTY, WRITTEN or SKIPPED. Each queue has a head pointer, which advances by at most
 one entry a cycle. A SKIPPED head advances and sends one ``release_credit`` pulse for its input and VN. A WRITTEN head
@@ -318,9 +420,12 @@ host queue. A queue's head is read only once its entry is WRITTEN.
 Output selection
 ^^^^^^^^^^^^^^^^
 
-The selector picks queue heads for three consumers: injection pass 0 (outputs ``ypos`` and ``yneg``), injection pass 1
-(``xpos`` and ``xneg``) and the host ejection queues. Each cycle it reads at most one head per VN and serves each
-consumer at most once. A VN whose write register is holding blocks only reads of the held bank.
+The selector fills the four insertion queues of the VN stations. A VN's reads go to the stations of its class: reads
+for ``ypos`` and ``yneg`` to its station on lane 0, and reads for ``xpos`` and ``xneg`` to its station on lane 1.
+Reads for the host go to the station on the lane toward the host station, which is lane 0 for the request class and
+lane 1 for the response class. Each cycle the selector reads at most one head per VN, fills each insertion queue at
+most once and picks at most once for each output port. A VN whose write register is holding blocks only reads of the
+held bank.
 
 A head's wanted output and its allowance need follow from its state, and the first row that matches applies.
 
@@ -331,7 +436,7 @@ A head's wanted output and its allowance need follow from its state, and the fir
      - Output
      - Allowance needed
    * - both hop counts zero
-     - host ejection queue of its class (needs room counting reservations)
+     - the host, with the read permit of its class (see Host port)
      - none
    * - diverted, not moved
      - its source port (it continues)
@@ -344,17 +449,26 @@ A head's wanted output and its allowance need follow from its state, and the fir
      - 1
 
 Port *p* is eligible when the top holds a staging grant of *p*, enough allowance credits of *p* for the VN the flit
-leaves on, and room in the injection queue of *p*'s pass. That room counts reads in flight and the entry freed in this
-cycle, because four entries carry line rate only on this short loop. An adaptive head with two eligible outputs takes
-the one with more grants, and X on a tie. A selection spends one grant of *p* and one allowance credit of *p*, and sends
-an ``allow_spend`` pulse to *p* for the VN the flit leaves on.
+leaves on, and room in the insertion queue of the head's class on *p*'s lane. The host is eligible with the read permit
+of the class and room in the queue of the class's station on the lane toward the host station. The room of a queue is a
+credit count of 4, spent at selection and returned when the station inserts, so it counts reads in flight. The pick a
+cycle ahead already counts the entry freed in this cycle, and takes an offer for the queue standing in this cycle as
+granted, because four entries carry the rate only on this short loop (see Insertion queue depth). An adaptive head with
+two eligible outputs takes the one with more grants, and X on a tie. A selection for a port spends one grant of *p* and
+one allowance credit of *p*, and sends an ``allow_spend`` pulse to *p* for the VN the flit leaves on. A selection for
+the host is the read claim of its class.
 
-A head is offered in the cycle before it is read. For each consumer, each VN picks one eligible head by round robin
-over its five queues, starting after the queue it read last, and it offers one of these picks for the next cycle. It
-offers its preferred consumer when it has a pick for it, and otherwise the next consumer in turn for which it has one.
-The preferences rotate every cycle and start differently for each VN, so two VNs seldom offer the same consumer. The
-queue on offer in the current cycle is left out, since it is read now or has missed its turn. Each consumer then takes
-one of the VNs that offer to it, by round robin, and checks the exact grant, allowance and injection counts as it does.
+A head is offered in the cycle before it is read. For each of its class's two insertion queues, each VN picks one
+eligible head by round robin over its five queues, starting after the queue it read last. It offers the pick for its
+preferred queue when it has one, and otherwise the pick for the other queue. The preference alternates every cycle,
+and the two VNs of a class start on different lanes, so they seldom offer the same queue. The queue on offer in the
+current cycle is left out, since it is read now or has missed its turn. Each insertion queue then takes one of the two
+VNs that offer to it, by round robin, and checks the exact grant, allowance, room and read permit as it does.
+
+Both stations of a lane spend the staging grants of the same two ports, so each port has a turn that belongs to one
+class. A class may be granted a read for port *p* when it holds *p*'s turn, or when no offer of the other class
+standing in this cycle wants *p*. After each read for *p* the turn passes to the other class. The request class holds
+every turn after reset.
 
 Read pipeline
 ^^^^^^^^^^^^^
@@ -365,15 +479,18 @@ A read takes 4 cycles from selection.
 #. The SRAM is accessed.
 #. The even or odd bank of the VN is selected in its logic strip, its syndrome is computed, and word and syndrome are
    registered, one of each per VN.
-#. Each consumer selects its VN's word and syndrome, and correction and a register follow.
+#. Beside the stations of the class, the decoder of each lane selects its VN's word and syndrome and corrects it. The
+   result is written into the station's insertion queue, or into the station's slot when the queue is empty and the
+   station inserts in this cycle.
 
-The result then enters the injection queue of the pass or the host ejection queue of the class. There are three
-decoders, one per consumer after VN selection. The outgoing flit takes its data and type from the corrected word, its
-VN from the selection (the escape VN of its class after a move) and its routing header from the control copy. An
-uncorrectable word leaves with type poisoned and that header, and returns the credit it used. A corrected error and an
-uncorrectable one are each counted, and the last uncorrectable one is logged with its VN, entry and syndrome. A parity
-error in the control copy drops the flit. Its head advances and returns its credit, the error is counted, and a dropped
-flit with the diverted mark sends its ``divert_clear`` pulse.
+Each class has one read pipeline with two decoders, one per station, so the top has four. The outgoing flit takes its
+data and type from the corrected word, its VN from the selection (the escape VN of its class after a move) and its
+routing header from the control copy. A read for a port carries its destination and its diverted mark, and a read for
+the host carries the input port and VN of the queue it was read from, with a flag for an input queue. An uncorrectable
+word leaves with type poisoned and that header, and returns the credit it used. A corrected error and an uncorrectable
+one are each counted, and the last uncorrectable one is logged with its VN, entry and syndrome. A parity error in the
+control copy drops the flit. Its head advances and returns its credit, the error is counted, and a dropped flit with
+the diverted mark sends its ``divert_clear`` pulse.
 
 Host port
 ^^^^^^^^^
@@ -381,15 +498,51 @@ Host port
 Host injection has a channel per class, each with a two-entry input register. The register head is written into the host
 queue of its VN (entry 96 plus the host tail) when that queue has a free entry and the head wins the VN's write port.
 The input registers are clocked on the ungated branch, so their readies follow their room alone and never wait for the
-host region's gate. The injected flit's class bit is forced to the channel's class and its escape bit is kept. Host
-ejection has one four-entry queue per class, so a host that holds off requests still takes responses. The host must take
-responses within bounded time, and the router assumes nothing else of it.
+host region's gate. The injected flit's class bit is forced to the channel's class and its escape bit is kept.
 
-The host side keeps, per class, ``free = 4 - occupancy - reserved``, where reserved counts turn-buffer reads selected
-for that class whose result has not landed. ``host_room_ok[c]`` is ``free`` of at least 2. The selector reads a
-host-bound head of class *c* only with ``host_room_ok[c]``, and the ejection stages eject class *c* directly only with
-it and at most one pass a cycle. A selection and a direct ejection in one cycle therefore both fit. When a turn-buffer
-result and a direct ejection of one class land in the same cycle, both are written, the turn-buffer result first.
+Host ejection has one queue of four entries per class, so a host that holds off requests still takes responses. The host
+must take responses within bounded time, and the router assumes nothing else of it. Each queue is a head register,
+which drives the class's output pins, and a ring of three entries behind it. A class receives at most one flit a cycle
+from each lane's host station. Arrivals are written into the ring, lane 0's first when both come, and the head register
+loads from the ring whenever it is empty or the host takes its flit. The host's ready reaches only the head register's
+clock gate and the counts. A flit that the host station removes reaches the pins two cycles later when the queue is
+empty.
+
+Up to three claims on a class's queue can be made in one cycle, and a room arbiter per class keeps them within its
+free entries.
+
+.. list-table:: Claims on the ejection queue of class *c*
+   :header-rows: 1
+
+   * - Claim
+     - Made by
+     - Arrives
+   * - read
+     - the selector, selecting a host-bound head of class *c*
+     - at the host station, one hop after its station inserts it
+   * - reservation
+     - the VN station of class *c* ahead of the host station, passing a host-bound flit on
+     - at the host station in the next cycle
+   * - direct
+     - the host station of the other lane, removing a host-bound flit of class *c*
+     - in the same cycle
+
+The arbiter counts ``free = 4 - held - in_flight`` as it will stand after the cycle, where ``held`` counts the flits in
+the ring and the head register, and ``in_flight`` the reads and reservations made and not yet arrived. At the end of
+each cycle it grants the permits of the next cycle (``read_ok``, ``reserve_ok``, ``direct_ok``), each a register that
+sets one entry aside, as many as ``free`` allows, whether or not a claim waits. The read comes first, since reads
+drain the flits that were declined, so its permit holds from cycle to cycle while an entry is free. That matters
+because the selector offers a head a cycle before it reads it. Reservation and direct take turns, by cycle, for the
+second entry, and with three or more free all three permits are set. A claim without its permit is not made: the selector reads
+no host-bound head of the class, the VN station declines the flit and the host station declines it. The queue can
+therefore never overfill.
+
+``pending_host[src][vn]`` counts, for each input and VN, the host-bound flits that were declined and have not yet
+reached the host station. It is incremented at the one station that decides the flits of that input and VN, and
+decremented when a read from that input's queue of that VN reaches the host station. The flag that it is zero is a
+register, so a flit declined in one cycle is seen by the next flit of its input and VN. A read returns its link credit
+at selection and leaves the count only when it reaches the host station, so the count can exceed the 24 link credits
+by the reads in flight, at most 4.
 
 Flow control
 ------------
@@ -429,8 +582,8 @@ count from ``held`` to ``owed``. A Gray-coded running count per VN advances by a
 has sent and pulses ``rx_credit[v]`` once an ``rx_clk`` cycle until they are equal. A return that falls in a busy cycle
 is kept in ``owed[v]`` and goes out a cycle later.
 
-A direct ejection returns no credit by itself. Its entry is marked SKIPPED, and the credit returns when the queue head
-passes the entry, so entries are always freed in queue order.
+A flit that the host station removes from an inbound slot returns no credit by itself. Its entry is marked SKIPPED,
+and the credit returns when the queue head passes the entry, so entries are always freed in queue order.
 
 On the transmit side, ``tx_credit`` pulses are counted on ``tx_clk`` as a Gray-coded running count per VN, which crosses
 to the core clock and adds to ``cnt[v]``, the uncommitted credits.
@@ -547,11 +700,12 @@ Order
 ^^^^^
 
 Flits of one VN (the VN they arrived on) from one input to one output leave in arrival order. This holds because output
-contention never diverts a flit, later straight flits of a VN follow a diverted one onto the ring until it has left,
-the source assigns the turn-buffer entry, and an ejection stage takes a flit directly only when no earlier host-bound
-flit of its input and VN waits in the turn buffer. The same holds from one input and VN to the host, and from one host
-channel and VN to each output. A flit that moves to escape is exempt, because straight flits of its old VN may overtake
-it once its ``divert_clear`` pulse has retired it.
+contention never diverts a flit, later straight flits of a VN follow a diverted one onto the ring until it has left, the
+source assigns the turn-buffer entry, every read of a VN for one output passes the same station's insertion queue, and a
+host-bound flit goes to the host without the turn buffer only when no earlier host-bound flit of its input and VN waits
+there. The same holds from one input and VN to the host, and from one host channel and VN to each output. A flit that
+moves to escape is exempt, because straight flits of its old VN may overtake it once its ``divert_clear`` pulse has
+retired it.
 
 Protocol models
 ---------------
@@ -571,7 +725,7 @@ Writing them settled these rules, which the sections above state:
 - A request is withdrawn only after its acknowledge. Leaving REQ when the sender-up signal falls broke the four-phase
   handshake in the model; the RTL was changed to match.
 - The receive write pointer is cleared only once the acknowledge is low, so the core never reads a flushed entry.
-- The host gate opens on the ring-awake hold, and the ring gate on reads in flight and non-empty injection queues, or a
+- The host gate opens on the ring-awake hold, and the ring gate on reads in flight and non-empty insertion queues, or a
   flit lands in a closed region. A hold of 2 cycles lost a flit, and 3 did not; the design uses 8.
 - A moved diverted flit loses its mark and sends ``divert_clear`` when selected, so it is retired once.
 - ``divert_out`` can exceed the 24 link credits, since it counts diverted flits up to the output register.
@@ -600,8 +754,8 @@ ready.
        link goes down. Host readies and valids are low. The configuration registers keep their values. After release
        each link comes back up by the handshake with 24 credits per VN.
      - every flit in the slice: receive and transmit FIFOs, partition pipelines, insertion and staging queues, ring,
-       turn buffers, injection queues, host input registers and ejection queues, and the flits that each upstream
-       had not yet transferred from its transmit FIFO
+       turn buffers, read pipelines, host input registers and ejection queues, and the flits that each upstream had
+       not yet transferred from its transmit FIFO
    * - ``cfg_rst_n``
      - Resets the AXI4-Lite slave and the configuration registers (``PORT_ENABLE`` to 0xF, ``ADAPTIVE_TIMEOUT`` to
        64). An access in progress gets no response. Counters and status are in the core domain and are kept. Traffic
@@ -656,10 +810,10 @@ on a Gray-coded count, a Gray pointer or a level. ``cfg_clk`` and ``core_clk`` a
 status, counters and clear pulses cross between them as ordinary timed paths.
 
 The ``core_clk`` trunk runs along the north channel from the entry to one tap per partition and one per top region. Each
-tap feeds one regional clock gate (``rtr_clock_gate``). The top regions are ring (ring stages, ejection and injection
-logic), buffer (turn-buffer control, selector, decoders and the SRAM clock gates) and host (host registers and ejection
-queues). Taps are balanced to the far partitions, which therefore spend most of the 595 ps above their gates. The SRAM
-clocks are balanced with the registers around the macros, to keep hold buffers off the wide data paths.
+tap feeds one regional clock gate (``rtr_clock_gate``). The top regions are ring (the slot registers and insertion
+queues of the top's stations), buffer (turn-buffer control, selector, read pipelines and the SRAM clock gates) and host
+(ejection queues). Taps are balanced to the far partitions, which therefore spend most of the 595 ps above their gates.
+The SRAM clocks are balanced with the registers around the macros, to keep hold buffers off the wide data paths.
 
 An ungated branch at each tap clocks the reset and domain-crossing synchronizers, the link handshake, every credit,
 grant and allowance counter, the input registers of pulses from other blocks, the host input registers, the ring-awake
@@ -677,12 +831,13 @@ gate.
      - ring-awake hold, or receive FIFO not empty, or a valid in the gated pipeline, or staging or insertion queue not
        empty, or a transmit write pending
    * - ring (top)
-     - ring-awake hold
+     - ring-awake hold, or the buffer's busy flag (see Ring-awake), or an insertion queue of a top station not empty
    * - buffer (top)
-     - a queue not empty, a write register full, a read in flight, or ring-awake hold
+     - a queue not empty, a write request from a station or a host input register, a write register full, a skip, a
+       read in flight, an error or move pulse pending, or ring-awake hold
    * - host (top)
-     - ring-awake hold, a host valid in, a host input register or ejection queue not empty, a host read selected or in
-       flight, or a direct ejection wanted
+     - ring-awake hold, a host valid in, a host input register or ejection queue not empty, a read or reservation in
+       flight, or an arrival from a host station
    * - each SRAM
      - an access to that macro in the cycle
 
@@ -694,16 +849,18 @@ Ring-awake
 ^^^^^^^^^^
 
 The ring crosses five gated regions, so a closed region must never hold a station that a flit reaches. Every
-partition reports ``ring_busy``, the registered OR of its station valids and a non-empty insertion queue. The top forms
-ring-awake in one register from every ``ring_busy``, every top ring stage valid, every non-empty injection queue and
-every turn-buffer read in flight, and distributes it registered, so a partition sees it one cycle later than the top.
+partition reports ``ring_busy``, the registered OR of its station valids and a non-empty insertion queue. The buffer
+reports its busy flag, registered, which is high while a turn buffer holds an entry, a write register is full or a read
+is in a turn buffer or a read pipeline. The top forms ring-awake in one register from every ``ring_busy``, the slot
+register valid of each of its six stations, every non-empty insertion queue of a VN station and the buffer's busy flag,
+and distributes it registered, so a partition sees it one cycle later than the top.
 
 A partition loads a counter with 8 whenever ring-awake is high and counts it down otherwise. Its ring-awake hold is
 ring-awake or the counter not zero, and its gate stays open while the hold is high. The top's ring region uses the same
-hold. A station or a top injection stage inserts only when ring-awake has been high for the last 8 consecutive cycles.
-The hold covers a flit inserted just as ring-awake falls, since it keeps every gate open longer than the collection and
-distribution delay. A turn-buffer read raises ring-awake from its selection on, so every gate is open before its result
-can be inserted. With ports quiet, ring-awake is low and every gate can close.
+hold. A partition's inbound station or a top VN station inserts only when ring-awake has been high for the last 8
+consecutive cycles. The hold covers a flit inserted just as ring-awake falls, since it keeps every gate open longer than
+the collection and distribution delay. A turn buffer that holds an entry keeps ring-awake high, so every gate is open
+before a read of it can be inserted. With ports quiet, ring-awake is low and every gate can close.
 
 Clock trees as built
 ^^^^^^^^^^^^^^^^^^^^
@@ -779,10 +936,10 @@ Each partition is about 86 by 100 um. Its link pins lie on its south edge over t
 transmit in separate halves. Ring pins lie on its east and west edges (centre lane pins on the centre side), and clock,
 control, grant and scan pins on its north edge.
 
-The central region, about 225 um wide, holds the 16 SRAMs, the ring stages, the selector, the host logic and the
+The central region, about 225 um wide, holds the 16 SRAMs, the ring stations, the selector, the host logic and the
 register block. The ``core_clk`` entry and the host and AXI pins are on its north edge. SRAM pins are all on one side
 edge (M4), so each macro faces its turn-buffer logic. The odd bank of each VN mirrors the even bank across a common
-logic strip, and each 64x28 bank sits beside its data bank. The two ring passes cross the region in a horizontal band
+logic strip, and each 64x28 bank sits beside its data bank. The two ring lanes cross the region in a horizontal band
 at mid height that no macro blocks. VN 0 and VN 1 stand at the two ends of the region above the band, and VN 2 and VN
 3 back to back in its middle below it, so that no column holds a bank both above and below the band: over a bank only
 M6 runs horizontally, and two such columns overflowed the global route (``runs/slice_congestion.rst``). The host and
@@ -803,12 +960,20 @@ The RTL is frozen at commit 76be3c2, the last change to ``rtl/`` and ``models/``
 and their sign-off were made on it. Coverage of lines and branches is checked on every landing from here on. A later
 change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``.
 
-One change has been made since the freeze. The host's ``out_ready`` reached the ejection queue's clock gates and the
-select of all its 272-bit entries, since a pop shifted every entry toward the port. The top's sign-off missed setup at
-a gate's enable by 55 ps at the typical corner, and with the enables formed apart from the pop, the clock tree stage
-still missed the entries' data by 121 ps at the slow corner. The queue is now a ring of four entries with a head and a
-tail pointer. Writes go to the tail and the port reads the head, so the ready moves only the head, the count and the
-queue's room flag. Every run of both testbenches passes on it (``runs/slice_second_pass.rst``).
+Two changes have been made since the freeze. In the first, the host's ``out_ready`` reached the ejection queue's clock
+gates and the select of all its 272-bit entries, since a pop shifted every entry toward the port. The top's sign-off
+missed setup at a gate's enable by 55 ps at the typical corner, and with the enables formed apart from the pop, the
+clock tree stage still missed the entries' data by 121 ps at the slow corner. The queue became a ring of four entries
+with a head and a tail pointer. Writes went to the tail and the port read the head, so the ready moved only the head,
+the count and the queue's room flag. Every run of both testbenches passed on it (``runs/slice_second_pass.rst``).
+
+The second change restructured the top's ring after the first full pass, because the top did not route. The stages of
+both passes stood at the ends of the centre with the turn buffers between them, so every turn buffer's write bus, every
+VN's read bus and the direct ejection buses crossed the middle of the centre, and the top's detailed routing did not
+close in any floorplan trial (``runs/slice_second_pass.rst``). Each lane's stations now stand beside the turn buffers
+and the host that they serve (see Ring and Top), and the two lanes are the main crossing. The host ejection queue became
+a head register with a ring of three entries behind it, so that the host's ready reaches only the head register's clock
+gate and the counts.
 
 Sizes and margins
 -----------------
@@ -849,15 +1014,49 @@ before ``rx_ready`` falls. An 8-entry FIFO would drop ``rx_ready`` on a 2-cycle 
 Staging depth (depends on ``STAGING_DEPTH``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A staging entry goes round a loop of sending the grant (1 cycle), transfer to the top (2), selection and read (4),
-injection and ring hops (up to 4) and the wait for the output register (1 to 3), about 12 to 14 cycles. A port that
-sends a third of its line rate from the ring needs 8/27 = 0.296 flits a cycle through staging. By Little's law that
-keeps 3.6 to 4.1 entries in flight, and 1 or 2 more wait for the output register, so ``STAGING_DEPTH`` of 5 or 6 is
-expected. A depth of 4 carries at most 4/14 = 0.29 flits a cycle with a 14-cycle loop, just short. The depth also sets
-the partition's cell count and the top's ``grant[p]`` range (0 to 7 covers a depth of 6).
+A staging entry goes round a loop from the cycle in which the output register takes it to the cycle in which the
+output register takes the flit that the top sent against its grant. The loop depends on the column that the flit is
+read from. The near column of a lane is the one whose station stands last before the partitions (the response column
+for ``ypos`` and ``yneg``, the request column for ``xpos`` and ``xneg``). A read from the far column passes the host
+station and the near column's station as well.
+
+.. list-table:: Staging loop in core cycles
+   :header-rows: 1
+
+   * - Segment
+     - Near column
+     - Far column
+   * - grant issue: the freed entry's ``stage_grant`` pulse is registered
+     - 1
+     - 1
+   * - to the top: grant count and flags, then the pick a cycle ahead of selection
+     - 2
+     - 2
+   * - selection and read: selection, SRAM access, bank select, correction into the station's slot
+     - 4
+     - 4
+   * - insertion and ring hops: to the outbound station of the near or the far partition, plus up to 2 cycles of
+       waiting for a free slot
+     - 1 to 4
+     - 3 to 6
+   * - wait for the output: the booking, and more while the straight path holds the turn
+     - 1 to 3
+     - 1 to 3
+   * - loop
+     - 9 to 14
+     - 11 to 16
+
+A port that sends a third of its line rate from the ring needs 8/27 = 0.296 flits a cycle through staging. By Little's
+law a 14-cycle loop keeps 4.1 entries in flight and a 16-cycle loop 4.7, and 1 or 2 more wait for the output register.
+A port fed from the near column therefore needs ``STAGING_DEPTH`` of 5 or 6, and one fed only from the far column needs
+5.7 to 6.7 entries at its longest loop, at or over the largest accepted depth of 6. Line rate at depth 6 is measured
+again for that reason, and if the workload misses it, the loop is shortened elsewhere, for example by returning the
+staging grant when the output register books the staging head. A depth of 4 carries at most 4/14 = 0.29 flits a cycle
+with a 14-cycle loop, just short. The depth also sets the partition's cell count and the top's ``grant[p]`` range (0 to
+7 covers a depth of 6).
 
 The workload run (``test=workload``) gave these rates on its slowest port, in flits per 1,000 core cycles, with the
-testbench's seed (1) and over 64 seeds.
+testbench's seed (1) and over 64 seeds. They were measured before the top's ring was restructured (see RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -889,6 +1088,24 @@ testbench's seed (1) and over 64 seeds.
 
 The smallest depth that reaches 888 with seed 1 is 5. The depth is 6, for margin over seeds, although 6 of 64 seeds
 still fall below 888 there.
+
+Insertion queue depth
+^^^^^^^^^^^^^^^^^^^^^
+
+Each VN station's insertion queue is a credit loop of its own. The selector spends one of its 4 credits when it selects
+a read for the queue (cycle 0). SRAM access, bank select and correction follow in cycles 1 to 3, and a read that finds
+the queue empty and the slot free is inserted in cycle 3. The insertion returns the credit at the end of cycle 3. The
+pick of cycle 3 does not count it, because a station learns late in the cycle whether it inserts (after its VN's write
+port has decided), so the pick of cycle 4 offers against it and it is spent again in cycle 5. The loop is therefore 5
+cycles plus the time that the read waits in the queue for a free slot.
+
+A lane feeds two ports, each of which takes up to 8/27 = 0.296 flits a cycle from the ring. When the ring traffic of
+both ports is of one class, one station carries all of it, 16/27 = 0.593 flits a cycle, and the class's station ahead of
+the host station carries the class's reads for the host on top. By Little's law a 5-cycle loop keeps 0.593 x 5 = 3.0
+credits out. Four entries carry 0.593 flits a cycle up to a loop of 4 / 0.593 = 6.7 cycles, which leaves 1.7 cycles on
+average for the wait for a free slot. Three entries would leave none, and two do not carry the rate even without a
+wait. A station finds a free slot whenever the slot reaching it is empty or holds a flit that it writes, and when
+through traffic fills the lane, its hold (see Ring) takes slots from the stations upstream.
 
 Cell count (synthesis figures)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -928,12 +1145,71 @@ boxes, so its count does not depend on the depth.
      -
      - 58,782
    * - ``rtr_slice``
-     - current
+     - before the ring stations
      -
      - 59,965
+   * - ``rtr_slice``
+     - current, ring stations
+     -
+     - 62,403
 
-With depth 6 the slice has 4 x 21,199 + 59,965 = 144,761 cells, against the 112,000 planned. The planned size is
-corrected to this figure, and nothing was padded or cut to meet the old one.
+With depth 6 the slice has 4 x 21,199 + 62,403 = 147,199 cells, against the 112,000 planned. The planned size is
+corrected to this figure, and nothing was padded or cut to meet the old one. The top stays under the size check's
+66,000 cells.
+
+The requirements estimated 20,000 cells of the top's own. The table gives the top by unit, from a synthesis that keeps
+each unit's border (64,123 cells in all, 3% above the flat netlist, since no logic is shared across the borders). Three
+quarters of the top is storage that the plan fixes: the control copies of the turn buffers' headers, the insertion
+queues and the host's registers.
+
+.. list-table:: The top's cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - What sets the size
+   * - turn-buffer control, 4 VNs (``rtr_queue_ctrl``)
+     - 20,116
+     - 8,982
+     - a 14-bit parity-protected header copy and a status bit per entry (4 x 128 entries, one clock gate each), the five
+       queue heads and their candidate registers
+   * - VN stations, 4 (``rtr_vn_station``)
+     - 12,443
+     - 5,640
+     - four insertion entries of 279 bits and the slot register of each station, and the insertion and slot select
+   * - turn-buffer datapath, 4 VNs (``rtr_turn_buffer``)
+     - 11,295
+     - 2,268
+     - the write register, the SEC-DED encoder, the bank select, syndrome and read word register of each VN
+   * - host (``rtr_host``)
+     - 9,143
+     - 3,395
+     - two input entries and four ejection entries of 272 bits for each class, room arbiters and pending counts
+   * - read pipes, 2 (``rtr_read_pipe``)
+     - 4,496
+     - 464
+     - the four decoders (syndrome decode and correction of 272 bits) and the VN select
+   * - selector (``rtr_selector``)
+     - 3,808
+     - 372
+     - the candidate picks, consumer arbiters and grant, allowance and credit counters
+   * - host stations, 2 (``rtr_host_station``)
+     - 1,231
+     - 586
+     - the slot register and the removal select
+   * - register block (``rtr_regs``)
+     - 946
+     - 202
+     - AXI slave, counters, log and the configuration crossing
+   * - rest of the top
+     - 645
+     - 137
+     - ring-awake, regional gates and reset synchronizers
+
+The 20,000 lies below the storage that the plan itself sets. The header copies alone hold 8,982 registers and take about
+11,000 cells more to write, read and clear, and every entry of the insertion queues and the host's queues is a whole
+272-bit flit with its select logic.
 
 Link credit count
 ^^^^^^^^^^^^^^^^^
@@ -983,6 +1259,10 @@ Ring hop
 The margin covers detours through the 12 um channels. The ring is the path most exposed to channel congestion, since
 each partition edge carries two lanes of 283 bits.
 
+At a VN station the insert select also waits for the write port's decision, since the station inserts into a slot whose
+flit it writes in the same cycle. That path runs from the slot register through the write-port arbiter of the VN and
+back, and the same insertion returns a credit to the selector's pick in the cycle.
+
 Regional gate enable
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -994,12 +1274,13 @@ few micrometres. The logic that decides the enable from idle state runs in the c
 SRAM read and check
 ^^^^^^^^^^^^^^^^^^^
 
-A read has a full cycle for the 218 ps access, plus 10% derate on the typical-only macro model, and the wire to the
-VN's output register in its strip, and the syndrome (an XOR tree about nine levels deep) fits in the same cycle. The VN
-selection, the wire from the strip to the consumer and the correction fit one cycle from that register. Selecting the
-bank once per VN keeps one 282-bit bus per VN leaving its strip, where a selection per consumer crossed three times as
-many nets over the inner banks (runs/slice_read_select.rst). With the syndrome computed at the consumer, the wire from
-the strip and the XOR tree together missed the clock by 131.7 ps at placement (runs/slice_syndrome_in_strip.rst).
+A read has a full cycle for the 218 ps access, plus 10% derate on the typical-only macro model, and the wire to the VN's
+output register in its strip, and the syndrome (an XOR tree about nine levels deep) fits in the same cycle. The VN
+selection, the wire from the strip to the station's decoder and the correction fit one cycle from that register.
+Selecting the bank once per VN keeps one 282-bit bus per VN leaving its strip, where a selection per consumer crossed
+three times as many nets over the inner banks (runs/slice_read_select.rst). With the syndrome computed at the consumer,
+the wire from the strip and the XOR tree together missed the clock by 131.7 ps at placement
+(runs/slice_syndrome_in_strip.rst).
 
 IR drop
 ^^^^^^^
