@@ -461,7 +461,7 @@ if {$level eq "rtr_slice"} {
         set box [[dict get $srams $vn $kind $bank] getBBox]
         set sram_left [expr {min($sram_left, [um [$box xMin]])}]
         set sram_right [expr {max($sram_right, [um [$box xMax]])}]
-        if {$vn < 2} {
+        if {$vn % 2 == 0} {
           set upper_bottom [expr {min($upper_bottom, [um [$box yMin]])}]
         } else {
           set lower_top [expr {max($lower_top, [um [$box yMax]])}]
@@ -511,18 +511,28 @@ if {$level eq "rtr_slice"} {
     fault "the band between the SRAM rows ([format %.2f $lower_top] to [format %.2f $upper_bottom] um) is not clear at mid height"
   }
 
-  # No column of the centre has a data bank both above and below the band,
-  # because over a bank only M6 runs horizontally.
-  foreach upper {0 1} {
-    foreach lower {2 3} {
-      foreach upper_bank {even odd} {
-        foreach lower_bank {even odd} {
-          set upper_box [[dict get $srams $upper data $upper_bank] getBBox]
-          set lower_box [[dict get $srams $lower data $lower_bank] getBBox]
-          if {[$upper_box xMin] < [$lower_box xMax] && [$lower_box xMin] < [$upper_box xMax]} {
-            fault "the $upper_bank data bank of VN $upper and the $lower_bank data bank of VN $lower share a column"
-          }
-        }
+  # Each class's turn buffers stand in one column, its even VN above the
+  # band and its odd VN below, each bank over its partner across the band,
+  # and the request column west of the response column.
+  foreach {upper lower} {0 1 2 3} {
+    foreach bank {even odd} {
+      set upper_box [[dict get $srams $upper data $bank] getBBox]
+      set lower_box [[dict get $srams $lower data $bank] getBBox]
+      if {abs([um [$upper_box xMin]] - [um [$lower_box xMin]]) > 1.0} {
+        fault "the $bank data banks of VN $upper and VN $lower do not stand in one column"
+      }
+    }
+  }
+  set request_right [um [[[dict get $srams 0 data odd] getBBox] xMax]]
+  foreach vn {0 1} {
+    foreach bank {even odd} {
+      set request_right [expr {max($request_right, [um [[[dict get $srams $vn data $bank] getBBox] xMax]])}]
+    }
+  }
+  foreach vn {2 3} {
+    foreach bank {even odd} {
+      if {[um [[[dict get $srams $vn data $bank] getBBox] xMin]] < $request_right} {
+        fault "the $bank data bank of VN $vn stands west of the request column's east edge"
       }
     }
   }
@@ -547,7 +557,7 @@ if {$level eq "rtr_slice"} {
       }
       set data_box [$data getBBox]
       set side_box [$side getBBox]
-      set outward [expr {$vn < 2 ? [$side_box yMin] >= [$data_box yMax] : [$side_box yMax] <= [$data_box yMin]}]
+      set outward [expr {$vn % 2 == 0 ? [$side_box yMin] >= [$data_box yMax] : [$side_box yMax] <= [$data_box yMin]}]
       if {!$outward || [um [expr {max([$side_box yMin] - [$data_box yMax], [$data_box yMin] - [$side_box yMax])}]] > 0.5} {
         fault "the side bank of VN $vn $bank is not on the outer end of its data bank"
       }
