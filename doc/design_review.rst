@@ -3,7 +3,9 @@ Cowbridge-RTR design review
 
 The plan was reviewed before design work by working concrete cases through it, and a second review of the plan
 followed. Rows 1 to 11 are the first review's findings and rows 12 to 17 the second review's cases. Rows 18 to 21 were
-found while the specification was written, and rows 22 to 26 in the RTL by the testbench and by placement. Each fix is
+found while the specification was written, and rows 22 to 26 in the RTL by the testbench and by placement. After the
+first full pass the top's ring was restructured: rows 27 to 34 are the cases found by reading that change, and rows 35 to
+43 those of a review of the changed plan by a reviewer who had no part in it, and of its testbench runs. Each fix is
 stated in ``doc/plan.rst`` and ``doc/interface.rst``. Test names are runs of the testbench (``+test=NAME``), listed
 with their results under Testbench runs, and records of synthesis and placement are kept in ``runs/``. A cover marked
 planned does not exist yet or has not been run.
@@ -219,6 +221,164 @@ planned does not exist yet or has not been run.
        pointer. The selector counts the injection entry freed in the cycle and rotates each VN's preferred consumer,
        and a read result goes straight into a free slot. ``STAGING_DEPTH`` is 6.
      - ``test=workload``, 888.4 with ``rx_ready`` never low while up. Over 64 seeds, 6 fall below 888.
+   * - 27
+     - The host station takes a host-bound flit from its slot while earlier entries of the same input's queue of its VN
+       are still unread. If its link credit returned at once, the upstream would spend it on a 25th flit, whose entry
+       wraps onto the unread head and overwrites it.
+     - serious
+     - A flit that the host station removes from an inbound slot, directly or on a reservation, returns no credit. The
+       host station registers its input port, VN and entry, the VN's turn buffer marks the entry SKIPPED a cycle
+       later, and the credit returns when the queue head steps over it, so entries are freed in queue order. The skip
+       register of ``rtr_host_station`` (``skip_valid``, ``skip_entry``) and the SKIPPED flags and head advance of
+       ``rtr_queue_ctrl`` carry it.
+     - ``test=skip_host``, a turning flit held at its queue head while later host-bound flits of its input
+       and VN leave at the host station of each lane, directly and on a reservation, and the credit balance at the end
+       of the run
+   * - 28
+     - The request and response stations of a lane feed the same two ports from the same staging grants. With one grant
+       of ``ypos`` left, a read of VN 0 for the request station and a read of VN 2 for the response station are
+       selected in one cycle, the grant count wraps, and the staging queue overflows.
+     - serious
+     - A port takes at most one read a cycle across both classes of its lane. Each port has a turn that names a class,
+       the other class may take the port only while no standing offer of the turn's class wants it, and the turn
+       passes after each read for the port. ``port_turn`` and ``port_open`` in ``rtr_selector``, with the assertions
+       ``one_pick_per_port`` and ``grant_no_underflow``.
+     - ``test=grant_share``, a stopped and then slow ``ypos`` with VN 0 and VN 2 turning to it, never more than 15 flits
+       between the turn buffers and the link
+   * - 29
+     - A host that holds off requests leaves one entry free in the request queue. In one cycle the selector reads a
+       request head for the host, the request station of lane 0 passes a host-bound request on, and the host station of
+       lane 1 takes a request flit directly, and the queue overfills.
+     - serious
+     - One room arbiter per class grants at the end of each cycle the next cycle's permits for its three claims (read,
+       reservation, direct), one free entry each, in an order that rotates every cycle. Free entries count the flits
+       held and the reads and reservations not yet arrived. A claim without its permit is not made, and the flit is
+       declined. The permit registers ``read_ok``, ``reserve_ok`` and ``direct_ok`` of ``rtr_host``, with the
+       assertions ``eject_no_overflow`` and ``claims_have_permits``.
+     - ``test=host_claims``, a host that refuses requests while host-bound flits of both classes arrive on
+       both lanes
+   * - 30
+     - VN 2 flits from the west turn at line rate on lane 0. They fill every slot that reaches the request station, the
+       response station writes them and reuses each slot it empties, and the request station never finds one empty.
+       Request reads for the east ports and for the host wait without bound.
+     - serious
+     - A VN station whose insertion head has waited 4 cycles raises a registered hold. The last VN station of a lane
+       holds the first, and both hold the near partition that feeds the lane, whose inbound station then leaves empty
+       slots alone and holds the far partition once its own head waits. ``head_wait`` and ``hold_out`` in
+       ``rtr_vn_station``, the hold wiring of the lanes in ``rtr_slice``, and ``ring_hold_in`` of ``rtr_port_ring``.
+     - ``test=station_starve``, one class turning or ejecting at line rate while the other waits, with a bound on the
+       delay of the waiting head
+   * - 31
+     - The two stations of a VN are an odd number of hops apart on the ring. With write priority that alternates by
+       cycle, a flit refused at one station meets the other in a cycle that it loses again, and it circulates for as
+       long as both lanes stay busy.
+     - serious
+     - A refused flit goes on with a retry mark in the flag that its kind leaves unused, declined for a turning flit
+       and diverted for a host-bound one. A marked flit wins the write port over unmarked flits and the host register,
+       two marked flits alternate by a toggle, and otherwise the port goes round robin. ``slot_marked`` in
+       ``rtr_buffer_pkg``, the flags of a refused slot in ``rtr_vn_station``, and ``write_grant`` and ``marked_turn``
+       in ``rtr_turn_buffer``, with the assertion ``marked_wins``.
+     - ``test=write_retry``, one VN turning from both sides at line rate, with a bound on the revolutions of each
+       flit
+   * - 32
+     - A read from the far column passes the host station and the near column's station before it leaves the top, so
+       its staging loop is up to 16 cycles where the near column's is 14. At 0.296 flits a cycle a port fed only from
+       the far column needs 5.7 to 6.7 staging entries, at or over the largest accepted depth.
+     - serious
+     - ``STAGING_DEPTH`` stays 6, and line rate is measured again on the restructured top. If it misses, the loop is
+       shortened elsewhere, for example by returning the staging grant when the output register books the staging
+       head. The loop's segments follow the station order of the lanes in ``rtr_slice`` and the grant pulse of
+       ``rtr_port_staging`` (Sizes and margins, Staging depth).
+     - ``test=workload`` (888.4 on seed 1 in the simulator, 888.9 in sign-off) and the sweep over 64 seeds
+       (``tb/workload_seeds.sh``: all pass, mean 888.17, 9 seeds below 888, the least 887.1)
+   * - 33
+     - A staging grant returned when its flit enters the staging queue lets the top send a flit for an entry that
+       still holds one waiting for the output register. With reads of both columns on their way to one port and the
+       transmit side stalled, the staging queue overflows.
+     - minor
+     - A staging grant returns only when its flit leaves the staging queue for the output register. The partition
+       sends one ``stage_grant`` pulse for each flit that the output register takes, so the top's count bounds every
+       flit selected for the port and not yet taken. ``stage_grant`` from the pop in ``rtr_port_staging`` with its
+       check that no flit is pushed into a full queue, and ``grant_no_overflow`` in ``rtr_selector``.
+     - ``test=grant_return``, with ``tx_ready`` held low
+   * - 34
+     - The stations' four insertion queues (16 entries of 279 bits, where the old design had 8) and a fourth decoder
+       add registers to a top that already stood near its size check.
+     - serious
+     - The insertion queue depth is derived from the read loop: 4 cycles of credit loop, and 0.593 flits a cycle when
+       a lane's ring traffic is all one class, keep 2.4 entries busy, and 4 entries leave 2.7 cycles for the wait for
+       a free slot where 3 would leave 1.1. The check bits stay one encoder per VN at its write register. The top is
+       recounted at synthesis before layout, and its planned size is corrected to the count. ``QUEUE_DEPTH`` of
+       ``rtr_vn_station`` with its assertion ``queue_no_overflow``, and the insertion credits of ``rtr_selector``
+       with ``credit_no_underflow`` and ``credit_no_overflow``.
+     - the top's cells by unit at synthesis, 62,403 in all (``doc/plan.rst``, Cell count)
+   * - 35
+     - A parity error in a head's control copy drops the flit. If the flit was a declined host-bound one, its
+       ``pending_host`` count never returns to zero, and the ``divert_clear`` of a dropped flit is decided by a mark
+       that lies under the failed parity.
+     - minor
+     - The parity is checked at the head before the head is offered, so a dropped flit makes no claim (grant,
+       allowance, insertion credit or host room). A count left above zero sends every later host-bound flit of that
+       input and VN through the turn buffer until a core reset, in order and without loss. A single parity bit cannot
+       tell which bit failed, so the mark is taken as read.
+     - none: only a register upset reaches it, and the control copy has no fault hook
+   * - 36
+     - A host input register pops its head in the first cycle after idle, before the turn buffers' region gate has
+       passed an edge, and the flit is lost.
+     - question
+     - The write port takes a write only while the buffer region's registered enable is set, so the head stays in its
+       register until the region runs.
+     - ``test=gates``, one host flit to each port after every gate has closed
+   * - 37
+     - The host's room arbiters run on the host region's gated clock, so a read claimed while that region is closed
+       is never counted, and the class's free count wraps when the read arrives.
+     - question
+     - The room arbiters, their permits and the pending counts hang on the ungated branch.
+     - ``test=gates`` and ``test=host_claims``
+   * - 38
+     - With a marked flit of one VN at both of its stations every cycle, the toggle between two marked flits moves
+       every cycle. A flit meets its stations 9 and 5 cycles apart, so it can lose every contest for as long as the
+       overload lasts.
+     - serious
+     - Open. The toggle bounds a flit's revolutions only while the VN's write port is not overloaded from both lanes at
+       once. A priority by number of refusals, kept in delay lines beside the stations, was considered and not built.
+     - ``test=write_retry`` measures at most 12.4 cycles of extra latency with bursts, and ``test=turn_one_vn``
+       (all four inputs on one VN) passes, but no run bounds a flit's wait under that overload
+   * - 39
+     - A VN whose ring flits keep its write port busy holds off the host input register of its class, since a marked
+       flit wins over the host, and the other VN of the class waits behind it.
+     - serious
+     - A host head that has lost the port for 8 cycles in a row wins it in the next, ahead of marked flits.
+       ``host_wait`` and ``host_urgent`` in ``rtr_turn_buffer``.
+     - no directed run (planned): host injection on a VN whose write port is overloaded from both lanes
+   * - 40
+     - Both host stations remove flits of one VN in one cycle, and the VN's turn buffer takes only one skip.
+     - question
+     - The queue control takes one skip from each host station in every cycle.
+     - no run makes both lanes skip one VN in one cycle (planned)
+   * - 41
+     - The selector picks a host read a cycle before it reads it, against the room permit of the later cycle. With
+       permits that rotate over the three claims regardless of demand, host-bound reads miss their permit, and a run of
+       direct ejections is refused every other cycle, after which every later flit of that input and VN is declined.
+     - serious
+     - Permits go first to the claims that were wanted in the cycle before (a host-bound offer standing, a station's
+       removal or decline of a host-bound flit), in an order that rotates every cycle, and the others share what is
+       left. The pick no longer waits for a permit. ``wanted`` and ``permit_next`` in ``rtr_host``.
+     - ``test=skip_host``, whose direct-ejection check saw 2 of 23 flits ejected directly before the fix and passes
+       after it
+   * - 42
+     - A near partition with nothing to insert never raises its hold, so the end partition fills the lane's slots
+       while the top's stations hold only the near one.
+     - serious
+     - The end partition's ``ring_hold_in`` also takes the holds of the lane's two VN stations.
+     - ``test=station_starve``
+   * - 43
+     - The interface still named the passes, their round robin and the three decoders, and said that the near
+       partitions' hold is tied low.
+     - minor
+     - ``doc/interface.rst`` gives the write-port priority, the room permits, the per-port turn and the holds of the
+       stations.
+     - reading of ``doc/interface.rst`` against this table
 
 Testbench runs
 --------------
@@ -226,7 +386,8 @@ Testbench runs
 Each run below simulates the slice with models of its four link neighbours and the host, at the specified clock
 periods. Every run checks delivery, order per input, VN and output, routes and hop counts, data, the credit rules of
 each link, the reset behaviour of every port, X on the outputs, and at the end the credit balance and the error and
-move counters. All 12 runs pass on the RTL of this revision.
+move counters. All 18 runs pass on the RTL of this revision. The first 12 stand in the design description and the six
+after them in the sign-off configuration as a further bench, which coverage and mutants run.
 
 .. list-table::
    :header-rows: 1
@@ -288,4 +449,29 @@ move counters. All 12 runs pass on the RTL of this revision.
      - 12
      - every VN of every port without downstream credits for a while, slow downstreams, and rounds in which ``xneg``
        runs out of VN 2 credits
+     - pass
+   * - ``skip_host``
+     - 13
+     - a turning head held on each lane with 23 host-bound flits of its input and VN behind it, then a 25th
+     - pass
+   * - ``grant_share``
+     - 14
+     - ``ypos`` stopped and then slow while VN 0 and VN 2 turn into it from the west
+     - pass
+   * - ``host_claims``
+     - 15
+     - light request traffic, then long refusals of requests, full acceptance and short bursts, with responses bounded
+     - pass
+   * - ``station_starve``
+     - 16
+     - VN 0 host flits for ``ypos`` waiting while VN 2 from the west fills lane 0, turning and then ejecting
+     - pass
+   * - ``write_retry``
+     - 17
+     - VN 0 turning from ``xpos`` and ``ypos``, single flits at every offset and bursts at line rate, with a bound on
+       the extra latency of two revolutions
+     - pass
+   * - ``grant_return``
+     - 18
+     - ``xpos`` stopped with turning, straight and host traffic behind it, then stop and go
      - pass

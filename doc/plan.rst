@@ -326,7 +326,11 @@ A VN station acts on the slot that reaches it as follows. Its VNs are the two VN
    * - any other slot
      - passes it on unchanged
 
-A written flit leaves the slot empty. A flit that the write port refuses goes on round the ring with the retry mark,
+The station ahead of the host station requests the write port for every inbound flit of its VNs, and when it passes a
+host-bound flit on it cancels the request late in the cycle. The port then stays idle in that cycle. The request thus
+reaches the port before the reservation is decided, so the other lane's station does not wait for it through the
+shared port. A written flit leaves the slot empty. A flit that the write port refuses goes on round the ring with the
+retry mark,
 which is the declined flag of a turning flit and the diverted flag of a host-bound one (whose declined flag is set as
 well). The host station takes a flit passed on with a reservation in the next cycle.
 
@@ -449,11 +453,11 @@ A head's wanted output and its allowance need follow from its state, and the fir
      - 1
 
 Port *p* is eligible when the top holds a staging grant of *p*, enough allowance credits of *p* for the VN the flit
-leaves on, and room in the insertion queue of the head's class on *p*'s lane. The host is eligible with the read permit
-of the class and room in the queue of the class's station on the lane toward the host station. The room of a queue is a
-credit count of 4, spent at selection and returned when the station inserts, so it counts reads in flight. The pick a
-cycle ahead already counts the entry freed in this cycle, and takes an offer for the queue standing in this cycle as
-granted, because four entries carry the rate only on this short loop (see Insertion queue depth). An adaptive head with
+leaves on, and room in the insertion queue of the head's class on *p*'s lane. The host is eligible with room in the
+queue of the class's station on the lane toward the host station, and it is read only with the read permit of the class
+in the cycle of the read. The room of a queue is a credit count of 4, spent at selection and returned when the station
+inserts, so it counts reads in flight. The pick a cycle ahead takes an offer for the queue standing in this cycle as
+granted, but does not count an entry freed in this cycle, which the station decides late (see Insertion queue depth). An adaptive head with
 two eligible outputs takes the one with more grants, and X on a tie. A selection for a port spends one grant of *p* and
 one allowance credit of *p*, and sends an ``allow_spend`` pulse to *p* for the VN the flit leaves on. A selection for
 the host is the read claim of its class.
@@ -461,8 +465,8 @@ the host is the read claim of its class.
 A head is offered in the cycle before it is read. For each of its class's two insertion queues, each VN picks one
 eligible head by round robin over its five queues, starting after the queue it read last. It offers the pick for its
 preferred queue when it has one, and otherwise the pick for the other queue. The preference alternates every cycle,
-and the two VNs of a class start on different lanes, so they seldom offer the same queue. The queue on offer in the
-current cycle is left out, since it is read now or has missed its turn. Each insertion queue then takes one of the two
+and the two VNs of a class start on different lanes, so they seldom offer the same queue. The source queue on offer in
+the current cycle is left out, since it is read now or has missed its turn. Each insertion queue then takes one of the two
 VNs that offer to it, by round robin, and checks the exact grant, allowance, room and read permit as it does.
 
 Both stations of a lane spend the staging grants of the same two ports, so each port has a turn that belongs to one
@@ -528,12 +532,14 @@ free entries.
      - in the same cycle
 
 The arbiter counts ``free = 4 - held - in_flight`` as it will stand after the cycle, where ``held`` counts the flits in
-the ring and the head register, and ``in_flight`` the reads and reservations made and not yet arrived. At the end of
+the ring and the head register, and ``in_flight`` the reads and reservations made and not yet arrived. The host's take
+in the cycle is left out of it, since the host's ready arrives late, so a taken entry counts as free a cycle later. At the end of
 each cycle it grants the permits of the next cycle (``read_ok``, ``reserve_ok``, ``direct_ok``), each a register that
-sets one entry aside, as many as ``free`` allows, whether or not a claim waits. The read comes first, since reads
-drain the flits that were declined, so its permit holds from cycle to cycle while an entry is free. That matters
-because the selector offers a head a cycle before it reads it. Reservation and direct take turns, by cycle, for the
-second entry, and with three or more free all three permits are set. A claim without its permit is not made: the selector reads
+sets one entry aside, as many as ``free`` allows. Claims come in runs, so the permits go first to the claims that were
+wanted in the cycle (a host-bound offer standing in the selector, a removal or decline of a host-bound flit of the
+class at the VN station ahead of the host station, or at the host station of the other lane), in an order that rotates
+every cycle over read, reservation and direct, and then to the others as far as entries are left. The selector offers
+a host-bound head without waiting for a permit, and reads it only with one. A claim without its permit is not made: the selector reads
 no host-bound head of the class, the VN station declines the flit and the host station declines it. The queue can
 therefore never overfill.
 
@@ -1094,17 +1100,17 @@ Insertion queue depth
 
 Each VN station's insertion queue is a credit loop of its own. The selector spends one of its 4 credits when it selects
 a read for the queue (cycle 0). SRAM access, bank select and correction follow in cycles 1 to 3, and a read that finds
-the queue empty and the slot free is inserted in cycle 3. The insertion returns the credit at the end of cycle 3. The
-pick of cycle 3 does not count it, because a station learns late in the cycle whether it inserts (after its VN's write
-port has decided), so the pick of cycle 4 offers against it and it is spent again in cycle 5. The loop is therefore 5
-cycles plus the time that the read waits in the queue for a free slot.
+the queue empty and the slot free is inserted in cycle 3. A station learns late in the cycle whether it inserts, after
+its VN's write port has decided, so the credit is registered at the station and reaches the selector in cycle 4. The
+pick of cycle 5 offers against it, and it is spent again in cycle 6. The loop is therefore 6 cycles plus the time that
+the read waits in the queue for a free slot.
 
 A lane feeds two ports, each of which takes up to 8/27 = 0.296 flits a cycle from the ring. When the ring traffic of
 both ports is of one class, one station carries all of it, 16/27 = 0.593 flits a cycle, and the class's station ahead of
-the host station carries the class's reads for the host on top. By Little's law a 5-cycle loop keeps 0.593 x 5 = 3.0
-credits out. Four entries carry 0.593 flits a cycle up to a loop of 4 / 0.593 = 6.7 cycles, which leaves 1.7 cycles on
-average for the wait for a free slot. Three entries would leave none, and two do not carry the rate even without a
-wait. A station finds a free slot whenever the slot reaching it is empty or holds a flit that it writes, and when
+the host station carries the class's reads for the host on top. By Little's law a 6-cycle loop keeps 0.593 x 6 = 3.6
+credits out. Four entries carry 0.593 flits a cycle up to a loop of 4 / 0.593 = 6.7 cycles, which leaves 0.7 cycles on
+average for the wait for a free slot. Three entries do not carry the rate even without a wait. The margin is small,
+and the workload's rate over 64 seeds is the measure of it (Staging depth). A station finds a free slot whenever the slot reaching it is empty or holds a flit that it writes, and when
 through traffic fills the lane, its hold (see Ring) takes slots from the stations upstream.
 
 Cell count (synthesis figures)

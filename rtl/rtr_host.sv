@@ -21,6 +21,7 @@ module rtr_host
   input  logic [1:0]             wr_accept,
 
   output logic [1:0]             read_ok,
+  input  logic [1:0]             read_want,
   input  logic [1:0]             read_take,
   output logic [1:0]             reserve_ok,
   input  logic [1:0]             reserve_take,
@@ -216,9 +217,8 @@ module rtr_host
     // Three claims can meet on one class in a cycle: a read selected for the host, a reservation at the vn
     // station ahead of the host station, and a direct ejection at the host station of the other lane. Each
     // cycle sets one entry aside for each claim that may be made in the next, as far as the free entries go.
-    // The read comes first, since reads drain the flits that were declined, and its permit then holds from one
-    // cycle to the next while an entry is free, as the selector picks a cycle ahead of its read. The other two
-    // take turns for the next entry. A claim without its permit is not made.
+    // Claims come in runs, so the claims that were wanted in this cycle get their entries first, in an order
+    // that rotates every cycle, and the others share what is left. A claim without its permit is not made.
     logic       claimed_arrival;
     logic       direct_arrival;
     logic [2:0] held;
@@ -226,7 +226,8 @@ module rtr_host
     logic [2:0] in_flight;
     logic [2:0] in_flight_next;
     logic [2:0] free_next;
-    logic       direct_first;
+    logic [1:0] first;
+    logic [2:0] wanted;
     logic [2:0] permit_next;
 
     assign claimed_arrival = (arrive_first && arrive_claimed[0]) || (arrive_second && arrive_claimed[1]);
@@ -234,22 +235,42 @@ module rtr_host
     assign held = {1'b0, ring_count} + {2'b0, head_valid};
     assign held_next = held + {2'b0, claimed_arrival} + {2'b0, direct_arrival} - {2'b0, pop};
     assign in_flight_next = in_flight + {2'b0, read_take[cls]} + {2'b0, reserve_take[cls]} - {2'b0, claimed_arrival};
-    assign free_next = 3'(EJECT_DEPTH) - held_next - in_flight_next;
+    // the host's ready arrives late, so an entry that it frees counts as free a cycle later
+    assign free_next = 3'(EJECT_DEPTH) - (held + {2'b0, claimed_arrival} + {2'b0, direct_arrival}) - in_flight_next;
 
-    assign permit_next[0] = free_next != '0;
-    assign permit_next[1] = free_next >= 3'd3 || (free_next == 3'd2 && !direct_first);
-    assign permit_next[2] = free_next >= 3'd3 || (free_next == 3'd2 && direct_first);
+    // a claim was wanted when a station took or declined a flit for it, or a host-bound read stood on offer
+    assign wanted[0] = read_want[cls];
+    assign wanted[1] = reserve_take[cls] || decline_valid[cls];
+    assign wanted[2] = direct_take[cls] || decline_valid[3 - cls];
+
+    always_comb begin
+      logic [2:0] left;
+
+      permit_next = '0;
+      left = free_next;
+      for (int round = 0; round < 2; round++) begin
+        for (int step = 0; step < 3; step++) begin
+          int claim;
+
+          claim = (int'(first) + step) % 3;
+          if (wanted[claim] == (round == 0) && left != '0) begin
+            permit_next[claim] = 1'b1;
+            left = left - 3'd1;
+          end
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         in_flight <= '0;
-        direct_first <= 1'b0;
+        first <= '0;
         read_ok[cls] <= 1'b0;
         reserve_ok[cls] <= 1'b0;
         direct_ok[cls] <= 1'b0;
       end else begin
         in_flight <= in_flight_next;
-        direct_first <= !direct_first;
+        first <= first == 2'd2 ? 2'd0 : first + 2'd1;
         read_ok[cls] <= permit_next[0];
         reserve_ok[cls] <= permit_next[1];
         direct_ok[cls] <= permit_next[2];

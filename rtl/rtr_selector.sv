@@ -10,6 +10,7 @@ module rtr_selector
   input  cand_t [NUM_VNS-1:0][NUM_QUEUES-1:0]     cand,
   input  logic [NUM_VNS-1:0][1:0]                 bank_block,
   input  logic [NUM_CLASSES-1:0]                  host_read_ok,
+  output logic [NUM_CLASSES-1:0]                  host_read_want,
   output logic [NUM_CLASSES-1:0]                  host_read_take,
 
   input  logic [NUM_PORTS-1:0]                    stage_grant,
@@ -183,7 +184,7 @@ module rtr_selector
         y_ok = cand[v][q].opt_y && grant_ok[y_port] && credit_ahead[consumer_of(CLASS, 0)] &&
                (cand[v][q].need_two ? allow_two[y_port][cand[v][q].vn_out] : allow_one[y_port][cand[v][q].vn_out]);
         pick_y = y_ok && (!x_ok || y_more[cand[v][q].port_x][cand[v][q].port_y]);
-        host_ok = cand[v][q].hostbound && host_read_ok[CLASS] && credit_ahead[consumer_of(CLASS, HOST_LANE)];
+        host_ok = cand[v][q].hostbound && credit_ahead[consumer_of(CLASS, HOST_LANE)];
 
         offer[q].valid = cand[v][q].valid && !(current[v].valid && current[v].origin[q]);
         offer[q].origin = NUM_QUEUES'(1) << q;
@@ -268,6 +269,14 @@ module rtr_selector
         current[v].valid <= current_next[v].valid;
       end
       current[v][$bits(pick_t)-2:0] <= current_next[v][$bits(pick_t)-2:0];
+    end
+  end
+
+  // a host-bound offer standing now asks the host's room arbiter for the next cycle's read permit
+  always_comb begin
+    host_read_want = '0;
+    for (int v = 0; v < NUM_VNS; v++) begin
+      host_read_want[v / 2] |= current[v].valid && current[v].host;
     end
   end
 

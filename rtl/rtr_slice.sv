@@ -169,6 +169,7 @@ module rtr_slice
   logic [1:0]             host_stage_busy;
 
   logic [3:0][1:0]        wr_request;
+  logic [1:0][1:0]        wr_cancel;
   logic [1:0][1:0]        wr_marked;
   slot_t [1:0][1:0]       wr_slot;
   logic [3:0][1:0]        wr_accept;
@@ -180,6 +181,7 @@ module rtr_slice
   logic [1:0][1:0]        read_free;
 
   logic [1:0]             read_ok;
+  logic [1:0]             read_want;
   logic [1:0]             read_take;
   logic [1:0]             reserve_ok;
   logic [1:0]             reserve_take;
@@ -512,6 +514,7 @@ module rtr_slice
     .slot_in        (lane0_in),
     .slot_out       (request0_out),
     .wr_request     (station_request[0][0]),
+    .wr_cancel      (wr_cancel[0][0]),
     .wr_marked      (wr_marked[0][0]),
     .wr_slot        (wr_slot[0][0]),
     .wr_accept      (station_accept[0][0]),
@@ -571,6 +574,7 @@ module rtr_slice
     .slot_in        (host0_out),
     .slot_out       (response0_out),
     .wr_request     (station_request[1][0]),
+    .wr_cancel      (wr_cancel[1][0]),
     .wr_marked      (wr_marked[1][0]),
     .wr_slot        (wr_slot[1][0]),
     .wr_accept      (station_accept[1][0]),
@@ -602,6 +606,7 @@ module rtr_slice
     .slot_in        (lane1_in),
     .slot_out       (response1_out),
     .wr_request     (station_request[1][1]),
+    .wr_cancel      (wr_cancel[1][1]),
     .wr_marked      (wr_marked[1][1]),
     .wr_slot        (wr_slot[1][1]),
     .wr_accept      (station_accept[1][1]),
@@ -661,6 +666,7 @@ module rtr_slice
     .slot_in        (host1_out),
     .slot_out       (request1_out),
     .wr_request     (station_request[0][1]),
+    .wr_cancel      (wr_cancel[0][1]),
     .wr_marked      (wr_marked[0][1]),
     .wr_slot        (wr_slot[0][1]),
     .wr_accept      (station_accept[0][1]),
@@ -711,6 +717,7 @@ module rtr_slice
     .wr_flit         (host_wr_flit),
     .wr_accept       (host_wr_accept),
     .read_ok         (read_ok),
+    .read_want       (read_want),
     .read_take       (read_take),
     .reserve_ok      (reserve_ok),
     .reserve_take    (reserve_take),
@@ -737,6 +744,7 @@ module rtr_slice
     .scan_en           (scan_en),
     .ring_awake_hold   (ring_awake_hold),
     .wr_request        (wr_request),
+    .wr_cancel         (wr_cancel),
     .wr_marked         (wr_marked),
     .wr_slot           (wr_slot),
     .wr_accept         (wr_accept),
@@ -756,6 +764,7 @@ module rtr_slice
     .read_data         (read_data),
     .read_free         (read_free),
     .host_read_ok      (read_ok),
+    .host_read_want    (read_want),
     .host_read_take    (read_take),
     .timeout           (timeout),
     .err_corrected     (err_corrected),

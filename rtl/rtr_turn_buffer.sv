@@ -10,6 +10,7 @@ module rtr_turn_buffer
   input  logic                    gate_open,
 
   input  logic [1:0]              pass_request,
+  input  logic [1:0]              pass_cancel,
   input  logic [1:0]              pass_marked,
   input  slot_t [1:0]             pass_slot,
   output logic [1:0]              pass_accept,
@@ -161,10 +162,12 @@ module rtr_turn_buffer
   marked_wins: assert property (@(posedge clk) rst_n !== 1'b1 || !write_load || marked == '0 || host_urgent ||
                                 (write_grant[1:0] & marked) != '0);
   assign write_go = write_full && !write_held;
-  assign write_load = gate_open && !write_held && write_grant != '0;
+  // A station that passes its flit on to the host station cancels its request late, and the port then stays idle.
+  // Each lane's accept sees only its own cancel.
+  assign pass_accept = {2{gate_open && !write_held}} & write_grant[1:0] & ~pass_cancel;
+  assign host_accept = gate_open && !write_held && write_grant[2];
+  assign write_load = pass_accept != '0 || host_accept;
 
-  assign pass_accept = write_load ? write_grant[1:0] : 2'b00;
-  assign host_accept = write_load && write_grant[2];
 
   always_comb begin
     load_entry = {2'b11, host_tail};

@@ -18,6 +18,7 @@ module rtr_vn_station
   output slot_t                slot_out,
 
   output logic [1:0]           wr_request,
+  output logic                 wr_cancel,
   output logic                 wr_marked,
   output slot_t                wr_slot,
   input  logic [1:0]           wr_accept,
@@ -61,12 +62,15 @@ module rtr_vn_station
 
   // a host-bound flit of this class that no station has declined yet goes on to the host station only with
   // room reserved there and no earlier flit of its input and vn waiting in the turn buffer
-  assign fresh = inbound && mine && hostbound && !slot_in.declined;
+  // The write request leaves before the pass-on decision, which only cancels it, so that the other lane's station
+  // does not wait for this one's reservation through the shared write port.
+  assign fresh = AHEAD && inbound && mine && hostbound && !slot_in.declined;
   assign pass_on = fresh && reserve_ok && pending_zero[slot_in.port][slot_vn];
   assign write_want = inbound && mine && !pass_on;
 
-  assign wr_request[0] = write_want && !slot_vn[0];
-  assign wr_request[1] = write_want && slot_vn[0];
+  assign wr_request[0] = inbound && mine && !slot_vn[0];
+  assign wr_request[1] = inbound && mine && slot_vn[0];
+  assign wr_cancel = pass_on;
   assign wr_marked = slot_marked(slot_in);
   assign wr_slot = slot_in;
   assign written = |(wr_request & wr_accept);
@@ -128,7 +132,10 @@ module rtr_vn_station
   assign queue_pop = insert && queue_count != '0;
   assign bypass = insert && queue_count == '0;
   assign queue_push = read_valid && !bypass;
-  assign read_free = insert;
+  // the insertion decides late, after the vn's write port, so its credit reaches the selector a cycle later
+  always_ff @(posedge clk) begin
+    read_free <= rst_n && insert;
+  end
   assign insert_read = queue_count != '0 ? queue_head : read_data;
 
   always_ff @(posedge clk) begin
@@ -203,5 +210,7 @@ module rtr_vn_station
   queue_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || !queue_push || queue_count != 3'(QUEUE_DEPTH));
 
   accept_needs_request: assert property (@(posedge clk) rst_n !== 1'b1 || (wr_accept & ~wr_request) == '0);
+
+  no_accept_on_pass: assert property (@(posedge clk) rst_n !== 1'b1 || !pass_on || wr_accept == '0);
 
 endmodule

@@ -24,6 +24,8 @@ module rtr_host_agent (
   int since_release = 0;
   bit [1:0] ready_seen = 0;
   bit gen_was_on = 0;
+  bit [1:0] offered = '0;
+  logic [1:0][271:0] offered_flit;
 
   initial begin
     in_valid = '0;
@@ -124,9 +126,14 @@ module rtr_host_agent (
       end
     end
 
-    // ejection
+    // ejection. a flit offered and not taken stays on the port until it is taken
     for (int c = 0; c < 2; c++) begin
+      if (judge && offered[c] && !core_in_reset &&
+          (out_valid[c] !== 1'b1 || {out_sideband[c], out_data[c]} !== offered_flit[c]))
+        error("host", $sformatf("host_out channel %0d withdrew or changed a flit that was not taken", c));
       ready = host_out_ready_on[c];
+      offered[c] = !core_in_reset && !ready && out_valid[c] === 1'b1;
+      offered_flit[c] = {out_sideband[c], out_data[c]};
       out_ready[c] <= ready;
       if (judge && ready && out_valid[c] === 1'b1) begin
         host_out_taken[c] += 1;

@@ -27,6 +27,8 @@ module rtr_link_sink #(
   int up_cycles = 0;
   longint cycle = 0;
   int reset_edges = 0;
+  bit offered = 0;
+  rtr_pkg::flit_t offered_flit;
 
   initial begin
     tx_ready = 1'b0;
@@ -71,8 +73,15 @@ module rtr_link_sink #(
     down_up[PORT] = up;
     up_cycles = up ? up_cycles + 1 : 0;
 
+    // a flit offered and not taken stays on the port while the link stays up
+    if (judge && offered && up && !tx_in_reset[PORT] && !core_in_reset &&
+        (tx_valid !== 1'b1 || tx_flit !== offered_flit))
+      error("delivery", $sformatf("%s withdrew or changed a flit that was not taken", port_name(PORT)));
+
     // a flit is taken at the coming edge when valid and ready are both high, never while the link is down
     ready = up && random_below(16) >= tx_stall[PORT];
+    offered = up && !ready && tx_valid === 1'b1;
+    offered_flit = tx_flit;
     if (window_on && tx_valid !== 1'b1)
       tx_idle_window[PORT] += 1;
     tx_ready <= ready;

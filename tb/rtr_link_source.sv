@@ -50,7 +50,11 @@ module rtr_link_source #(
         else if (position == 8)
           dest = 4;
       end
-      MIX_TURN: dest = (PORT < 2) ? 2 + slot % 2 : slot % 2;
+      MIX_TURN: begin
+        dest = (PORT < 2) ? 2 + slot % 2 : slot % 2;
+        if (gen_turn_to[PORT] >= 0)
+          dest = gen_turn_to[PORT];
+      end
       MIX_EJECT: dest = 4;
       MIX_ANY: begin
         pick = random_below(9);
@@ -143,6 +147,7 @@ module rtr_link_source #(
       rx_link_up[PORT] = 1'b1;
       foreach (credits[v]) begin
         credits[v] += rx_credit[v];
+        credit_returns[PORT][v] += rx_credit[v];
         if (credits[v] > LINK_CREDITS)
           error("credit", $sformatf("%s holds %0d credits of vn %0d, more than %0d", port_name(PORT), credits[v], v,
                                     LINK_CREDITS));

@@ -34,6 +34,8 @@ package rtr_scoreboard;
   int pending = 0;
   int sent_count[NUM_SRCS] = '{default: 0};
   int delivered_count[NUM_OUTS] = '{default: 0};
+  int delivered_from[NUM_SRCS][NUM_OUTS] = '{default: '{default: 0}};
+  int inside_to[NUM_OUTS] = '{default: 0};
   int poisoned_count = 0;
   int moves_seen = 0;
   int moves_from[NUM_SRCS][4] = '{default: '{default: 0}};
@@ -79,6 +81,8 @@ package rtr_scoreboard;
       recent_count[src] += 1;
       pending += 1;
       sent_count[src] += 1;
+      if ($onehot(record.route.outputs))
+        inside_to[$clog2(record.route.outputs)] += 1;
     endfunction
 
     // a flit offered while the port must refuse it
@@ -167,7 +171,10 @@ package rtr_scoreboard;
       outstanding.delete(id);
       if (!record.may_lose)
         pending -= 1;
+      if ($onehot(record.route.outputs))
+        inside_to[$clog2(record.route.outputs)] -= 1;
       delivered_count[out] += 1;
+      delivered_from[record.src][out] += 1;
       if (records[id].latency_ns > max_latency_ns[out])
         max_latency_ns[out] = records[id].latency_ns;
 

@@ -1701,9 +1701,573 @@ module rtr_tb;
     end
   endtask
 
+  // ring stations of the top
+
+  // a ring revolution: three top stations on each lane and an outbound and an inbound station in each partition
+  localparam int REVOLUTION = 6 + 2 * 4;
+  localparam int STAGING_PLACES = STAGING_DEPTH + TX_FIFO_DEPTH + 1;
+  localparam int BURST = 6;
+
+  function automatic int returns_from(bit [3:0] srcs, bit [3:0] vns);
+    int total;
+    total = 0;
+    for (int p = 0; p < ports; p++)
+      for (int v = 0; v < 4; v++)
+        if (srcs[p] && vns[v])
+          total += credit_returns[p][v];
+    return total;
+  endfunction
+
+  function automatic int delivered_between(bit [3:0] srcs, int out);
+    int total;
+    total = 0;
+    for (int p = 0; p < ports; p++)
+      if (srcs[p])
+        total += delivered_from[p][out];
+    return total;
+  endfunction
+
+  function automatic bit arrived(flit_t flit);
+    return records.exists(flit[31:0]) && records[flit[31:0]].delivered;
+  endfunction
+
+  task automatic wait_arrived(flit_t flit, int limit);
+    int waited;
+    waited = 0;
+    while (!arrived(flit) && waited < limit) begin
+      cycles(1);
+      waited += 1;
+    end
+  endtask
+
+  // the flits of a retry burst that were sent, all delivered
+  task automatic wait_burst(flit_t flits[2][BURST], int counts[2], int limit);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      done = 1'b1;
+      for (int side = 0; side < 2; side++)
+        for (int i = 0; i < counts[side]; i++)
+          if (!arrived(flits[side][i]))
+            done = 1'b0;
+      if (!done) begin
+        cycles(1);
+        waited += 1;
+      end
+    end while (!done && waited < limit);
+    if (!done)
+      error("delivery", $sformatf("vn 0 flits of a burst not delivered within %0d cycles", limit));
+  endtask
+
+  // response flits from xpos meet the host station of lane 0 before their own station, and request flits from ypos
+  // that of lane 1, so both eject directly there. each queue head turns and has no downstream credit, so the
+  // ejected entries behind it stay skipped. the upstream spends its 24 credits on the head and 23 host-bound flits
+  // and must get none back until the head leaves, so the 25th flit waits at the upstream. the host takes every flit
+  // at once and no other claim is made on either class, so each of the 23 fits its queue and must be ejected.
+  task automatic test_skip_host();
+    int src[2];
+    logic [1:0] vn[2];
+    flit_t head[2];
+    flit_t last[2];
+    flit_t flit;
+    int unsigned behind[2][$];
+    int returns_before[2];
+    bit returned[2];
+    bit sent_early[2];
+    int ejected;
+    int waited;
+    real released_ns;
+
+    src = '{0, 2};
+    vn = '{2'd3, 2'd0};
+    reg_write(REG_TIMEOUT, 32'd1023);
+    for (int side = 0; side < 2; side++) begin
+      returns_before[side] = credit_returns[src[side]][vn[side]];
+      returned[side] = 1'b0;
+      sent_early[side] = 1'b0;
+      head[side] = turn_flit(src[side], (side == 0) ? 2 : 0, vn[side]);
+      link_directed[src[side]].push_back(head[side]);
+      for (int i = 0; i < LINK_CREDITS - 1; i++) begin
+        flit = eject_flit(vn[side]);
+        behind[side].push_back(flit[31:0]);
+        link_directed[src[side]].push_back(flit);
+      end
+      last[side] = eject_flit(vn[side]);
+      link_directed[src[side]].push_back(last[side]);
+      for (int i = 0; i < 3; i++)
+        link_directed[src[side]].push_back(eject_flit(vn[side]));
+      link_directed[src[side]].push_back(turn_flit(src[side], (side == 0) ? 3 : 1, vn[side]));
+    end
+
+    waited = 0;
+    while ((link_directed[0].size() > 5 || link_directed[2].size() > 5) && waited < 600) begin
+      cycles(1);
+      waited += 1;
+    end
+    if (waited >= 600)
+      error("skip", "the upstreams could not spend their 24 credits");
+
+    // the heads stay put, and no credit comes back for the entries behind them
+    for (int i = 0; i < 500; i++) begin
+      cycles(1);
+      for (int side = 0; side < 2; side++) begin
+        if (credit_returns[src[side]][vn[side]] != returns_before[side])
+          returned[side] = 1'b1;
+        if (records.exists(last[side][31:0]))
+          sent_early[side] = 1'b1;
+      end
+    end
+    for (int side = 0; side < 2; side++) begin
+      ejected = 0;
+      foreach (behind[side][i])
+        if (records[behind[side][i]].delivered)
+          ejected += 1;
+      note($sformatf("%s vn %0d: %0d of %0d host-bound flits behind the held head ejected, %0d credits returned",
+                     port_name(src[side]), vn[side], ejected, LINK_CREDITS - 1,
+                     credit_returns[src[side]][vn[side]] - returns_before[side]));
+      if (ejected != LINK_CREDITS - 1)
+        error("direct", $sformatf("%s vn %0d: only %0d of %0d host-bound flits behind a held head were ejected directly",
+                                  port_name(src[side]), vn[side], ejected, LINK_CREDITS - 1));
+      if (returned[side])
+        error("skip", $sformatf("%s vn %0d: credit returned for a skipped entry behind a queue head that has not left",
+                                port_name(src[side]), vn[side]));
+      if (sent_early[side])
+        error("skip", $sformatf("%s vn %0d: the 25th flit was sent while the queue head was held",
+                                port_name(src[side]), vn[side]));
+      if (arrived(head[side]))
+        error("skip", $sformatf("%s vn %0d: the turning head left without downstream credit", port_name(src[side]),
+                                vn[side]));
+    end
+
+    released_ns = $realtime;
+    credit_hold[0] = 4'b0000;
+    credit_hold[2] = 4'b0000;
+    wait_delivered(2000);
+    for (int side = 0; side < 2; side++)
+      if (arrived(last[side]) && records[last[side][31:0]].sent_ns < released_ns)
+        error("skip", $sformatf("%s vn %0d: the 25th flit was sent before the head was released", port_name(src[side]),
+                                vn[side]));
+  endtask
+
+  // both columns have heads for ypos on lane 0 (vn 0 and vn 2, from xpos and xneg) while ypos takes nothing. the
+  // turn buffer lets exactly one flit go for each place between it and the link (staging queue, transmit FIFO and
+  // transmit output register), so the upstreams get exactly that many credits back. then ypos takes a flit now and
+  // then, and each grant that comes back is wanted by both columns. the flits that left the turn buffer and have
+  // not reached the link never exceed those places.
+  task automatic test_grant_share();
+    int returns_before;
+    int delivered_before;
+    int in_flight;
+    int worst;
+    int sent;
+
+    reg_write(REG_TIMEOUT, 32'd1023);
+    returns_before = returns_from(4'b0011, 4'b0101);
+    delivered_before = delivered_between(4'b0011, 2);
+    tx_stall[2] = 16;
+    for (int i = 0; i < 12; i++) begin
+      link_directed[0].push_back(turn_flit(0, 2, 2'd2 * 2'(i % 2)));
+      link_directed[1].push_back(turn_flit(1, 2, 2'd2 * 2'((i + 1) % 2)));
+    end
+    cycles(400);
+    in_flight = returns_from(4'b0011, 4'b0101) - returns_before;
+    note($sformatf("ypos stopped: %0d of 24 turning flits for it left the turn buffer", in_flight));
+    if (in_flight != STAGING_PLACES)
+      error("staging", $sformatf("ypos stopped: %0d turning flits left the turn buffer, expected %0d", in_flight,
+                                 STAGING_PLACES));
+
+    tx_stall[2] = 15;
+    worst = 0;
+    sent = 0;
+    for (int cycle = 0; cycle < 900; cycle++) begin
+      if (cycle % 3 == 0 && sent < 48) begin
+        link_directed[sent % 2].push_back(turn_flit(sent % 2, 2, 2'd2 * 2'((sent / 2) % 2)));
+        sent += 1;
+      end
+      if (cycle % 20 == 0 && cycle < 600)
+        host_directed[(cycle / 20) % 2].push_back(host_flit(2, 2'd2 * 2'((cycle / 20) % 2), 1'b0));
+      cycles(1);
+      in_flight = returns_from(4'b0011, 4'b0101) - returns_before - (delivered_between(4'b0011, 2) - delivered_before);
+      if (in_flight > worst)
+        worst = in_flight;
+    end
+    note($sformatf("slow ypos: at most %0d turning flits between the turn buffer and the link, %0d delivered", worst,
+                   delivered_between(4'b0011, 2) - delivered_before));
+    if (worst > STAGING_PLACES)
+      error("staging", $sformatf("slow ypos: %0d turning flits between the turn buffer and the link, at most %0d places",
+                                 worst, STAGING_PLACES));
+    tx_stall[2] = 0;
+    wait_delivered(3000);
+  endtask
+
+  // three claims on the request queue meet in one cycle only while it has three free entries and no earlier flit of
+  // the claiming inputs waits in the turn buffer. so the run starts with light request traffic from every input and
+  // host flits to the host on the request class, with every request taken. then every input ejects on every vn, and
+  // the host refuses requests for long stretches, takes them all for a while, and then takes them in short bursts. a
+  // response inside the slice must leave within two revolutions, a read, a full insertion queue and the receive
+  // FIFO's crossing (40 cycles) of the last response taken.
+  localparam int RESPONSE_GAP = 2 * REVOLUTION + 4 + 4 + 4;
+
+  task automatic host_to_host(int cycle, int interval);
+    if (cycle % interval == 0 && host_directed[0].size() < 2)
+      host_directed[0].push_back(build(new_id(), 2'(random_below(2)), random32() % 2, 0, random32() % 2, 0));
+    if (cycle % interval == interval / 2 && host_directed[1].size() < 2)
+      host_directed[1].push_back(build(new_id(), 2'd2 + 2'(random_below(2)), random32() % 2, 0, random32() % 2, 0));
+  endtask
+
+  // cycles of host traffic, with the longest wait for a response while one is inside
+  task automatic host_cycles(int count, int interval, output int longest);
+    int quiet;
+    int last_count;
+    quiet = 0;
+    longest = 0;
+    last_count = delivered_count[OUT_HOST_RSP];
+    for (int cycle = 0; cycle < count; cycle++) begin
+      host_to_host(cycle, interval);
+      cycles(1);
+      if (delivered_count[OUT_HOST_RSP] != last_count || inside_to[OUT_HOST_RSP] == 0)
+        quiet = 0;
+      else
+        quiet += 1;
+      last_count = delivered_count[OUT_HOST_RSP];
+      if (quiet > longest)
+        longest = quiet;
+    end
+  endtask
+
+  task automatic test_host_claims();
+    int length;
+    int longest;
+    int worst;
+    int taken;
+    int requests;
+
+    for (int p = 0; p < ports; p++) begin
+      gen_mix[p] = MIX_EJECT;
+      gen_vns[p] = 4'b0011;
+      gen_gap[p] = 12;
+      gen_left[p] = -1;
+      gen_on[p] = 1'b1;
+    end
+    host_cycles(1500, 8, worst);
+    note($sformatf("light request traffic: %0d requests taken", delivered_count[OUT_HOST_REQ]));
+
+    for (int p = 0; p < ports; p++) begin
+      gen_vns[p] = 4'hf;
+      gen_gap[p] = 4;
+    end
+    for (int round = 0; round < 3; round++) begin
+      host_out_ready_on[0] = 1'b0;
+      length = 150 + random_below(150);
+      taken = delivered_count[OUT_HOST_RSP];
+      host_cycles(length, 8, longest);
+      note($sformatf("requests refused for %0d cycles: %0d responses taken, longest wait %0d cycles", length,
+                     delivered_count[OUT_HOST_RSP] - taken, longest));
+      if (longest > worst)
+        worst = longest;
+
+      host_out_ready_on[0] = 1'b1;
+      requests = delivered_count[OUT_HOST_REQ];
+      host_cycles(150, 8, longest);
+      if (longest > worst)
+        worst = longest;
+      if (delivered_count[OUT_HOST_REQ] == requests)
+        error("host", "no request taken in 150 cycles of host_out_req_ready high");
+
+      requests = delivered_count[OUT_HOST_REQ];
+      for (int burst = 0; burst < 30; burst++) begin
+        host_out_ready_on[0] = 1'b0;
+        host_cycles(1 + random_below(8), 8, longest);
+        if (longest > worst)
+          worst = longest;
+        host_out_ready_on[0] = 1'b1;
+        host_cycles(1 + random_below(8), 8, longest);
+        if (longest > worst)
+          worst = longest;
+      end
+      note($sformatf("requests taken in short bursts: %0d", delivered_count[OUT_HOST_REQ] - requests));
+    end
+    if (worst > RESPONSE_GAP)
+      error("host", $sformatf("no response left for %0d cycles while one was inside, at most %0d", worst, RESPONSE_GAP));
+    stop_traffic();
+    host_out_ready_on[0] = 1'b1;
+  endtask
+
+  // xpos and xneg send vn 2 flits at line rate that pass the request station of lane 0: first flits that turn toward
+  // yneg, then flits that eject at the host station. host flits on vn 0 for ypos wait at the request station for an
+  // empty slot. its head raises its hold after 4 cycles, the hold reaches both partitions that feed the lane a
+  // register later, and the first slot that they leave empty arrives after the two slots already past xneg's inbound
+  // station. the response station may hold the request station meanwhile and take up to three empty slots first,
+  // since its hold falls a register after its own insertion. so a flit waits at most 10 cycles more than on an idle
+  // lane, and the bound allows 2 more for the phase of the ypos link clock, which the unloaded flits may not have met
+  // at its worst.
+  localparam int STARVE_BOUND = 4 + 1 + 2 + 3 + 2;
+
+  task automatic starve_phase(string what, real unloaded);
+    flit_t flit;
+    real loaded;
+    int low_before;
+
+    low_before = ready_low_cycles[0] + ready_low_cycles[1];
+    cycles(300);
+    loaded = 0.0;
+    for (int i = 0; i < 16; i++) begin
+      flit = host_flit(2, 2'd0, 1'b0);
+      host_directed[0].push_back(flit);
+      wait_arrived(flit, 600);
+      if (!arrived(flit)) begin
+        error("station", $sformatf("%s: a vn 0 flit for ypos did not leave within 600 cycles", what));
+        return;
+      end
+      if (records[flit[31:0]].latency_ns > loaded)
+        loaded = records[flit[31:0]].latency_ns;
+      cycles(7 + i % 5);
+    end
+    note($sformatf("%s: vn 0 host flits to ypos took %0.3f ns at most, %0.1f cycles more than with lane 0 idle", what,
+                   loaded, (loaded - unloaded) / period_ns));
+    if (ready_low_cycles[0] + ready_low_cycles[1] == low_before)
+      error("station", $sformatf("%s: the through traffic never filled lane 0 (rx_ready of xpos and xneg stayed high)",
+                                 what));
+    if (loaded - unloaded > STARVE_BOUND * period_ns)
+      error("station", $sformatf("%s: a vn 0 flit waited %0.1f cycles more with lane 0 full, at most %0d", what,
+                                 (loaded - unloaded) / period_ns, STARVE_BOUND));
+  endtask
+
+  task automatic test_station_starve();
+    flit_t flit;
+    real unloaded;
+
+    // host flits from the response column to xneg keep ring-awake high without touching lane 0
+    host_gen_vns = 4'b1000;
+    host_gen_ports = 4'b0010;
+    host_gen_interval_ns = 4.0 * period_ns;
+    host_gen_on = 1'b1;
+    cycles(100);
+
+    unloaded = 0.0;
+    for (int i = 0; i < 9; i++) begin
+      flit = host_flit(2, 2'd0, 1'b0);
+      host_directed[0].push_back(flit);
+      wait_arrived(flit, 400);
+      if (arrived(flit) && records[flit[31:0]].latency_ns > unloaded)
+        unloaded = records[flit[31:0]].latency_ns;
+      cycles(3 + i);
+    end
+    note($sformatf("vn 0 host flits to ypos took %0.3f ns at most with lane 0 idle", unloaded));
+
+    for (int p = 0; p < 2; p++) begin
+      gen_mix[p] = MIX_TURN;
+      gen_vns[p] = 4'b0100;
+      gen_turn_to[p] = 3;
+      gen_gap[p] = 0;
+      gen_left[p] = -1;
+      gen_on[p] = 1'b1;
+    end
+    starve_phase("vn 2 turning toward yneg", unloaded);
+
+    for (int p = 0; p < 2; p++) begin
+      gen_mix[p] = MIX_EJECT;
+      gen_vns[p] = 4'b1100;
+    end
+    starve_phase("vn 2 and 3 ejecting", unloaded);
+    stop_traffic();
+    foreach (gen_turn_to[p])
+      gen_turn_to[p] = -1;
+  endtask
+
+  // vn 0 flits turn from xpos (lane 0) and ypos (lane 1) at once, so the two request stations compete for the write
+  // port of vn 0. a flit refused there goes round with the retry mark and is written within two revolutions. first
+  // single flits from each side at every offset within a revolution, each allowed two revolutions and three cycles
+  // (a read of the other flit and its slot passing the inbound station twice) more than the same flit alone. then
+  // bursts of BURST flits from both sides at line rate, each flit allowed two revolutions more than the flit in the
+  // same place of a burst from its side alone, and four cycles for each flit of the other burst, which can take the
+  // write port and the read port once and pass the inbound station twice.
+  task automatic retry_burst(int xpos_count, int ypos_count, int offset, output flit_t flits[2][BURST]);
+    for (int i = 0; i < BURST; i++) begin
+      flits[0][i] = turn_flit(0, 2 + i % 2, 2'd0);
+      flits[1][i] = turn_flit(2, i % 2, 2'd0);
+    end
+    for (int i = 0; i < ypos_count; i++)
+      link_directed[2].push_back(flits[1][i]);
+    cycles(offset);
+    for (int i = 0; i < xpos_count; i++)
+      link_directed[0].push_back(flits[0][i]);
+    wait_burst(flits, '{xpos_count, ypos_count}, 800);
+  endtask
+
+  task automatic test_write_retry();
+    flit_t flits[2][BURST];
+    real alone[2][BURST];
+    real latency;
+    real allowed;
+    real excess[2];
+    int worst_offset[2];
+
+    host_gen_vns = 4'b1000;
+    host_gen_ports = 4'b0010;
+    host_gen_interval_ns = 4.0 * period_ns;
+    host_gen_on = 1'b1;
+    cycles(100);
+
+    // each side alone
+    foreach (alone[side, i])
+      alone[side][i] = 0.0;
+    for (int trial = 0; trial < 4; trial++)
+      for (int side = 0; side < 2; side++) begin
+        retry_burst(side == 0 ? BURST : 0, side == 1 ? BURST : 0, trial, flits);
+        cycles(3 * trial);
+        for (int i = 0; i < BURST; i++)
+          if (arrived(flits[side][i]) && records[flits[side][i][31:0]].latency_ns > alone[side][i])
+            alone[side][i] = records[flits[side][i][31:0]].latency_ns;
+      end
+    note($sformatf("vn 0 bursts alone: first flit %0.3f ns from xpos and %0.3f ns from ypos, last %0.3f and %0.3f ns",
+                   alone[0][0], alone[1][0], alone[0][BURST - 1], alone[1][BURST - 1]));
+
+    // single flits, xpos up to a revolution before or after ypos
+    excess = '{-1.0e9, -1.0e9};
+    for (int offset = -REVOLUTION; offset <= REVOLUTION; offset++) begin
+      for (int i = 0; i < BURST; i++) begin
+        flits[0][i] = turn_flit(0, 2 + (offset & 1), 2'd0);
+        flits[1][i] = turn_flit(2, offset & 1, 2'd0);
+      end
+      if (offset < 0) begin
+        link_directed[0].push_back(flits[0][0]);
+        cycles(-offset);
+        link_directed[2].push_back(flits[1][0]);
+      end else begin
+        link_directed[2].push_back(flits[1][0]);
+        cycles(offset);
+        link_directed[0].push_back(flits[0][0]);
+      end
+      wait_burst(flits, '{1, 1}, 600);
+      for (int side = 0; side < 2; side++)
+        if (arrived(flits[side][0])) begin
+          latency = records[flits[side][0][31:0]].latency_ns - alone[side][0];
+          if (latency > excess[side]) begin
+            excess[side] = latency;
+            worst_offset[side] = offset;
+          end
+        end
+    end
+    allowed = (2 * REVOLUTION + 3) * period_ns;
+    for (int side = 0; side < 2; side++) begin
+      note($sformatf("single vn 0 flits from %s: at most %0.1f cycles more than alone (offset %0d)",
+                     port_name(2 * side), excess[side] / period_ns, worst_offset[side]));
+      if (excess[side] > allowed)
+        error("retry", $sformatf("a single vn 0 flit from %s took %0.1f cycles more than alone, at most %0d",
+                                 port_name(2 * side), excess[side] / period_ns, 2 * REVOLUTION + 3));
+    end
+
+    // bursts from both sides at line rate
+    excess = '{-1.0e9, -1.0e9};
+    for (int offset = 0; offset < 10; offset++) begin
+      retry_burst(BURST, BURST, offset, flits);
+      cycles(offset);
+      for (int side = 0; side < 2; side++)
+        for (int i = 0; i < BURST; i++)
+          if (arrived(flits[side][i])) begin
+            latency = records[flits[side][i][31:0]].latency_ns - alone[side][i];
+            if (latency > excess[side]) begin
+              excess[side] = latency;
+              worst_offset[side] = offset;
+            end
+          end
+    end
+    allowed = (2 * REVOLUTION + 4 * BURST) * period_ns;
+    for (int side = 0; side < 2; side++) begin
+      note($sformatf("vn 0 bursts from both sides: a flit from %s took at most %0.1f cycles more than alone (offset %0d)",
+                     port_name(2 * side), excess[side] / period_ns, worst_offset[side]));
+      if (excess[side] > allowed)
+        error("retry", $sformatf("a vn 0 flit of a burst from %s took %0.1f cycles more than alone, at most %0d",
+                                 port_name(2 * side), excess[side] / period_ns, 2 * REVOLUTION + 4 * BURST));
+    end
+    host_gen_on = 1'b0;
+  endtask
+
+  // xpos takes nothing while ypos and yneg turn vn 0 and vn 2 flits into it. exactly one flit leaves the turn buffer
+  // for each place between it and the link, and no more while straight flits, host flits and more turning flits wait
+  // for xpos too. then xpos takes flits again, and stops and goes in rounds with all three kinds arriving.
+  task automatic test_grant_return();
+    int returns_before;
+    int delivered_before;
+    int in_flight;
+    int worst;
+    int taken_before;
+    int waited;
+
+    reg_write(REG_TIMEOUT, 32'd1023);
+    returns_before = returns_from(4'b1100, 4'b0101);
+    delivered_before = delivered_between(4'b1100, 0);
+    taken_before = delivered_count[0];
+    tx_stall[0] = 16;
+    for (int i = 0; i < 12; i++) begin
+      link_directed[2].push_back(turn_flit(2, 0, 2'd2 * 2'(i % 2)));
+      link_directed[3].push_back(turn_flit(3, 0, 2'd2 * 2'((i + 1) % 2)));
+    end
+    cycles(400);
+    in_flight = returns_from(4'b1100, 4'b0101) - returns_before;
+    note($sformatf("xpos stopped: %0d of 24 turning flits for it left the turn buffer", in_flight));
+    if (in_flight != STAGING_PLACES)
+      error("staging", $sformatf("xpos stopped: %0d turning flits left the turn buffer, expected %0d", in_flight,
+                                 STAGING_PLACES));
+
+    for (int i = 0; i < 6; i++) begin
+      link_directed[0].push_back(straight_flit(0, 2'(i % 4)));
+      host_directed[i % 2].push_back(host_flit(0, 2'(2 * (i % 2) + (i / 2) % 2), 1'b0));
+      link_directed[2].push_back(turn_flit(2, 0, 2'd2 * 2'(i % 2)));
+      link_directed[3].push_back(turn_flit(3, 0, 2'd2 * 2'((i + 1) % 2)));
+    end
+    cycles(300);
+    in_flight = returns_from(4'b1100, 4'b0101) - returns_before;
+    if (in_flight != STAGING_PLACES || delivered_count[0] != taken_before)
+      error("staging", $sformatf("xpos stopped with more flits waiting: %0d turning flits left the turn buffer and %0d flits the slice, expected %0d and 0",
+                                 in_flight, delivered_count[0] - taken_before, STAGING_PLACES));
+
+    tx_stall[0] = 0;
+    waited = 0;
+    while (delivered_count[0] == taken_before && waited < 20) begin
+      cycles(1);
+      waited += 1;
+    end
+    if (delivered_count[0] == taken_before)
+      error("staging", "xpos took no flit within 20 cycles of tx_ready returning");
+    wait_delivered(1500);
+
+    // rounds of stop and go with every kind arriving
+    worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      tx_stall[0] = 16;
+      for (int cycle = 0; cycle < 260; cycle++) begin
+        if (cycle == 200) begin
+          tx_stall[0] = 0;
+          taken_before = delivered_count[0];
+        end
+        if (cycle == 220 && delivered_count[0] == taken_before)
+          error("staging", $sformatf("round %0d: xpos took no flit within 20 cycles of tx_ready returning", round));
+        if (cycle % 6 == 0)
+          link_directed[2 + (cycle / 6) % 2].push_back(turn_flit(2 + (cycle / 6) % 2, 0, 2'd2 * 2'((cycle / 12) % 2)));
+        if (cycle % 16 == 0)
+          host_directed[(cycle / 16) % 2].push_back(host_flit(0, 2'd2 * 2'((cycle / 16) % 2), 1'b0));
+        if (cycle % 10 == 0)
+          link_directed[0].push_back(straight_flit(0, 2'((cycle / 10) % 4)));
+        cycles(1);
+        in_flight = returns_from(4'b1100, 4'b0101) - returns_before - (delivered_between(4'b1100, 0) - delivered_before);
+        if (in_flight > worst)
+          worst = in_flight;
+      end
+    end
+    note($sformatf("stop and go: at most %0d turning flits between the turn buffer and the xpos link", worst));
+    if (worst > STAGING_PLACES)
+      error("staging", $sformatf("stop and go: %0d turning flits between the turn buffer and the xpos link, at most %0d",
+                                 worst, STAGING_PLACES));
+    tx_stall[0] = 0;
+  endtask
+
   // one process per test, so that no single process grows too long to compile
-  localparam string TESTS[12] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
-                                 "turn_one_vn", "ecc", "skip", "divert", "starve"};
+  localparam string TESTS[18] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
+                                 "turn_one_vn", "ecc", "skip", "divert", "starve", "skip_host", "grant_share",
+                                 "host_claims", "station_starve", "write_retry", "grant_return"};
   int running = -1;
 
   initial begin
@@ -1781,6 +2345,42 @@ module rtr_tb;
   end
 
   initial begin
+    wait (running == 12);
+    test_skip_host();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 13);
+    test_grant_share();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 14);
+    test_host_claims();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 15);
+    test_station_starve();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 16);
+    test_write_retry();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 17);
+    test_grant_return();
+    running = -1;
+  end
+
+  initial begin
     string names[$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1789,7 +2389,8 @@ module rtr_tb;
     names = '{"delivery", "order", "route", "hops", "data", "credit", "reset", "x", "regs", "axi"};
     foreach (names[i])
       declare_check(names[i]);
-    // skip and divert start with downstream credits of one VN withheld
+    // skip, skip_host and divert start with downstream credits withheld. skip_host waits for every upstream credit,
+    // since it counts the credits that come back.
     case (test_name)
       "gates": declare_check("gates");
       "workload": declare_check("gates");
@@ -1805,6 +2406,16 @@ module rtr_tb;
         credit_hold[2] = 4'b0001;
       end
       "starve": declare_check("divert");
+      "skip_host": begin
+        declare_check("skip");
+        declare_check("direct");
+        credit_hold[0] = 4'b0001;
+        credit_hold[2] = 4'b1000;
+      end
+      "grant_share", "grant_return": declare_check("staging");
+      "host_claims": declare_check("host");
+      "station_starve": declare_check("station");
+      "write_retry": declare_check("retry");
       default: ;
     endcase
     $display("test %s, seed %0d", test_name, seed);

@@ -38,10 +38,12 @@ package rtr_tb_pkg;
   bit [3:0] gen_vns[4] = '{default: 4'hf};
   int       gen_gap[4] = '{default: 0};
   int       gen_left[4] = '{default: -1};
+  int       gen_turn_to[4] = '{default: -1};
   flit_t    link_directed[4][$];
   bit       poke_rx[4] = '{default: 0};
   bit       sender_on[4] = '{default: 1'b1};
   int       up_credits[4][4] = '{default: '{default: 0}};
+  int       credit_returns[4][4] = '{default: '{default: 0}};
   bit       rx_link_up[4] = '{default: 0};
 
   // downstream routers
