@@ -238,10 +238,21 @@ module rtr_host
     // the host's ready arrives late, so an entry that it frees counts as free a cycle later
     assign free_next = 3'(EJECT_DEPTH) - (held + {2'b0, claimed_arrival} + {2'b0, direct_arrival}) - in_flight_next;
 
-    // a claim was wanted when a station took or declined a flit for it, or a host-bound read stood on offer
+    // A claim was wanted when a station took or declined a flit for it, or a host-bound read stood on offer. The
+    // stations decide late, from slots that come from the partitions, so their claims count a cycle later.
+    logic [2:1] station_wanted;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        station_wanted <= '0;
+      end else begin
+        station_wanted[1] <= reserve_take[cls] || decline_valid[cls];
+        station_wanted[2] <= direct_take[cls] || decline_valid[3 - cls];
+      end
+    end
+
     assign wanted[0] = read_want[cls];
-    assign wanted[1] = reserve_take[cls] || decline_valid[cls];
-    assign wanted[2] = direct_take[cls] || decline_valid[3 - cls];
+    assign wanted[2:1] = station_wanted;
 
     always_comb begin
       logic [2:0] left;
