@@ -58,13 +58,13 @@ $(port_dir)/place.odb: $(port_dir)/place.stamp
 scene_env = CORNERS='SS FF' SHIFT_SDC_FILE=constraints/$(1).shift.sdc SDC_FILE=constraints/$(1).func.sdc DESIGN_NAME=$(1)
 level_env_rtr_port :=
 level_env_rtr_slice = PARTITION_VIEWS=$(abspath $(port_dir))/views PARTITION_LATENCY=$(abspath $(port_dir))/final.latency \
-  ROUTE_ALLOW_CONGESTION=1 ROUTE_TIME_LIMIT=3600 ROUTE_SKIP_REPAIR=1
+  ROUTE_ALLOW_CONGESTION=1 ROUTE_TIME_LIMIT=3600
 level_inputs_rtr_port :=
 level_inputs_rtr_slice = $(port_views) $(port_dir)/final.latency
 
 define late_stages
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb $(level_inputs_$(1)) FORCE
-	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/clock.tcl flow/$(1)/setup.tcl flow/$(1)/cts.tcl \
+	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)$(if $(level_env_$(1)), $(level_env_$(1)))' $(flow_common) flow/clock.tcl flow/$(1)/setup.tcl flow/$(1)/cts.tcl \
 	  $(BUILD)/$(1)/place.odb $(level_inputs_$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
@@ -73,7 +73,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	@cat $(BUILD)/$(1)/cts.figures
 
 $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb FORCE
-	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/$(1)/setup.tcl flow/route.tcl \
+	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)$(if $(level_env_$(1)), $(level_env_$(1)))' $(flow_common) flow/$(1)/setup.tcl flow/route.tcl \
 	  $(BUILD)/$(1)/cts.odb $(level_inputs_$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
@@ -82,7 +82,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	@cat $(BUILD)/$(1)/global_route.figures
 
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
-	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/$(1)/setup.tcl flow/eco.tcl \
+	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)$(if $(level_env_$(1)), $(level_env_$(1)))' $(flow_common) flow/$(1)/setup.tcl flow/eco.tcl \
 	  $(BUILD)/$(1)/route.odb $(level_inputs_$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
@@ -91,7 +91,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	@cat $(BUILD)/$(1)/eco.figures
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb FORCE
-	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/clock.tcl flow/$(1)/setup.tcl flow/final.tcl \
+	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)$(if $(level_env_$(1)), $(level_env_$(1)))' $(flow_common) flow/clock.tcl flow/$(1)/setup.tcl flow/final.tcl \
 	  $(BUILD)/$(1)/eco.odb $(level_inputs_$(1)) constraints/$(1).func.sdc
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.latency &: $(BUILD)/$(1)/final.stamp
@@ -109,7 +109,7 @@ $(BUILD)/$(1)/views.sdc: constraints/$(1).func.sdc
 	grep -v set_driving_cell $$< > $$@
 
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views.sdc FORCE
-	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)' $(flow_common) flow/$(1)/setup.tcl flow/views.tcl \
+	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)$(if $(level_env_$(1)), $(level_env_$(1)))' $(flow_common) flow/$(1)/setup.tcl flow/views.tcl \
 	  $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/views.sdc $(level_inputs_$(1))
 
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1).sdc &: $(BUILD)/$(1)/views.stamp

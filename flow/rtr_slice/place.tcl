@@ -124,6 +124,20 @@ foreach inst [$block getInsts] {
         lappend keyed [list [lindex [$buffer getLocation] 0] $buffer]
       }
     }
+    # the taps already stand in these rows, and a buffer laid over one has no
+    # way into its input pin
+    set taken {}
+    foreach item $rows {
+      dict set taken [lindex $item 0] {}
+    }
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      set other_y [$other_box yMin]
+      if {[dict exists $taken $other_y] && ![[$other getMaster] isBlock] && [$other getPlacementStatus] ne "NONE" && \
+          ![string match *_port_buffer [$other getName]]} {
+        dict lappend taken $other_y [list [$other_box xMin] [$other_box xMax]]
+      }
+    }
     set index 0
     foreach item [lsort -integer -index 0 $keyed] {
       lassign $item x buffer
@@ -131,8 +145,25 @@ foreach inst [$block getInsts] {
       set width [[$buffer getMaster] getWidth]
       set site [[$row getSite] getWidth]
       set origin [lindex [$row getOrigin] 0]
-      set x [expr {$origin + round(double($x - $width / 2 - $origin) / $site) * $site}]
-      set x [expr {min(max($x, [[$row getBBox] xMin]), [[$row getBBox] xMax] - $width)}]
+      set want [expr {$origin + round(double($x - $width / 2 - $origin) / $site) * $site}]
+      for {set step 0} {$step < 200} {incr step} {
+        set x [expr {$want + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
+        set x [expr {min(max($x, [[$row getBBox] xMin]), [[$row getBBox] xMax] - $width)}]
+        set clear 1
+        foreach span [dict get $taken $y] {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          break
+        }
+      }
+      if {!$clear} {
+        error "no free sites under [$inst getName] for [$buffer getName]"
+      }
+      dict lappend taken $y [list $x [expr {$x + $width}]]
       $buffer setOrient [$row getOrient]
       $buffer setLocation $x $y
       lappend link_buffers $buffer
