@@ -931,7 +931,8 @@ synchronizers and SRAMs are instantiated through the wrappers ``rtr_clock_gate``
 Floorplan
 ---------
 
-The outline is about 620 by 122 um, close to 5:1, with its height set by the two neighbouring blocks. From west to east
+The outline was planned at about 620 by 122 um, close to 5:1, with its height set by the two neighbouring blocks; at
+52% starting utilization the top's cells make it 752.1 by 123.1 um (6.11:1, ``runs/slice_ring_stations.rst``). From west to east
 it holds ``xneg``, ``xpos``, the central region, ``ypos`` and ``yneg``, with channels of 12 um at most between them. The
 east pair is mirrored about the Y axis, so every partition's ring-centre edge faces the central region. A north channel
 of up to 12 um over the partition row carries the trunk and the control buses to the far partitions. M7 is vertical, so
@@ -942,18 +943,25 @@ Each partition is about 86 by 100 um. Its link pins lie on its south edge over t
 transmit in separate halves. Ring pins lie on its east and west edges (centre lane pins on the centre side), and clock,
 control, grant and scan pins on its north edge.
 
-The central region, about 225 um wide, holds the 16 SRAMs, the ring stations, the selector, the host logic and the
-register block. The ``core_clk`` entry and the host and AXI pins are on its north edge. SRAM pins are all on one side
-edge (M4), so each macro faces its turn-buffer logic. The odd bank of each VN mirrors the even bank across a common
-logic strip, and each 64x28 bank sits beside its data bank. The two ring lanes cross the region in a horizontal band
-at mid height that no macro blocks. VN 0 and VN 1 stand at the two ends of the region above the band, and VN 2 and VN
-3 back to back in its middle below it, so that no column holds a bank both above and below the band: over a bank only
-M6 runs horizontally, and two such columns overflowed the global route (``runs/slice_congestion.rst``). The host and
-register pins are held to the middle of the north edge. Macros sit on the placement grid with halos of 8.64 um, which
-keep every row beside them at least 14 um long or empty, because shorter rows get no tap cells. The banks are the
-exception to the grid in height: each moves by up to half an M4 pitch (24 nm) so that its pins stand on the M4 tracks,
-since a row is no whole number of M4 pitches; moving the banks by whole rows instead costs up to 2.4 um of the ring
-band (``runs/slice_second_pass.rst``).
+The central region holds the 16 SRAMs in two columns by class, with the middle between them. The request column at
+its west end holds VN 0's banks above the ring band and VN 1's below it, and the response column at its east end holds
+VN 2 above and VN 3 below. SRAM pins are all on one side edge (M4), so each VN's odd data bank mirrors its even bank
+across the column's logic strip, and each 64x28 bank stands on the outer end of its data bank. The two ring lanes cross
+the region in a horizontal band at mid height that no macro blocks. Each VN station stands in the band at the foot of
+its column's strips, and the host stations, the host's queues and input registers, the selector and the register
+block stand in the middle, so that what crosses the middle is the two lanes and control. The ``core_clk`` entry and
+the host ejection and AXI pins are on the middle's north edge, the request channel's ejection pins toward the request
+column and the response channel's toward the response column. Each class's host injection pins stand on the north
+edge over its own column's strip, since from the middle the injected words crossed the inner banks. The rows keep
+8.64 um from a bank's pin edge and 4.32 um from its back edge, and every row beside a macro is at least 14 um long or
+empty, because shorter rows get no tap cells. Macros sit on the 1 nm manufacturing grid, and each bank moves by up to
+half an M4 pitch (24 nm) off the rows so that its pins stand on the M4 tracks, since a row is no whole number of M4
+pitches. The link ports' buffers stand in four rows under their partition, each beside its pin.
+
+At every vertical cut of the centre, 10 um apart, the signal nets whose pins' bounding box spans the cut (clocks and
+supplies left out) must stay under half of the free M2, M4 and M6 tracks across the core height, after the supply
+straps and the macros' obstructions (``make check-crossings-slice`` on the placed top). The outline is held to 5:1
+within 10% (4.5 to 5.5) by ``make check-floorplan-slice``.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. A partition's supply pins are
 M6 straps, which the top reaches from M7. Power enters at M9 bumps, whose positions the top flow names as sign-off's
