@@ -2264,10 +2264,231 @@ module rtr_tb;
     tx_stall[0] = 0;
   endtask
 
+  // single flits on an idle slice, each against a bound summed from its stages. host flits on the other lane keep
+  // ring-awake high, so that no insertion waits for it: while the x inputs are measured, vn 3 flits for xneg run on
+  // lane 1, and while the y inputs are measured, vn 1 flits for yneg run on lane 0. each kind is sent at every
+  // phase of the core clock against the link clocks, nine core cycles being eight link cycles.
+  localparam real LINK_PERIOD_NS = 1.0;
+  localparam int PHASES = 9;
+
+  // core cycles once the first flop of the receive synchronizer has taken the write pointer
+  localparam int RX_SECOND_FLOP = 1;
+  localparam int RX_HEAD = 1;
+  localparam int ROUTE = 1;
+  localparam int INSERT_QUEUE = 1;
+  localparam int INBOUND = 1;
+  localparam int INGRESS = RX_SECOND_FLOP + RX_HEAD + ROUTE + INSERT_QUEUE + INBOUND;
+
+  // host-bound: the station that decides the flit, then the ejection ring and the head register on the pins
+  localparam int DECIDE = 1;
+  localparam int EJECT_RING = 1;
+  localparam int EJECT_HEAD = 1;
+  localparam int HOST_CYCLES = INGRESS + DECIDE + EJECT_RING + EJECT_HEAD;
+
+  // turning: four ring registers from a near inbound station to a near outbound station (r0, h0, s0 and ypos
+  // outbound from xpos, s1, h1, r1 and xpos outbound from ypos), of which the writing station's own register
+  // becomes eight in the turn buffer (write register, SRAM write, candidate, offer, and the four cycles of the read,
+  // the last of which loads that station's slot). then the booking, the output register and the FIFO write.
+  localparam int RING_TO_OUTBOUND = 4;
+  localparam int TURN_DETOUR = 8 - 1;
+  localparam int BOOKING = 1;
+  localparam int OUTPUT_REGISTER = 1;
+  localparam int TX_WRITE = 1;
+  localparam int TURN_CYCLES = INGRESS + RING_TO_OUTBOUND + TURN_DETOUR + BOOKING + OUTPUT_REGISTER + TX_WRITE;
+
+  // link cycles once the first flop of the transmit synchronizer has taken the write pointer
+  localparam int TX_SECOND_FLOP = 1;
+  localparam int TX_OUTPUT = 1;
+
+  // a turning flit that the first station of its class does not write goes on to the class's station on the other
+  // lane, five ring registers on at the least (from r1 past xpos and xneg to r0, or from s0 past ypos and yneg to
+  // s1). a host-bound flit that takes the turn buffer instead of the ejection ring spends at least the detour.
+  localparam int LATE_WRITE = 5;
+
+  // the bench drives a link on its falling edge and samples an output on the falling edge of that output's clock.
+  // the margin is one cycle of the receiving clock at each crossing, because the write pointer can change just
+  // after an edge of the synchronizer's clock and is then taken a whole cycle later. the end partitions (xneg and
+  // yneg) add a ring register for their inbound station as a source and for their outbound station as a turning
+  // flit's output.
+  function automatic real lone_bound(bit turning, int src, int dest);
+    real core;
+    real link;
+    int far;
+    far = src % 2 + (turning ? dest % 2 : 0);
+
+    // launch, and the receive crossing's margin
+    link = 0.5;
+    core = 1.0;
+
+    // stages, the sampling edge, and for a link output the transmit crossing's margin
+    if (turning) begin
+      core += TURN_CYCLES + far;
+      link += TX_SECOND_FLOP + TX_OUTPUT + 0.5 + 1.0;
+    end else begin
+      core += HOST_CYCLES + far + 0.5;
+    end
+    return core * period_ns + link * LINK_PERIOD_NS;
+  endfunction
+
+  // the least latency of the slower path, with both crossings at their best phase
+  function automatic real lone_late(bit turning, int src, int dest);
+    real least;
+    least = lone_bound(turning, src, dest) - period_ns - (turning ? LINK_PERIOD_NS : 0.0);
+    return least + (turning ? LATE_WRITE : TURN_DETOUR) * period_ns;
+  endfunction
+
+  task automatic at_phase(int phase);
+    while (int'($realtime / period_ns) % PHASES != phase)
+      cycles(1);
+  endtask
+
+  // kinds per input: host-bound of each class, then vn 0 and vn 2 turning to each output of the other dimension
+  localparam int LONE_KINDS = 6;
+
+  task automatic lone_input(int src, ref real least[4][LONE_KINDS], ref real most[4][LONE_KINDS]);
+    flit_t flit;
+    bit turning;
+    int dest;
+    real latency;
+    real bound;
+    string what;
+
+    for (int kind = 0; kind < LONE_KINDS; kind++) begin
+      turning = kind >= 2;
+      dest = turning ? (src < 2 ? 2 : 0) + kind % 2 : 4 + kind;
+      bound = lone_bound(turning, src, dest);
+      if (bound >= lone_late(turning, src, dest))
+        error("latency", $sformatf("bound %0.3f ns from %s does not lie below the slower path's %0.3f ns", bound,
+                                   port_name(src), lone_late(turning, src, dest)));
+      for (int phase = 0; phase < PHASES; phase++) begin
+        at_phase(phase);
+        if (turning) begin
+          flit = turn_flit(src, dest, kind < 4 ? 2'd0 : 2'd2);
+          what = $sformatf("vn %0d turning from %s to %s", vn_of(flit), port_name(src), port_name(dest));
+        end else begin
+          flit = eject_flit(2'(2 * kind + phase % 2));
+          what = $sformatf("vn %0d host-bound from %s", vn_of(flit), port_name(src));
+        end
+        link_directed[src].push_back(flit);
+        wait_arrived(flit, 200);
+        if (!arrived(flit)) begin
+          error("latency", $sformatf("%s not delivered within 200 cycles", what));
+          continue;
+        end
+        latency = records[flit[31:0]].latency_ns;
+        if (latency < least[src][kind])
+          least[src][kind] = latency;
+        if (latency > most[src][kind])
+          most[src][kind] = latency;
+        if (latency > bound)
+          error("latency", $sformatf("%s took %0.3f ns (%0.2f cycles), bound %0.3f ns", what, latency,
+                                     latency / period_ns, bound));
+        cycles(2);
+      end
+    end
+  endtask
+
+  task automatic test_lone_latency();
+    real least[4][LONE_KINDS];
+    real most[4][LONE_KINDS];
+    string names[LONE_KINDS];
+    int dest;
+
+    foreach (least[p, k]) begin
+      least[p][k] = 1.0e9;
+      most[p][k] = 0.0;
+    end
+    host_gen_interval_ns = 4.0 * period_ns;
+    for (int lane = 0; lane < 2; lane++) begin
+      host_gen_vns = (lane == 0) ? 4'b1000 : 4'b0010;
+      host_gen_ports = (lane == 0) ? 4'b0010 : 4'b1000;
+      host_gen_on = 1'b1;
+      cycles(100);
+      for (int src = 2 * lane; src < 2 * lane + 2; src++)
+        lone_input(src, least, most);
+      host_gen_on = 1'b0;
+      wait_delivered(400);
+    end
+
+    names = '{"host request", "host response", "vn 0", "vn 0", "vn 2", "vn 2"};
+    for (int src = 0; src < ports; src++)
+      for (int kind = 0; kind < LONE_KINDS; kind++) begin
+        dest = (kind >= 2) ? (src < 2 ? 2 : 0) + kind % 2 : 4 + kind;
+        $display("lone %s from %s to %s: %0.3f to %0.3f ns, bound %0.3f ns, slower path at least %0.3f ns",
+                 names[kind], port_name(src), out_name(dest), least[src][kind], most[src][kind],
+                 lone_bound(kind >= 2, src, dest), lone_late(kind >= 2, src, dest));
+      end
+  endtask
+
+  // ypos and yneg turn vn 2 flits into xpos and xneg at line rate while the host injects vn 3 flits for the same
+  // ports, so the heads of both vns wait for the response station's insertion queue on lane 1 all the time. an
+  // escape flit never turns from y into x, so vn 3 comes from the host queue. the selector offers that queue at most
+  // every other cycle, since the queue on offer is left out of the next pick, and vn 2 every cycle from its two
+  // input queues. round robin between the two then gives vn 3 the insertion queue at its next offer after a loss,
+  // so vn 3 takes at least one read in three while both can go, and vn 2 at least one in two. each vn must have at
+  // least a quarter of the flits that leave xpos and xneg in every window, which leaves room for heads that wait
+  // for a staging grant or an allowance. the backlog holds when neither upstream keeps more than 2 vn 2 credits and
+  // the host always has vn 3 flits waiting.
+  localparam int FAIR_WINDOW = 150;
+  localparam int FAIR_WINDOWS = 8;
+
+  task automatic test_vn_fair();
+    int base[2];
+    int count[2];
+    int total[2];
+    int least_share;
+    bit backlog;
+
+    reg_write(REG_TIMEOUT, 32'd1023);
+    for (int p = 2; p < 4; p++) begin
+      gen_mix[p] = MIX_TURN;
+      gen_vns[p] = 4'b0100;
+      gen_gap[p] = 0;
+      gen_left[p] = -1;
+      gen_on[p] = 1'b1;
+    end
+    host_gen_vns = 4'b1000;
+    host_gen_ports = 4'b0011;
+    host_gen_interval_ns = period_ns;
+    host_gen_on = 1'b1;
+    cycles(300);
+
+    total = '{0, 0};
+    least_share = 100;
+    for (int window = 0; window < FAIR_WINDOWS; window++) begin
+      base[0] = delivered_between(4'b1100, 0) + delivered_between(4'b1100, 1);
+      base[1] = delivered_from[SRC_HOST][0] + delivered_from[SRC_HOST][1];
+      backlog = 1'b1;
+      for (int cycle = 0; cycle < FAIR_WINDOW; cycle++) begin
+        cycles(1);
+        if (up_credits[2][2] > 2 || up_credits[3][2] > 2 || host_directed[1].size() == 0)
+          backlog = 1'b0;
+      end
+      count[0] = delivered_between(4'b1100, 0) + delivered_between(4'b1100, 1) - base[0];
+      count[1] = delivered_from[SRC_HOST][0] + delivered_from[SRC_HOST][1] - base[1];
+      total[0] += count[0];
+      total[1] += count[1];
+      note($sformatf("window %0d: %0d vn 2 and %0d vn 3 flits left by xpos and xneg", window, count[0], count[1]));
+      if (!backlog)
+        error("fair", $sformatf("window %0d: a vn ran out of waiting flits", window));
+      for (int side = 0; side < 2; side++) begin
+        if (count[0] + count[1] != 0 && 100 * count[side] / (count[0] + count[1]) < least_share)
+          least_share = 100 * count[side] / (count[0] + count[1]);
+        if (4 * count[side] < count[0] + count[1] || count[side] == 0)
+          error("fair", $sformatf("window %0d: vn %0d took %0d of %0d flits, at least a quarter is due", window,
+                                  2 + side, count[side], count[0] + count[1]));
+      end
+    end
+    note($sformatf("vn 2 %0d and vn 3 %0d flits in %0d cycles, least share of a window %0d%%", total[0], total[1],
+                   FAIR_WINDOWS * FAIR_WINDOW, least_share));
+    stop_traffic();
+  endtask
+
   // one process per test, so that no single process grows too long to compile
-  localparam string TESTS[18] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
+  localparam string TESTS[20] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
                                  "turn_one_vn", "ecc", "skip", "divert", "starve", "skip_host", "grant_share",
-                                 "host_claims", "station_starve", "write_retry", "grant_return"};
+                                 "host_claims", "station_starve", "write_retry", "grant_return", "lone_latency",
+                                 "vn_fair"};
   int running = -1;
 
   initial begin
@@ -2381,6 +2602,18 @@ module rtr_tb;
   end
 
   initial begin
+    wait (running == 18);
+    test_lone_latency();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 19);
+    test_vn_fair();
+    running = -1;
+  end
+
+  initial begin
     string names[$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2416,6 +2649,8 @@ module rtr_tb;
       "host_claims": declare_check("host");
       "station_starve": declare_check("station");
       "write_retry": declare_check("retry");
+      "lone_latency": declare_check("latency");
+      "vn_fair": declare_check("fair");
       default: ;
     endcase
     $display("test %s, seed %0d", test_name, seed);
