@@ -344,7 +344,8 @@ proc buffer_tree {port_name master fanout span} {
     set group 0
     foreach cluster $groups {
       set name ${port_name}_tree_${level}_$group
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      # a cell and a net of one name cannot both stand in the written netlist
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
       set branch [odb::dbNet_create $block $name]
       set sum_x 0
       set sum_y 0
