@@ -26,3 +26,4 @@ slice_first_pass,rtr_slice,final,-281.6,-225404.6,-42.5,559,11885,16955.2
 slice_second_route,rtr_slice,route,-413.5,-208143.9,-72.8,526,37300,16590.6
 slice_second_pass,rtr_slice,final,-306.1,-135796.3,-30.6,526,37300,16590.6
 slice_ring_stations_a,rtr_slice,final,-218.6,-162596.3,24.7,0,30,16573.5
+slice_ring_stations_b,rtr_slice,final,-182.3,-139835.7,19.6,0,254,16580.4

@@ -68,6 +68,31 @@ ended with none. Extraction then found 25 link input nets of the end partitions 
 had been laid over taps or stacked at a row's end, and the routed ECO's detailed route left them as 30 violations. The
 buffers now take free sites in their rows (commit 23f1203).
 
+Layout B
+--------
+
+Layout B is built from commit 23f1203, with the permits' claims a cycle later and the link port buffers on free
+sites. The whole sign-off of the top ran on it (below).
+
+=========================================  ==========  =========  ==========  ===========  ========  ==========
+Layout B (commit 23f1203)                  WNS (ps)    TNS (ns)   hold (ps)   utilization  overflow  violations
+=========================================  ==========  =========  ==========  ===========  ========  ==========
+placement, link inputs under ideal clocks  -238.4      -180.1     +14.7       53.3%        --        --
+clock tree                                 -59.4       -0.2       +2.1        56.6%        --        --
+global route, after repair                 -190.6      -115.5     +5.2        60.1%        0         --
+detailed route                             --          --         --          --           --        0
+routed ECO, extracted before repair        -137.0      -36.1      -52.3       60.1%        --        --
+final                                      -182.3      -139.8     +19.6       57.7%        --        254
+=========================================  ==========  =========  ==========  ===========  ========  ==========
+
+Detailed routing again ended with no violation, but extraction at the start of the routed ECO found 100 link nets of
+the end partitions open at their port buffers (57 of ``xneg``, 43 of ``yneg``), and the ECO's detailed route, after
+the repair had resized 41,345 cells and added 2,141 hold buffers, reported 254 opens on them. The router's wires on
+several of these nets run on M4 within 0.1 um of the die's south edge, under the port pins, which straddle the edge.
+The cause has not been found. The repair stages again made setup worse: -137.0 ps on extracted wires before the
+routed ECO, -182.3 ps after it. Hold buffers were added at every stage, 6,868 at the tree, 6,688 on the global routes
+and 2,144 in the routed ECO.
+
 Timing
 ------
 
