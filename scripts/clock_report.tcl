@@ -155,7 +155,7 @@ if {$level eq "rtr_port"} {
   set core [sink_latencies core_clk]
   set all_core {}
   foreach {region pattern gate} {
-    ring {^(g_pass\[|u_core_reset_sync\.|[^.]*$)} u_ring_gate.u_icg
+    ring {^(u_(request|response|host)_station[01]\.|u_core_reset_sync\.|[^.]*$)} u_ring_gate.u_icg
     buffer {^u_buffer\.} u_buffer.u_region_gate.u_icg
     host {^u_host\.} u_host.u_gate.u_icg
   } {
