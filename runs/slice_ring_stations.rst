@@ -72,7 +72,9 @@ Layout B
 --------
 
 Layout B is built from commit 23f1203, with the permits' claims a cycle later and the link port buffers on free
-sites. The whole sign-off of the top ran on it (below).
+sites. Its written netlist held a cell and a net of one name for each buffer of the scan trees, which the sign-off's
+netlist reader refused. Layout C (commit 446dd39) differs only in those names and has the same figures; the whole
+sign-off of the top ran on it (below).
 
 =========================================  ==========  =========  ==========  ===========  ========  ==========
 Layout B (commit 23f1203)                  WNS (ps)    TNS (ns)   hold (ps)   utilization  overflow  violations
@@ -92,6 +94,49 @@ several of these nets run on M4 within 0.1 um of the die's south edge, under the
 The cause has not been found. The repair stages again made setup worse: -137.0 ps on extracted wires before the
 routed ECO, -182.3 ps after it. Hold buffers were added at every stage, 6,868 at the tree, 6,688 on the global routes
 and 2,144 in the routed ECO.
+
+Sign-off of layout C
+--------------------
+
+``signoff run signoff/rtr_slice.toml -j 10`` on layout C. Lock, placement, size (62,232 cells), design, structure,
+grid, bench (25 items), coverage, crossings, equivalence of the routed netlist, electrical (every switching port now
+has a buffer, and ``scan_mode`` and ``scan_clk`` have trees), macros, corners, gate-level simulation, power, the RTL
+comparison and mutants pass, and DRC finds nothing that it judges on 198 windows (its pending row was then removed)::
+
+    OPEN  parasitics   fail SS: 254 of 117089 loaded nets have no or partial parasitics: xneg_rx_flit[0] ...
+    OPEN  slack        fail setup/func/SS: -0.1803 ns, u_port_ypos/ring_center_out[260] to u_host.read_ok[1];
+                       2037 of 50452 endpoints miss
+    OPEN  lvs          fail opens: 254 of 118252 nets open: xneg_rx_flit[0] (xneg_rx_flit_0__port_buffer/A on M1
+                       at 11.627 1.278 um does not reach port xneg_rx_flit[0]) ...
+    OPEN  ir           fail drop/VSS: 2.1637 % (at most 2), 15.1 mV at u_buffer.u_vn0.u_side_odd.u_macro
+    OPEN  routing      fail opens: 254 of 118250 signal nets open (the same nets)
+
+Hold passes in every scene. The 254 open nets are the link nets of the end partitions between their port and the
+port buffer. The audit of the SDC (clocks, sdc, exceptions, constrained) ran 86 minutes in each mode and was stopped
+before its time-out of 180 minutes, in its second pass over the 3,500 ports, so those four checks and goals, levels,
+faults and the record have no result from this run. The project's checks on layout C:
+
+==========================  =====================================================  ======
+Check                       Result                                                 Status
+==========================  =====================================================  ======
+``make check-scan``         40 chains, 67,300 stages, every scan flop on a chain   pass
+``make check-reset``        no control output unknown after any reset, at RTL and  pass
+                            on the synthesized and layout netlists
+``make check-slvt``         0.02% of the partition's cells, 0.14% of the top's     pass
+``make check-utilization``  63.7% partition, 57.7% top, after routing              report
+``make check-ir``           VDD 1.34%, VSS 1.20% at the top against 2%; 0.92% and  pass
+                            0.88% with a partition against 3%
+``make check-idle-power``   idle standard-cell power 6.4% of the workload's        pass
+``make check-clocks``       ``core_clk`` insertion 811 ps against 595, skew 181;   fail
+                            region skews 11 to 31 ps; link receive clocks 364 ps
+``make check-flat-timing``  func: setup -289.0 ps (SS), hold -6.4 (FF); shift:     fail
+                            hold -131.7 (SS) and -78.0 (FF)
+``make check-crossings``    0.484 of the free tracks at the worst cut              pass
+``make check-floorplan``    the partition passes; the top's outline is 6.11:1      fail
+==========================  =====================================================  ======
+
+The sign-off's drop (2.16% on VSS) and the project check's (1.20%) differ in their models of the grid and the
+bumps; the project check was seen to fail at 2.22% on the second pass.
 
 Timing
 ------
