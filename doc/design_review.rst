@@ -275,9 +275,9 @@ planned does not exist yet or has not been run.
      - serious
      - A refused flit goes on with a retry mark in the flag that its kind leaves unused, declined for a turning flit
        and diverted for a host-bound one. A marked flit wins the write port over unmarked flits and the host register,
-       two marked flits alternate by a toggle, and otherwise the port goes round robin. ``slot_marked`` in
-       ``rtr_buffer_pkg``, the flags of a refused slot in ``rtr_vn_station``, and ``write_grant`` and ``marked_turn``
-       in ``rtr_turn_buffer``, with the assertion ``marked_wins``.
+       of two marked flits lane 0's wins (row 38), and otherwise the port goes round robin. ``slot_marked`` in
+       ``rtr_buffer_pkg``, the flags of a refused slot in ``rtr_vn_station``, and ``write_grant`` in
+       ``rtr_turn_buffer``, with the assertion ``marked_wins``.
      - ``test=write_retry``, one VN turning from both sides at line rate, with a bound on the revolutions of each
        flit
    * - 32
@@ -340,10 +340,13 @@ planned does not exist yet or has not been run.
        every cycle. A flit meets its stations 9 and 5 cycles apart, so it can lose every contest for as long as the
        overload lasts.
      - serious
-     - Open. The toggle bounds a flit's revolutions only while the VN's write port is not overloaded from both lanes at
-       once. A priority by number of refusals, kept in delay lines beside the stations, was considered and not built.
-     - ``test=write_retry`` measures at most 12.4 cycles of extra latency with bursts, and ``test=turn_one_vn``
-       (all four inputs on one VN) passes, but no run bounds a flit's wait under that overload
+     - Of two marked flits lane 0's wins. A refused flit meets its VN's station on the other lane next, so a marked
+       flit is written by its next visit to lane 0's station, unless the write register is held or the host is owed
+       the port. The toggle was taken out.
+     - ``make model``: the pipeline model's run with unmarked contenders bounds refusals at two. A variant with marked
+       contenders, run once outside ``make model``, showed the toggle refusing one flit without end and the fixed
+       priority holding the bound at two (``model/README.rst``). ``test=write_retry`` measures the extra latency with
+       bursts.
    * - 39
      - A VN whose ring flits keep its write port busy holds off the host input register of its class, since a marked
        flit wins over the host, and the other VN of the class waits behind it.

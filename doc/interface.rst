@@ -646,8 +646,8 @@ free, a test must accept either outcome.
        both partitions of the lane and the lane's other VN station leave every empty slot alone.
    * - the VN's stations on lane 0 and lane 1 and the host input register
      - one VN's write port
-     - A flit with the retry mark wins over an unmarked flit and the host. Two marked flits alternate, by a toggle that
-       moves each time both were marked. Otherwise round robin, the last winner lowest, in the order lane 0, lane 1,
+     - A flit with the retry mark wins over an unmarked flit and the host, and of two marked flits lane 0's wins.
+       Otherwise round robin, the last winner lowest, in the order lane 0, lane 1,
        host after reset. A host head that has lost for 8 cycles in a row wins next. A refused flit stays on the ring
        with the retry mark and meets the VN's station on the other lane. A losing host head stays in its input
        register.

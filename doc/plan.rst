@@ -400,12 +400,14 @@ input. The partition is the only writer of its queues, so it assigns the entry o
 
 Three sources request a VN's write port: its station on lane 0, its station on lane 1 and the host input register of
 its class. A station's flit with the retry mark wins over an unmarked flit and over the host register. When the flits
-of both lanes are marked they alternate, by a toggle that starts at lane 0 after reset and moves each time both were
-marked and one was written. Without a mark the port goes round robin, the last winner lowest, in the order lane 0,
+of both lanes are marked, lane 0's wins. A refused flit meets its VN's station on the other lane next, so a marked flit
+is written by its next visit to lane 0's station at the latest, unless the write register is held or the host is
+owed the port. Without a mark the port goes round robin, the last winner lowest, in the order lane 0,
 lane 1, host after reset, and the round robin moves only on a write without a mark. A host head that has lost the port
 for 8 cycles in a row wins it in the next, ahead of marked flits, so that a VN whose ring flits keep the port busy
 cannot hold off host injection of its class without bound. The two stations of a VN are an
-odd number of hops apart on the ring, so a priority that alternated by cycle would refuse the same slots every time.
+odd number of hops apart on the ring, so a priority that alternated by cycle, or by a toggle between two marked flits,
+could refuse the same flit every time.
 The source assigned the entry, so a late write cannot reorder a queue.
 
 The write port winner is registered into the VN's write register, which writes the SRAM in the next cycle. When the read
@@ -718,9 +720,12 @@ Protocol models
 
 Two Murphi models (``make model``, ``model/README.rst``) check the rules above at the smallest size at which requests
 collide. The link model holds one link with two VNs and two credits over four clock domains in any interleaving, with
-resets of each domain alone. The pipeline model runs the ring, turn buffers and staging of two ports cycle by cycle with
-at most two flits inside. Both pass, and each was seen to fail on a seeded fault (two Gray steps in one cycle, no
-skip mark, no ``pending_host`` check, no diversion rule, a credit returned at direct ejection).
+resets of each domain alone. The pipeline model runs the ring of the top's stations (three per lane, both classes'
+columns, the room arbiter, skips a cycle after the ejection, the ring holds), the turn buffers and the staging of two
+ports cycle by cycle with at most two flits inside. It runs once with liveness, and once with contenders at one VN's
+write port, standing for inputs outside the model, for safety and for a bound on refusals. Both models pass, and each
+was seen to fail on a seeded fault: two Gray steps in one cycle, a credit returned at direct ejection, two picks of one
+port on a lane with one grant, a claim left out of the room arbiter's count, and write priority alternating by cycle.
 
 Writing them settled these rules, which the sections above state:
 
@@ -735,9 +740,18 @@ Writing them settled these rules, which the sections above state:
   flit lands in a closed region. A hold of 2 cycles lost a flit, and 3 did not; the design uses 8.
 - A moved diverted flit loses its mark and sends ``divert_clear`` when selected, so it is retired once.
 - ``divert_out`` can exceed the 24 link credits, since it counts diverted flits up to the output register.
+- A host-bound flit's retry mark rides in its diverted flag, so it is written with the flag clear, or a move of its head
+  sends a ``divert_clear`` for a flit that was never diverted.
+- The room arbiters and the ``pending_host`` counts run on the ungated branch: in the host region a read was claimed
+  while the region was closed.
+- The arbiter counts every claim granted in the cycle, the reservation included, or a reserved flit and a direct
+  ejection land together in a full queue.
+- Of two marked flits at one write port, lane 0's wins. A toggle between them, with contenders that were refused before,
+  refused one flit at lane 0, lane 1 and lane 0 again without end, since a refused flit meets the two stations in turn.
 
-The models leave out PHY latency, port enables, the allowance split, the FIFO depths, host injection, the ring hold, SEC-DED
-and the response class, and cannot reach a held write register meeting a new write, which needs three flits inside.
+The models leave out PHY latency, port enables, the allowance split, the FIFO depths, host injection, the far
+partitions, the response class's host traffic, SEC-DED and parity, and cannot reach a held write register meeting a new
+write, which needs three flits inside.
 
 Resets
 ------

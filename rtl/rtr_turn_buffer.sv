@@ -58,14 +58,14 @@ module rtr_turn_buffer
   end
 
   // write port arbitration: lane 0, lane 1, host
-  // A flit that lost the port once carries a retry mark and wins over unmarked flits and the host. The two
-  // stations of a vn are an odd number of ring hops apart, so priority that alternated by cycle would keep
-  // failing the same slots. Two marked flits alternate.
+  // A flit that lost the port once carries a retry mark and wins over unmarked flits and the host. Of two marked
+  // flits lane 0's wins. A refused flit meets its vn's station on the other lane next, so a marked flit is written
+  // by its next visit to lane 0 at the latest; a toggle between the lanes could refuse one flit every time, since
+  // the two stations are an odd number of ring hops apart.
   logic [2:0]  write_request;
   logic [2:0]  write_grant;
   logic [2:0]  fair_grant;
   logic [1:0]  marked;
-  logic        marked_turn;
   logic        write_load;
   logic        write_full;
   logic        write_held;
@@ -107,7 +107,7 @@ module rtr_turn_buffer
     case (marked)
       2'b01: write_grant = 3'b001;
       2'b10: write_grant = 3'b010;
-      2'b11: write_grant = marked_turn ? 3'b010 : 3'b001;
+      2'b11: write_grant = 3'b001;
       default: write_grant = fair_grant;
     endcase
     if (host_urgent) begin
@@ -120,14 +120,6 @@ module rtr_turn_buffer
       host_wait <= '0;
     end else if (host_wait != 3'd7) begin
       host_wait <= host_wait + 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      marked_turn <= 1'b0;
-    end else if (write_load && marked == 2'b11 && !host_urgent) begin
-      marked_turn <= !marked_turn;
     end
   end
 
