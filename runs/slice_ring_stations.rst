@@ -29,6 +29,7 @@ Workload, slowest port (flits/1000)    Seed 1               64 seeds, mean      
 =====================================  ===================  ===================  ===================
 second pass, ejection passes            888.4                888.19               6
 ring stations, commit 22c0610           888.0                888.27               4
+lane 0 first, commit 4238724            888.4                888.25               6
 =====================================  ===================  ===================  ===================
 
 The sweep is ``tb/workload_seeds.sh`` over the seeds of ``tests/cases/workload_seeds.txt``, in Verilator; ``rx_ready``
