@@ -289,8 +289,8 @@ planned does not exist yet or has not been run.
        shortened elsewhere, for example by returning the staging grant when the output register books the staging
        head. The loop's segments follow the station order of the lanes in ``rtr_slice`` and the grant pulse of
        ``rtr_port_staging`` (Sizes and margins, Staging depth).
-     - ``test=workload`` (888.4 on seed 1 in the simulator, 888.9 in sign-off) and the sweep over 64 seeds
-       (``tb/workload_seeds.sh``: all pass, mean 888.17, 9 seeds below 888, the least 887.1)
+     - ``test=workload`` (888.4 on seed 1) and the sweep over 64 seeds (``tb/workload_seeds.sh``, commit 4238724: all
+       pass, mean 888.25, 6 seeds below 888, the least 887.6, ``rx_ready`` never low)
    * - 33
      - A staging grant returned when its flit enters the staging queue lets the top send a flit for an entry that
        still holds one waiting for the output register. With reads of both columns on their way to one port and the
