@@ -7,6 +7,9 @@ SIM = poppy sim
 EQUIV = eqcheck
 EQUIV_WALL_S ?= 1800
 
+# the router's repair of a routed design, for the top's ECO stage
+eco_hook_rtr_slice := tools/eco_repair.tcl
+
 # synthesis, with the partition as a black box at the top
 synth_blackbox_rtr_port :=
 synth_blackbox_rtr_slice := rtr_port
