@@ -59,6 +59,10 @@ scene_env = CORNERS='SS FF' SHIFT_SDC_FILE=constraints/$(1).shift.sdc SDC_FILE=c
 level_env_rtr_port :=
 level_env_rtr_slice = PARTITION_VIEWS=$(abspath $(port_dir))/views PARTITION_LATENCY=$(abspath $(port_dir))/final.latency \
   ROUTE_ALLOW_CONGESTION=1 ROUTE_TIME_LIMIT=3600
+# The top has an ECO script of its own (flow/rtr_slice/eco.tcl says why), and
+# tools.mk may name a hook for it.
+eco_script_rtr_port := flow/eco.tcl
+eco_script_rtr_slice := flow/rtr_slice/eco.tcl
 level_inputs_rtr_port :=
 level_inputs_rtr_slice = $(port_views) $(port_dir)/final.latency
 
@@ -82,12 +86,12 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	@cat $(BUILD)/$(1)/global_route.figures
 
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
-	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)$(if $(level_env_$(1)), $(level_env_$(1)))' $(flow_common) flow/$(1)/setup.tcl flow/eco.tcl \
+	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)$(if $(level_env_$(1)), $(level_env_$(1)))' $(flow_common) flow/$(1)/setup.tcl $(eco_script_$(1)) $(eco_hook_$(1)) \
 	  $(BUILD)/$(1)/route.odb $(level_inputs_$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$(call stage_env,$(BUILD)/$(1)) $(call scene_env,$(1)) $(level_env_$(1)) \
-	  $(PNR) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/eco.log; exit 1; }
+	  $(if $(eco_hook_$(1)),ECO_REPAIR_HOOK=$(abspath $(eco_hook_$(1)))) $(PNR) $(eco_script_$(1)) > $(BUILD)/$(1)/eco.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/eco.log; exit 1; }
 	@cat $(BUILD)/$(1)/eco.figures
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb FORCE

@@ -213,6 +213,13 @@ foreach cell [get_cells *] {
 }
 puts "cells of the clock network kept as built: [llength $clock_cells]"
 set_dont_touch $clock_cells
+
+# Their nets too: layout C's repair on global routes took the trunk's
+# 100 um runs for long wires and put slow buffers into them, which made the
+# partitions' leaves 150 ps later than the top's after routing.
+set clock_nets [get_nets -of_objects [get_pins -of_objects $clock_cells -filter "direction == output"]]
+puts "nets of the clock network kept as built: [llength $clock_nets]"
+set_dont_touch $clock_nets
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
