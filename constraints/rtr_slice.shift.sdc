@@ -18,13 +18,18 @@ set_case_analysis 0 [get_ports {core_clk cfg_clk *_rx_clk *_tx_clk}]
 set_case_analysis 1 [get_ports *_rst_n]
 
 # A scan flop takes SI while scan_en is high, so its D pin captures nothing
-# in shift. Netlists from before the scan swap have no scan flops.
+# in shift. Netlists from before the scan swap have no scan flops. Proof:
+# the kit's scan flops select SI when SE is 1 (their Liberty function), every
+# SE is on scan_en, and make check-scan shifts patterns through all 40 chains
+# of the layout netlists with scan_en high and compares each bit that leaves.
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
 if {[llength $scan_flops]} {
   set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 }
 
-# scan_en on every clock gate's SE holds it open in shift, so its enable is not read
+# scan_en on every clock gate's SE holds it open in shift, so its enable is not read.
+# Proof: the gate cell passes the clock when SE is 1 (its Liberty function), and
+# the same check-scan run clocks every register through these gates in shift.
 set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
 
 # variation

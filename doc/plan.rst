@@ -545,6 +545,12 @@ a host-bound head without waiting for a permit, and reads it only with one. A cl
 no host-bound head of the class, the VN station declines the flit and the host station declines it. The queue can
 therefore never overfill.
 
+The claims of the cycle come late: a reservation and a direct ejection are decided on slots that come from the
+partitions, and a read on the selector's choice. In ``free``, a claimed arrival counts once in ``held`` and once less in
+``in_flight`` and cancels, so ``free`` is the count of free entries at the start of the cycle less the read, the
+reservation and the direct arrival made in it. The arbiter forms the permits for each of the four counts of these
+claims, zero to three, from the registered counts, and the count picks one set.
+
 ``pending_host[src][vn]`` counts, for each input and VN, the host-bound flits that were declined and have not yet
 reached the host station. It is incremented at the one station that decides the flits of that input and VN, and
 decremented when a read from that input's queue of that VN reaches the host station. The flag that it is zero is a
@@ -988,7 +994,7 @@ The RTL is frozen at commit 76be3c2, the last change to ``rtl/`` and ``models/``
 and their sign-off were made on it. Coverage of lines and branches is checked on every landing from here on. A later
 change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``.
 
-Two changes have been made since the freeze. In the first, the host's ``out_ready`` reached the ejection queue's clock
+Three changes have been made since the freeze. In the first, the host's ``out_ready`` reached the ejection queue's clock
 gates and the select of all its 272-bit entries, since a pop shifted every entry toward the port. The top's sign-off
 missed setup at a gate's enable by 55 ps at the typical corner, and with the enables formed apart from the pop, the
 clock tree stage still missed the entries' data by 121 ps at the slow corner. The queue became a ring of four entries
@@ -1002,6 +1008,13 @@ close in any floorplan trial (``runs/slice_second_pass.rst``). Each lane's stati
 and the host that they serve (see Ring and Top), and the two lanes are the main crossing. The host ejection queue became
 a head register with a ring of three entries behind it, so that the host's ready reaches only the head register's clock
 gate and the counts.
+
+The third change only restructures the room arbiter (see Host port). The top's layout C missed setup at the slow corner
+by 182 ps from the partitions' ring outputs through a station's reservation into the arbiter's in-flight count, free
+count and permits. The permits are now formed for each count of the cycle's late claims and the count selects one set.
+The function is unchanged: Yosys's ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` proved the new ``rtr_host``
+equal to the old one, and failed on a copy with the free count off by one. The layout record is
+``runs/slice_closure.rst``.
 
 Sizes and margins
 -----------------

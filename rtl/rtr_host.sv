@@ -225,18 +225,24 @@ module rtr_host
     logic [2:0] held_next;
     logic [2:0] in_flight;
     logic [2:0] in_flight_next;
-    logic [2:0] free_next;
+    logic [2:0] free_base;
+    logic [1:0] late_claims;
     logic [1:0] first;
     logic [2:0] wanted;
     logic [2:0] permit_next;
+    logic [2:0] permit_form [4];
 
     assign claimed_arrival = (arrive_first && arrive_claimed[0]) || (arrive_second && arrive_claimed[1]);
     assign direct_arrival = (arrive_first && !arrive_claimed[0]) || (arrive_second && !arrive_claimed[1]);
     assign held = {1'b0, ring_count} + {2'b0, head_valid};
     assign held_next = held + {2'b0, claimed_arrival} + {2'b0, direct_arrival} - {2'b0, pop};
     assign in_flight_next = in_flight + {2'b0, read_take[cls]} + {2'b0, reserve_take[cls]} - {2'b0, claimed_arrival};
-    // the host's ready arrives late, so an entry that it frees counts as free a cycle later
-    assign free_next = 3'(EJECT_DEPTH) - (held + {2'b0, claimed_arrival} + {2'b0, direct_arrival}) - in_flight_next;
+    // The free entries of the next cycle are the depth less held_next and in_flight_next, where a claimed arrival
+    // counts once in each and cancels: what is free now, less the claims taken in this cycle. Those claims come
+    // late from the stations and the selector, so a permit set is formed for each count of them and the count
+    // picks one. The host's ready arrives late too, so an entry that it frees counts as free a cycle later.
+    assign free_base = 3'(EJECT_DEPTH) - held - in_flight;
+    assign late_claims = 2'(read_take[cls]) + 2'(reserve_take[cls]) + 2'(direct_arrival);
 
     // A claim was wanted when a station took or declined a flit for it, or a host-bound read stood on offer. The
     // stations decide late, from slots that come from the partitions, so their claims count a cycle later.
@@ -255,22 +261,26 @@ module rtr_host
     assign wanted[2:1] = station_wanted;
 
     always_comb begin
-      logic [2:0] left;
+      for (int late = 0; late < 4; late++) begin
+        logic [2:0] left;
 
-      permit_next = '0;
-      left = free_next;
-      for (int round = 0; round < 2; round++) begin
-        for (int step = 0; step < 3; step++) begin
-          int claim;
+        permit_form[late] = '0;
+        left = free_base - 3'(late);
+        for (int round = 0; round < 2; round++) begin
+          for (int step = 0; step < 3; step++) begin
+            int claim;
 
-          claim = (int'(first) + step) % 3;
-          if (wanted[claim] == (round == 0) && left != '0) begin
-            permit_next[claim] = 1'b1;
-            left = left - 3'd1;
+            claim = (int'(first) + step) % 3;
+            if (wanted[claim] == (round == 0) && left != '0) begin
+              permit_form[late][claim] = 1'b1;
+              left = left - 3'd1;
+            end
           end
         end
       end
     end
+
+    assign permit_next = permit_form[late_claims];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
