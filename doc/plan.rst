@@ -254,9 +254,12 @@ starving a station downstream, a station whose insertion queue head has waited 4
 upstream on the same lane, which then leaves every empty slot alone while its ``ring_hold_in`` is high. The top's VN
 stations take part in the same way. On each lane the last VN station holds the first, and both hold the two partitions
 that feed the lane (``xpos`` and ``xneg`` for lane 0, ``ypos`` and ``yneg`` for lane 1). The near partition's
-``ring_hold_in`` is the OR of the two stations' holds, and the end partition's is that OR with the near partition's
-own ``ring_hold_out``, so an idle near partition does not leave the end partition free to fill every slot. The end
-partitions' ``ring_hold_out`` is unused. The host stations never insert, so they neither raise nor obey a hold.
+``ring_hold_in`` is the OR of the two stations' holds, and the end partition's is that OR, taken a cycle later from a
+register beside it, with the near partition's own ``ring_hold_out``, so an idle near partition does not leave the end
+partition free to fill every slot. The stations' hold registers stand by their stations, up to 450 um from the end
+partition's pin, and the wire did not reach it in one cycle; the hold only spreads empty slots, so the end partition's
+cycle of delay costs a waiting head at most one slot each time the hold rises. The end partitions' ``ring_hold_out`` is
+unused. The host stations never insert, so they neither raise nor obey a hold.
 
 Top
 ---
@@ -879,7 +882,9 @@ partition reports ``ring_busy``, the registered OR of its station valids and a n
 reports its busy flag, registered, which is high while a turn buffer holds an entry, a write register is full or a read
 is in a turn buffer or a read pipeline. The top forms ring-awake in one register from every ``ring_busy``, the slot
 register valid of each of its six stations, every non-empty insertion queue of a VN station and the buffer's busy flag,
-and distributes it registered, so a partition sees it one cycle later than the top.
+and distributes it registered, so a partition sees it one cycle later than the top. The distributing register has
+three copies with the same input: one for the top's own use and one for the partitions of each side, which stand up to
+360 um from the middle.
 
 A partition loads a counter with 8 whenever ring-awake is high and counts it down otherwise. Its ring-awake hold is
 ring-awake or the counter not zero, and its gate stays open while the hold is high. The top's ring region uses the same
@@ -994,7 +999,7 @@ The RTL is frozen at commit 76be3c2, the last change to ``rtl/`` and ``models/``
 and their sign-off were made on it. Coverage of lines and branches is checked on every landing from here on. A later
 change to the RTL needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``.
 
-Three changes have been made since the freeze. In the first, the host's ``out_ready`` reached the ejection queue's clock
+Four changes have been made since the freeze. In the first, the host's ``out_ready`` reached the ejection queue's clock
 gates and the select of all its 272-bit entries, since a pop shifted every entry toward the port. The top's sign-off
 missed setup at a gate's enable by 55 ps at the typical corner, and with the enables formed apart from the pop, the
 clock tree stage still missed the entries' data by 121 ps at the slow corner. The queue became a ring of four entries
@@ -1008,6 +1013,11 @@ close in any floorplan trial (``runs/slice_second_pass.rst``). Each lane's stati
 and the host that they serve (see Ring and Top), and the two lanes are the main crossing. The host ejection queue became
 a head register with a ring of three entries behind it, so that the host's ready reaches only the head register's clock
 gate and the counts.
+
+The fourth change, with the same record, takes the end partitions' ring holds a cycle later from a register beside
+them (see Ring), since the stations' hold registers stood up to 450 um from the end partitions' pins and layouts D2 and
+D3 missed setup there by 75 to 95 ps. The ring-awake level that goes to the partitions also comes from two copies of its
+register, one for each side, which change nothing in function.
 
 The third change only restructures the room arbiter (see Host port). The top's layout C missed setup at the slow corner
 by 182 ps from the partitions' ring outputs through a station's reservation into the arbiter's in-flight count, free

@@ -164,6 +164,7 @@ module rtr_slice
   slot_t                  request1_out;
 
   logic [1:0][1:0]        station_hold;
+  logic [1:0]             end_hold_q;
   logic [1:0][1:0]        station_stage_busy;
   logic [1:0][1:0]        station_queue_busy;
   logic [1:0]             host_stage_busy;
@@ -228,6 +229,8 @@ module rtr_slice
 
   logic        ring_awake_q;
   logic        ring_awake_out_q;
+  logic        ring_awake_west_q;
+  logic        ring_awake_east_q;
   logic [3:0]  awake_hold_count;
   logic        ring_awake_hold;
   logic [3:0]  awake_run_count;
@@ -295,7 +298,7 @@ module rtr_slice
     .ring_center_out (xpos_center_out),
     .ring_hold_in    (station_hold[0][0] || station_hold[1][0]),
     .ring_hold_out   (xpos_hold),
-    .ring_awake      (ring_awake_out_q),
+    .ring_awake      (ring_awake_west_q),
     .ring_busy       (port_ring_busy[0]),
     .stage_grant     (stage_grant[0]),
     .allow_give      (allow_give[0]),
@@ -336,9 +339,9 @@ module rtr_slice
     .ring_far_out    (xneg_far_out),
     .ring_far_in     (xneg_far_out),
     .ring_center_out (xneg_center_out),
-    .ring_hold_in    (xpos_hold || station_hold[0][0] || station_hold[1][0]),
+    .ring_hold_in    (xpos_hold || end_hold_q[0]),
     .ring_hold_out   (unused_xneg_hold),
-    .ring_awake      (ring_awake_out_q),
+    .ring_awake      (ring_awake_west_q),
     .ring_busy       (port_ring_busy[1]),
     .stage_grant     (stage_grant[1]),
     .allow_give      (allow_give[1]),
@@ -381,7 +384,7 @@ module rtr_slice
     .ring_center_out (ypos_center_out),
     .ring_hold_in    (station_hold[0][1] || station_hold[1][1]),
     .ring_hold_out   (ypos_hold),
-    .ring_awake      (ring_awake_out_q),
+    .ring_awake      (ring_awake_east_q),
     .ring_busy       (port_ring_busy[2]),
     .stage_grant     (stage_grant[2]),
     .allow_give      (allow_give[2]),
@@ -422,9 +425,9 @@ module rtr_slice
     .ring_far_out    (yneg_far_out),
     .ring_far_in     (yneg_far_out),
     .ring_center_out (yneg_center_out),
-    .ring_hold_in    (ypos_hold || station_hold[0][1] || station_hold[1][1]),
+    .ring_hold_in    (ypos_hold || end_hold_q[1]),
     .ring_hold_out   (unused_yneg_hold),
-    .ring_awake      (ring_awake_out_q),
+    .ring_awake      (ring_awake_east_q),
     .ring_busy       (port_ring_busy[3]),
     .stage_grant     (stage_grant[3]),
     .allow_give      (allow_give[3]),
@@ -452,6 +455,8 @@ module rtr_slice
     if (!top_rst_n) begin
       ring_awake_q <= 1'b0;
       ring_awake_out_q <= 1'b0;
+      ring_awake_west_q <= 1'b0;
+      ring_awake_east_q <= 1'b0;
       awake_hold_count <= '0;
       awake_run_count <= '0;
       inject_allowed <= 1'b0;
@@ -459,6 +464,9 @@ module rtr_slice
       ring_awake_q <= port_ring_busy != '0 || station_stage_busy != '0 || host_stage_busy != '0 ||
                       station_queue_busy != '0 || reads_in_flight;
       ring_awake_out_q <= ring_awake_q;
+      // copies for the partitions of each side, which stand up to 360 um from the middle
+      ring_awake_west_q <= ring_awake_q;
+      ring_awake_east_q <= ring_awake_q;
       if (ring_awake_q) begin
         awake_hold_count <= 4'(AWAKE_HOLD);
       end else if (awake_hold_count != '0) begin
@@ -476,6 +484,22 @@ module rtr_slice
   end
 
   assign ring_awake_hold = ring_awake_q || awake_hold_count != '0;
+
+  // end partitions' holds
+  // A station's hold register stands by its station, up to 450 um from the end partition's ring_hold_in, which
+  // the wire did not reach in one cycle (layouts D2 and D3: 75 to 95 ps short at the slow corner). The end
+  // partitions take the stations' holds a cycle later from a register of their own, and the near partition's
+  // own hold as before. The hold only spreads empty slots, so a cycle's delay costs a waiting head at most one
+  // slot.
+
+  always_ff @(posedge top_clk) begin
+    if (!top_rst_n) begin
+      end_hold_q <= '0;
+    end else begin
+      end_hold_q[0] <= station_hold[0][0] || station_hold[1][0];
+      end_hold_q[1] <= station_hold[0][1] || station_hold[1][1];
+    end
+  end
 
   // ring region gate, also open for reads on their way to an insertion queue and during reset
   assign ring_gate_d = !top_rst_n || ring_awake_hold || reads_in_flight || station_queue_busy != '0;
