@@ -1,8 +1,9 @@
 include = "signoff/rtr_slice.limits.toml"
 design = "designs/rtr_slice.json"
 related_clocks = [["core_clk", "cfg_clk"]]
-# the SDC audit of the routed top did not end within the default time-out of its tools
-patience = 3
+# the SDC audit of the routed top traces each of its 3,500 ports twice, about a second each at the slow corner,
+# and ran past the default time-out of its tools and 86 minutes into the second pass
+patience = 4
 
 [files]
 synth = "build/rtr_slice/synth.v"

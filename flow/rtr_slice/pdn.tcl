@@ -26,8 +26,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs have their supply pins on M4 under the M5 straps
-define_pdn_grid -name sram -macro -cells {fakeram7_.*} -voltage_domains CORE -halo {2.16 1.08 2.16 1.08}
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256} -voltage_domains CORE -halo {2.16 1.08 2.16 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The 64x28 side banks are 14.6 um wide, so the core's M5 straps cross their
+# M4 supply pins only two or three times, and layout C's sign-off read 8 mV
+# of VSS drop between the grid around a side bank and its pins (15.1 mV,
+# 2.16%, at VN 0's odd side bank). Straps of their own at a fifth of the
+# core's pitch join each pin about a dozen times.
+define_pdn_grid -name side_sram -macro -cells {fakeram7_64x28} -voltage_domains CORE -halo {2.16 1.08 2.16 1.08}
+add_pdn_stripe -grid side_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid side_sram -layers {M4 M5}
+add_pdn_connect -grid side_sram -layers {M5 M6}
 
 # partitions are joined from M7 onto their M6 straps
 define_pdn_grid -name partition -macro -cells {rtr_port} -voltage_domains CORE
