@@ -82,6 +82,11 @@ test-flow:
 handoff_files = $(foreach level,rtr_port rtr_slice,$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.v \
   $(BUILD)/$(level)/final.spef $(foreach file,.lef _slow.lib _fast.lib _typical.lib .sdc,$(BUILD)/$(level)/views/$(level)$(file)))
 
+# the top's pin map by edge for the integration notes, generated from its routed DEF
+.PHONY: pin-map
+pin-map: $(BUILD)/rtr_slice/final.def scripts/pin_map.py
+	python3 scripts/pin_map.py $(BUILD)/rtr_slice/final.def doc/pin_map.rst --commit $$(git rev-parse --short HEAD)
+
 .PHONY: handoff signoff
 handoff: $(handoff_files)
 	@ls -l $(handoff_files)

@@ -1,0 +1,89 @@
+Top, closure: clock nets, routed-design repair, end-partition holds and side-bank straps
+========================================================================================
+
+Layout C of the ring stations (``runs/slice_ring_stations.rst``) routed with no violation, but its sign-off missed
+setup by 180 ps at the slow corner, found 254 link nets of the end partitions open, and read 2.16% of VSS drop. This
+record follows the five layouts, D1 to D5, that took the top from there. Each was built by ``make final-slice`` with
+the router at four threads; D3 and D4 were built in scratch copies of the repository, and D5 in ``build/`` from commit
+bf9bec5, where it reproduced the scratch copy's final DEF byte for byte. The partition did not change; its layout and
+sign-off of ``runs/port_first_pass.rst`` stand.
+
+Causes found on layout C
+------------------------
+
+- **Clock.** The worst path ran from ``u_port_ypos/ring_center_out`` to ``u_host.read_ok`` with the partition's
+  leaves about 150 ps later than the top's. The clock tree stage had balanced the groups within 20 ps, but the repair
+  on global routes took the trunk's 100 um runs for long wires and put BUFx2 repeaters into them (``load_slew*`` cells
+  between ``clk_trunk_root`` and the partitions' taps). The trunk's cells were ``dont_touch``, its nets were not.
+- **Open nets.** ``route.odb`` had every link net of the end partitions wired. The ECO's incremental global route
+  removed the wires of some 30,000 nets whose pins it changed, and its detailed route left 231 to 254 of them open,
+  where it found more nets than tracks among the 174 port buffers that stand in four rows at each end of the die
+  (``tools/router_excerpts.rst``). The same ECO
+  timed the top on wires estimated from the placement once its global routes were opened again: it took out 6,793
+  repair buffers and made setup worse (layout C: -137 ps before it, -182 ps after).
+- **IR.** Cells near the north edge read about 7 mV of VSS drop and the 64x28 side banks there 15 mV: the drop is
+  between the grid and the banks' pins, which the core's M5 straps cross only two or three times on a 14.6 um bank.
+
+Layouts
+-------
+
+=========================================  ==========  =========  ==========  ==========  ===============================
+Layout (stage final unless named)          WNS (ps)    TNS (ns)   hold (ps)   area (um2)  change
+=========================================  ==========  =========  ==========  ==========  ===============================
+C (commit 446dd39)                         -182.3      -139.8     +19.6       16,580      before this record
+D1, global route                           -6.8        -0.01      +10.9       17,210      clock nets ``dont_touch``
+D1, partition's incremental ECO            -37.0       -0.27      +14.3       16,503      (231 nets open)
+D1, router's routed-design repair (trial)  -2.3        -0.003     +6.8        17,416      no net open
+D2                                         -75.6       -0.21      +6.2        16,906      room arbiter forms, new ECO
+D3 (trial, not kept)                       -60.4       -0.09      +19.3       16,878      hold registers at their loads
+D4                                         +7.3        0          +22.5       17,440      end-partition holds
+D5 (commit bf9bec5)                        +4.0        0          +11.6       17,107      side-bank straps
+=========================================  ==========  =========  ==========  ==========  ===============================
+
+Figures are the flow's own reports at the slow corner on extracted wires (``final.figures``), over both modes.
+
+- **D1.** The clock network's nets are ``dont_touch`` with its cells (``flow/rtr_slice/cts.tcl``). The global-route
+  stage went from -190.6 ps on layout C to -6.8 ps. The partition's incremental ECO then made it -37 ps with 231 nets
+  open. On a copy of D1's routed database, the router's own repair of routed designs, which times on extracted wires,
+  routes and extracts after each round and takes back a round that loses, reached -2.3 ps and +6.8 ps of hold, and
+  its clean-up left no marker. The top's ECO stage became ``flow/rtr_slice/eco.tcl``, which runs that repair through
+  a hook in ``tools/`` and otherwise falls back to the partition's incremental repair.
+- **D2.** The room arbiter forms its permits for each count of the cycle's late claims (``doc/plan.rst``, RTL
+  freeze), proved equal to the previous arbiter. The paths into the permits left the worst list. The worst path was now
+  ``u_response_station0.hold_out`` to ``u_port_xneg/ring_hold_in``: the register stood 111 um further east than on D1,
+  about 270 um from the pin, and its wire, with a dozen cells on it, took 311 ps. A partial sign-off of D2
+  (``--only lvs,routing,parasitics,ir``) passed LVS, routing and parasitics: no net is open. IR read 2.19% on VSS.
+- **D3.** A trial placed the stations' hold registers at the centre of their loads after global placement. The
+  centre of a lane's last station's hold lies by its own lane's first station, which reads it in 300 registers, so
+  the far pin stayed as far: -94.5 ps at global route, -60.4 ps after the ECO. Not kept.
+- **D4.** The end partitions take the stations' holds a cycle later from a register of their own, and ring-awake
+  reaches each side's partitions from a copy of its register (``doc/plan.rst``, RTL freeze and Ring; review row 44).
+  All 22 bench runs pass in the four-state simulator and the 64-seed sweep is unchanged (888.4 on seed 1, mean
+  888.27, 6 seeds below 888, ``rx_ready`` never low). Setup met at every stage from the clock tree on.
+- **D5.** The 64x28 side banks get a macro grid of their own, with M5 straps at a fifth of the core's pitch joined to
+  M4 and M6 (``flow/rtr_slice/pdn.tcl``): 128 vias over a side bank where there were 20. The placement moved with the
+  grid (95,688 cells placed against D4's 96,961) and setup still met at every stage.
+
+Clock and hold cells of D5
+--------------------------
+
+``make check-clocks`` on D5: ``core_clk`` insertion 671.6 ps against 595, skew 100.4 ps against 100, each region's
+skew 17 to 30 ps, ``cfg_clk`` insertion 656.8 ps, ``rx_clk`` insertion 364.4 to 364.6 ps against 350, ``tx_clk``
+314.7 to 314.9 ps. The partition's own trees take 373.5 ps (``core_clk``) and 335.6 ps (``rx_clk``) from its pins, so
+the top has 221 ps and 14 ps left of the two limits; its trunk takes about 300 ps to the far taps, and the link
+clocks' port buffers and wires about 29 ps. After routing, the top's leaves stand up to 100 ps later than the
+partitions' earliest, where the tree stage had them within 20 ps on estimated wires; that difference is slack for the
+paths from the partitions into the top, which were the worst on layout C.
+
+Hold cells added by the repairs: 6,362 at the clock tree stage, 6,976 on global routes and 1 in the ECO. At the tree
+stage 2,509 endpoints missed hold by up to 109 ps (74.6 ns in all), led by the register block's outputs
+(``axi_bresp``) and the host input registers, whose port delays count from the mean arrival; on global routes 792
+endpoints missed by up to 24.5 ps, scan-shift paths into SI pins (``u_host_station0.stage_q``) and the register
+block's write strobes, and took 6,872 cells. This is far from the few hundred that the specification expects; the
+port registers' clock arrival against the mean and the shift paths between regions stay open.
+
+Sign-off of D5
+--------------
+
+The whole sign-off of D5 was started at commit bf9bec5 (``signoff run signoff/rtr_slice.toml -j 11 --record``). Its
+result is given below when it has ended.
