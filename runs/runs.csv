@@ -27,3 +27,8 @@ slice_second_route,rtr_slice,route,-413.5,-208143.9,-72.8,526,37300,16590.6
 slice_second_pass,rtr_slice,final,-306.1,-135796.3,-30.6,526,37300,16590.6
 slice_ring_stations_a,rtr_slice,final,-218.6,-162596.3,24.7,0,30,16573.5
 slice_ring_stations_b,rtr_slice,final,-182.3,-139835.7,19.6,0,254,16580.4
+slice_closure_d1,rtr_slice,global_route,-6.8,-12.5,10.9,,,17210.0
+slice_closure_d2,rtr_slice,final,-75.6,-206.4,6.2,0,0,16905.9
+slice_closure_d3,rtr_slice,final,-60.4,-90.0,19.3,0,0,16877.7
+slice_closure_d4,rtr_slice,final,7.3,0.0,22.5,0,0,17439.8
+slice_closure_d5,rtr_slice,final,4.0,0.0,11.6,0,0,17107.2

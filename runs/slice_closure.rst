@@ -62,7 +62,10 @@ Figures are the flow's own reports at the slow corner on extracted wires (``fina
   888.27, 6 seeds below 888, ``rx_ready`` never low). Setup met at every stage from the clock tree on.
 - **D5.** The 64x28 side banks get a macro grid of their own, with M5 straps at a fifth of the core's pitch joined to
   M4 and M6 (``flow/rtr_slice/pdn.tcl``): 128 vias over a side bank where there were 20. The placement moved with the
-  grid (95,688 cells placed against D4's 96,961) and setup still met at every stage.
+  grid (95,688 cells placed against D4's 96,961) and setup still met at every stage. The straps did not help: sign-off
+  reads 15.9 mV (2.27%) at the same bank, against 15.4 mV on D2, while the cells beside the bank read 5.8 mV. The drop
+  lies between the grid and the node at which sign-off's analysis draws the bank's current, and more vias into the
+  bank's M4 pins do not reach it. The straps stay in D5, whose sign-off is recorded below.
 
 Clock and hold cells of D5
 --------------------------
@@ -81,6 +84,37 @@ stage 2,509 endpoints missed hold by up to 109 ps (74.6 ns in all), led by the r
 endpoints missed by up to 24.5 ps, scan-shift paths into SI pins (``u_host_station0.stage_q``) and the register
 block's write strobes, and took 6,872 cells. This is far from the few hundred that the specification expects; the
 port registers' clock arrival against the mean and the shift paths between regions stay open.
+
+Project checks of D5
+--------------------
+
+Run on D5 in ``build/`` at commit bf9bec5 (``make check-*``):
+
+=========================  ======  ==================================================================================
+Check                      Result  Figures
+=========================  ======  ==================================================================================
+``check-scan``             pass    40 chains, 67,300 stages, 1,414 a partition chain and 2,756 or 2,757 a top chain
+``check-reset``            pass    four-state reset of the RTL and synthesized netlists of both levels
+``check-idle-power``       pass    idle standard-cell power 6.44% of the workload's (7.75 against 120.40 mW)
+``check-slvt``             pass    0.02% of the partition's cells, 0.13% of the top's
+``check-utilization``      --      63.7% partition, 59.3% top
+``check-clocks``           fail    see above
+``check-flat-timing``      fail    func SS setup -288.9 ps, hold -28.4 ps; shift hold -120.1 ps (SS) and -70.1 ps (FF)
+``check-ir``               fail    top 3.09% (VDD) and 3.93% (VSS) against 2%, at the cells between VN 0's side banks
+                                   by both edges (x = 250 to 260 um); partition pins and inside 0.95% and 0.90%
+``check-floorplan-slice``  fail    outline 753.0 x 123.1 um, 6.12:1 against about 5:1
+``check-crossings-slice``  fail    0.502 of the free horizontal tracks at x = 446.4 um, against 0.5; 1 of 35 cuts
+=========================  ======  ==================================================================================
+
+The flat timing's worst setup path is a link input of ``xneg`` into its receive FIFO: the top's SDC counts the link
+budget of 380 ps from the receive registers' mean clock arrival (335.8 ps behind the port in the flat netlist), the
+partition's own from the clock at its pin, and the partition's hold padding (21 buffers, 600 ps) was sized for the
+latter. Timed through the partition's Liberty view, as sign-off does, the same path passes. The two budgets disagree by
+the partition's receive-clock insertion; which one the link's PHY meets is a question for the plan.
+
+The project's IR check draws every cell's power at an input activity of 0.1 (148.6 mW), where sign-off uses its own
+power figures (91.3 mW), and its worst cells lie in a cluster of repeaters and hold cells between VN 0's side banks by
+both edges; on layout C it read 1.34% and 1.20%. Sign-off reads those cells at about 6 mV, and VDD at 1.96%.
 
 Sign-off of D5
 --------------
