@@ -444,7 +444,7 @@ eight after them in the sign-off configuration as a further bench, which coverag
      - pass
    * - ``turn_one_vn``
      - 8
-     - all four inputs turn on one VN
+     - all four inputs turn on one VN; then, on the drained slice, the body of ``lone_latency`` (run 19)
      - pass
    * - ``ecc``
      - 9
@@ -461,7 +461,7 @@ eight after them in the sign-off configuration as a further bench, which coverag
    * - ``starve``
      - 12
      - every VN of every port without downstream credits for a while, slow downstreams, and rounds in which ``xneg``
-       runs out of VN 2 credits
+       runs out of VN 2 credits; then, on the drained slice, the body of ``vn_fair`` (run 20)
      - pass
    * - ``skip_host``
      - 13

@@ -2533,9 +2533,13 @@ module rtr_tb;
     running = -1;
   end
 
+  // the design description holds twelve runs, so two directed tests of the ring stations follow others on an idle
+  // slice: lone_latency after turn_one_vn, vn_fair after starve
   initial begin
     wait (running == 7);
     test_turn_one_vn();
+    drain(6000);
+    test_lone_latency();
     running = -1;
   end
 
@@ -2562,6 +2566,8 @@ module rtr_tb;
   initial begin
     wait (running == 11);
     test_starve();
+    drain(6000);
+    test_vn_fair();
     running = -1;
   end
 
@@ -2638,7 +2644,11 @@ module rtr_tb;
         declare_check("divert");
         credit_hold[2] = 4'b0001;
       end
-      "starve": declare_check("divert");
+      "starve": begin
+        declare_check("divert");
+        declare_check("fair");
+      end
+      "turn_one_vn": declare_check("latency");
       "skip_host": begin
         declare_check("skip");
         declare_check("direct");
