@@ -383,14 +383,14 @@ planned does not exist yet or has not been run.
        stations.
      - reading of ``doc/interface.rst`` against this table
    * - 44
-     - Layout timing: the stations' hold registers could not reach the end partitions' ``ring_hold_in`` in one cycle
-       (up to 450 um, 75 to 95 ps short at the slow corner). The end partitions now take the stations' holds a cycle
-       later from a register beside them. The pipeline Murphi model has one partition per lane and does not see the
-       extra cycle.
+     - Layout timing: a lane's last station's hold register could not reach the partitions' ``ring_hold_in`` in one
+       cycle (300 to 450 um, 56 to 95 ps short at the slow corner). The partitions now take the stations' holds a
+       cycle later from a register between each lane's two partitions. The pipeline Murphi model gives the stations'
+       hold to its partitions in the same cycle and does not see the extra one.
      - minor
-     - The hold only spreads empty slots: a cycle's delay lets the end partition fill at most one more slot each time
-       a hold rises. ``station_starve`` and ``vn_fair`` still pass, and the 64-seed workload sweep is unchanged (mean
-       888.27, 6 seeds below 888).
+     - The hold only spreads empty slots: a cycle's delay lets a partition fill at most one more slot each time a
+       hold rises. ``station_starve`` and ``vn_fair`` still pass, and the 64-seed workload sweep gives 888.4 on seed
+       1, mean 888.28, 4 seeds below 888.
      - all 22 runs of both benches in the four-state simulator; ``tb/workload_seeds.sh``
 
 Testbench runs

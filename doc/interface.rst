@@ -350,8 +350,8 @@ slot of ``rtr_pkg::slot_t`` (283 bits, see the ring in ``doc/plan.rst``).
      - in
      - 1
      - core
-     - hold from the stations downstream on the lane: at a near partition the top's two VN stations of the lane, at an
-       end partition the near partition's and, a cycle later through a register of the top, the two VN stations'
+     - hold from the stations downstream on the lane: the top's two VN stations of the lane, a cycle later through a
+       register of the top, and at an end partition also the near partition's
    * - ``ring_hold_out``
      - out
      - 1
@@ -643,8 +643,8 @@ free, a test must accept either outcome.
    * - a top VN station and the partitions feeding its lane, both with a flit waiting
      - an empty slot
      - The partitions insert first. A top station whose head has waited 4 cycles raises its hold, and while it is high
-       the near partition of the lane and the lane's other VN station leave every empty slot alone. The end partition
-       sees the hold one cycle later and keeps it one cycle longer.
+       the lane's other VN station leaves every empty slot alone. Both partitions of the lane see the hold one cycle
+       later and keep it one cycle longer.
    * - the VN's stations on lane 0 and lane 1 and the host input register
      - one VN's write port
      - A flit with the retry mark wins over an unmarked flit and the host, and of two marked flits lane 0's wins.

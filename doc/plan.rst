@@ -254,12 +254,12 @@ starving a station downstream, a station whose insertion queue head has waited 4
 upstream on the same lane, which then leaves every empty slot alone while its ``ring_hold_in`` is high. The top's VN
 stations take part in the same way. On each lane the last VN station holds the first, and both hold the two partitions
 that feed the lane (``xpos`` and ``xneg`` for lane 0, ``ypos`` and ``yneg`` for lane 1). The near partition's
-``ring_hold_in`` is the OR of the two stations' holds, and the end partition's is that OR, taken a cycle later from a
-register beside it, with the near partition's own ``ring_hold_out``, so an idle near partition does not leave the end
-partition free to fill every slot. The stations' hold registers stand by their stations, up to 450 um from the end
-partition's pin, and the wire did not reach it in one cycle; the hold only spreads empty slots, so the end partition's
-cycle of delay costs a waiting head at most one slot each time the hold rises. The end partitions' ``ring_hold_out`` is
-unused. The host stations never insert, so they neither raise nor obey a hold.
+``ring_hold_in`` is the OR of the two stations' holds, taken a cycle later from a register between the lane's two
+partitions, and the end partition's is that register with the near partition's own ``ring_hold_out``, so an idle near
+partition does not leave the end partition free to fill every slot. A lane's last station stands at the far end of the
+centre from the partitions that feed the lane, some 300 um from the near partition's pin and 450 um from the end
+partition's, and the wire did not reach them in one cycle; the hold only spreads empty slots, so the cycle of delay
+costs a waiting head at most one slot each time the hold rises. The end partitions' ``ring_hold_out`` is unused. The host stations never insert, so they neither raise nor obey a hold.
 
 Top
 ---
@@ -1014,9 +1014,10 @@ and the host that they serve (see Ring and Top), and the two lanes are the main 
 a head register with a ring of three entries behind it, so that the host's ready reaches only the head register's clock
 gate and the counts.
 
-The fourth change, with the same record, takes the end partitions' ring holds a cycle later from a register beside
-them (see Ring), since the stations' hold registers stood up to 450 um from the end partitions' pins and layouts D2 and
-D3 missed setup there by 75 to 95 ps. The ring-awake level that goes to the partitions also comes from two copies of its
+The fourth change, with the same record, takes the partitions' ring holds from the stations a cycle later, from a
+register between each lane's two partitions (see Ring), since a lane's last station stands 300 to 450 um from their
+pins: layouts D2 and D3 missed setup at the end partitions by 75 to 95 ps, and D6 at a near partition by 56 ps once
+the end partitions had their register. The ring-awake level that goes to the partitions also comes from two copies of its
 register, one for each side, which change nothing in function.
 
 The third change only restructures the room arbiter (see Host port). The top's layout C missed setup at the slow corner

@@ -164,7 +164,7 @@ module rtr_slice
   slot_t                  request1_out;
 
   logic [1:0][1:0]        station_hold;
-  logic [1:0]             end_hold_q;
+  logic [1:0]             part_hold_q;
   logic [1:0][1:0]        station_stage_busy;
   logic [1:0][1:0]        station_queue_busy;
   logic [1:0]             host_stage_busy;
@@ -296,7 +296,7 @@ module rtr_slice
     .ring_far_out    (xpos_far_out),
     .ring_far_in     (xneg_center_out),
     .ring_center_out (xpos_center_out),
-    .ring_hold_in    (station_hold[0][0] || station_hold[1][0]),
+    .ring_hold_in    (part_hold_q[0]),
     .ring_hold_out   (xpos_hold),
     .ring_awake      (ring_awake_west_q),
     .ring_busy       (port_ring_busy[0]),
@@ -339,7 +339,7 @@ module rtr_slice
     .ring_far_out    (xneg_far_out),
     .ring_far_in     (xneg_far_out),
     .ring_center_out (xneg_center_out),
-    .ring_hold_in    (xpos_hold || end_hold_q[0]),
+    .ring_hold_in    (xpos_hold || part_hold_q[0]),
     .ring_hold_out   (unused_xneg_hold),
     .ring_awake      (ring_awake_west_q),
     .ring_busy       (port_ring_busy[1]),
@@ -382,7 +382,7 @@ module rtr_slice
     .ring_far_out    (ypos_far_out),
     .ring_far_in     (yneg_center_out),
     .ring_center_out (ypos_center_out),
-    .ring_hold_in    (station_hold[0][1] || station_hold[1][1]),
+    .ring_hold_in    (part_hold_q[1]),
     .ring_hold_out   (ypos_hold),
     .ring_awake      (ring_awake_east_q),
     .ring_busy       (port_ring_busy[2]),
@@ -425,7 +425,7 @@ module rtr_slice
     .ring_far_out    (yneg_far_out),
     .ring_far_in     (yneg_far_out),
     .ring_center_out (yneg_center_out),
-    .ring_hold_in    (ypos_hold || end_hold_q[1]),
+    .ring_hold_in    (ypos_hold || part_hold_q[1]),
     .ring_hold_out   (unused_yneg_hold),
     .ring_awake      (ring_awake_east_q),
     .ring_busy       (port_ring_busy[3]),
@@ -485,19 +485,20 @@ module rtr_slice
 
   assign ring_awake_hold = ring_awake_q || awake_hold_count != '0;
 
-  // end partitions' holds
-  // A station's hold register stands by its station, up to 450 um from the end partition's ring_hold_in, which
-  // the wire did not reach in one cycle (layouts D2 and D3: 75 to 95 ps short at the slow corner). The end
-  // partitions take the stations' holds a cycle later from a register of their own, and the near partition's
-  // own hold as before. The hold only spreads empty slots, so a cycle's delay costs a waiting head at most one
-  // slot.
+  // partitions' holds
+  // A lane's last station stands at the far end of the centre from the partitions that feed the lane, so its hold
+  // register is some 300 um from the near partition's ring_hold_in and 450 um from the end partition's, which the
+  // wire did not reach in one cycle (layouts D2 and D3: 75 to 95 ps short at the end partition, D6: 56 ps at the
+  // near one). Both partitions of a lane take the stations' holds a cycle later from a register between them, and
+  // the end partition also the near partition's own hold as before. The hold only spreads empty slots, so a
+  // cycle's delay costs a waiting head at most one slot.
 
   always_ff @(posedge top_clk) begin
     if (!top_rst_n) begin
-      end_hold_q <= '0;
+      part_hold_q <= '0;
     end else begin
-      end_hold_q[0] <= station_hold[0][0] || station_hold[1][0];
-      end_hold_q[1] <= station_hold[0][1] || station_hold[1][1];
+      part_hold_q[0] <= station_hold[0][0] || station_hold[1][0];
+      part_hold_q[1] <= station_hold[0][1] || station_hold[1][1];
     end
   end
 
