@@ -14,6 +14,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+# The 64x28 side banks by the north edge stand 9 um above the last VSS strap
+# on M8, and layout D5's sign-off traced their current along one M6 strap and
+# two M7 straps down to it (15.9 mV, 2.27% on VSS; the banks by the south
+# edge, 1.4 um from an M8 strap, read 9 mV). One more pair of M8 straps runs
+# along the north edge over them.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 117.0 -number_of_straps 1 -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
