@@ -38,6 +38,8 @@ D2                                         -75.6       -0.21      +6.2        16
 D3 (trial, not kept)                       -60.4       -0.09      +19.3       16,878      hold registers at their loads
 D4                                         +7.3        0          +22.5       17,440      end-partition holds
 D5 (commit bf9bec5)                        +4.0        0          +11.6       17,107      side-bank straps
+D6 (trial)                                 -56.3       -0.06      +19.3       16,984      north M8 straps
+D7 (commit 705e856)                        +11.7       0          +22.4       17,362      near-partition holds too
 =========================================  ==========  =========  ==========  ==========  ===============================
 
 Figures are the flow's own reports at the slow corner on extracted wires (``final.figures``), over both modes.
@@ -66,6 +68,17 @@ Figures are the flow's own reports at the slow corner on extracted wires (``fina
   reads 15.9 mV (2.27%) at the same bank, against 15.4 mV on D2, while the cells beside the bank read 5.8 mV. The drop
   lies between the grid and the node at which sign-off's analysis draws the bank's current, and more vias into the
   bank's M4 pins do not reach it. The straps stay in D5, whose sign-off is recorded below.
+
+- **D6.** Sign-off of D5 traced the north side banks' VSS current along one M6 strap and two M7 straps 9 um down to
+  the last M8 VSS strap, where the south banks, 1.4 um from one, read 9 mV. A pair of M8 straps now runs along the
+  north edge over the banks (``flow/rtr_slice/pdn.tcl``). The placement moved with the grid, and the worst path was
+  now ``u_request_station1.hold_out`` into ``u_port_ypos/ring_hold_in``, a near partition 300 um from the lane's last
+  station (-56.3 ps after the ECO).
+- **D7.** Both partitions of a lane take the stations' holds a cycle later from one register between them
+  (``doc/plan.rst``, RTL freeze; review row 44). All 22 bench runs pass in the four-state simulator, and the 64-seed
+  sweep gives 888.4 on seed 1, mean 888.28, 4 seeds below 888 (887.1 at least), ``rx_ready`` never low. Setup met
+  at every stage from the clock tree on. D7 was built in a scratch copy at commit 705e856; sign-off has not read it, so
+  its drop on the north side banks is not yet measured.
 
 Clock and hold cells of D5
 --------------------------
