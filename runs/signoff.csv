@@ -18,18 +18,22 @@ rtr_port,setup_slack_ns,0.00618
 rtr_port,synth_cells,21181
 rtr_port,timed_endpoints,35752
 rtr_port,wire_length_um,266364
-rtr_slice,bench_idle_end_ns,3280.9
-rtr_slice,bench_idle_start_ns,2925.8
+rtr_slice,bench_idle_end_ns,3275.6
+rtr_slice,bench_idle_start_ns,2920.4
 rtr_slice,bench_port_flits_per_1000_cycles,888.4
 rtr_slice,bench_rx_ready_low_cycles,0
 rtr_slice,bench_workload_end_ns,2683.6
 rtr_slice,bench_workload_start_ns,683.6
-rtr_slice,cell_area_um2,16590.6
-rtr_slice,core_area_um2,92789.5
-rtr_slice,die_area_um2,93717
-rtr_slice,hold_slack_ns,-0.016024
+rtr_slice,cell_area_um2,17107.2
+rtr_slice,core_area_um2,91787.7
+rtr_slice,die_area_um2,92706.4
+rtr_slice,excepted_endpoints,22673
+rtr_slice,exceptions,17
+rtr_slice,hold_slack_ns,0.003022
+rtr_slice,max_delays_ns,3.88889
 rtr_slice,period_ns,0.888889
-rtr_slice,power_mw,159.633
-rtr_slice,setup_slack_ns,-0.281704
-rtr_slice,synth_cells,59396
-rtr_slice,wire_length_um,1.74296e+06
+rtr_slice,power_mw,91.3285
+rtr_slice,setup_slack_ns,0.005859
+rtr_slice,synth_cells,62477
+rtr_slice,timed_endpoints,77201
+rtr_slice,wire_length_um,1.16126e+06

@@ -132,5 +132,25 @@ both edges; on layout C it read 1.34% and 1.20%. Sign-off reads those cells at a
 Sign-off of D5
 --------------
 
-The whole sign-off of D5 was started at commit bf9bec5 (``signoff run signoff/rtr_slice.toml -j 11 --record``). Its
-result is given below when it has ended.
+``signoff run signoff/rtr_slice.toml -j 11 --record`` on D5 at commit bf9bec5 took 185 minutes, and the SDC audit ran
+to its end in both modes for the first time (``patience = 4``). Verdict lines::
+
+   SIGNOFF FAIL rtr_slice (not signed off): 26 passed; failed: ir, constrained, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed: lock, size, placement, structure, grid, design, crossings, bench (25 items), equiv, macros, coverage (99.8% of
+lines, 99.8% of branches), gatesim, parasitics, electrical, slack, corners, power, routing, lvs, rtl, mutants (28 of 30
+with one equivalent, 18 of 20 in control logic), drc, exceptions, clocks, sdc and goals. Slack: setup +5.9 ps at the
+slow corner in functional mode, hold +3.0 ps at the fast corner; 77,201 timed endpoints.
+
+Failed:
+
+- ``ir``: VSS 2.27% (15.9 mV at VN 0's odd side bank, 310.6, 119.1 um) against 2%; VDD 1.96% passes. See D5 and D6
+  above for the cause and the north M8 straps of commit 705e856, which sign-off has not yet read.
+- ``constrained``: the partitions' 32 scan outputs ``scan_out[31:0]`` have no timing arc in the partition's Liberty
+  views, which are written from its functional SDC, where ``scan_mode`` holds them low. The top cannot time them in
+  either mode: no output delay reaches them in functional mode, and they are unconstrained endpoints in both. A view
+  that keeps the scan arcs is the fix.
+- ``levels``: the partition's whole sign-off of its GDS ran in an earlier session and this build holds no report of
+  it. ``make signoff`` runs the partition's whole sign-off ahead of the top's.
+
+Each stands in ``signoff/pending`` with its cause, with the project checks that fail on D5.
