@@ -105,6 +105,11 @@ foreach port {xpos xneg ypos yneg} {
 # scan_out gets no delay, since scan_mode holds it low outside shift.
 set_input_delay 0 -clock core_clk [get_ports scan_in*]
 
+# Each partition drives its scan outputs through an AND gate with scan_mode (flow/scan.tcl), so they are low outside
+# shift, as the partition's own sign-off sees in its functional mode. Its timing view cannot say so: it carries their
+# arcs from scan_clk alone, for shift.
+set_case_analysis 0 [get_pins u_port_*/scan_out*]
+
 # scan_in reaches only the chains' SI pins, which scan_en low leaves unread here, and shift mode times them. Its wires
 # carry the hold delay that shift needs against the tree's mean arrival, about 1.1 ns at the slow corner, so the bound
 # here is 2 ns rather than one period.

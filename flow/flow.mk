@@ -107,26 +107,39 @@ endef
 $(eval $(call late_stages,rtr_port))
 $(eval $(call late_stages,rtr_slice))
 
-# The timing views come from an SDC without driving cells, one corner a session.
+# The timing views come from an SDC without driving cells, one corner and one
+# mode a session: each corner's functional view takes its scan ports' arcs from
+# the shift view (scripts/scan_view_arcs.py).
 define views
 $(BUILD)/$(1)/views.sdc: constraints/$(1).func.sdc
 	grep -v set_driving_cell $$< > $$@
 
-$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views.sdc FORCE
+$(BUILD)/$(1)/views_shift.sdc: constraints/$(1).shift.sdc
+	grep -v set_driving_cell $$< > $$@
+
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views.sdc $(BUILD)/$(1)/views_shift.sdc FORCE
 	@scripts/stamp.sh $$@ '$(PNR) $(PLACE_THREADS)$(if $(level_env_$(1)), $(level_env_$(1)))' $(flow_common) flow/$(1)/setup.tcl flow/views.tcl \
-	  $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/views.sdc $(level_inputs_$(1))
+	  scripts/scan_view_arcs.py $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/views.sdc $(BUILD)/$(1)/views_shift.sdc \
+	  $(level_inputs_$(1))
 
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1).sdc &: $(BUILD)/$(1)/views.stamp
-	$(call stage_env,$(BUILD)/$(1)) DESIGN_NAME=$(1) SDC_FILE=$(BUILD)/$(1)/views.sdc CORNER=SS $(level_env_$(1)) \
-	  $(PNR) flow/views.tcl > $(BUILD)/$(1)/views_SS.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/views_SS.log; exit 1; }
+	$(call view_corner,$(1),SS,slow)
 
 $(BUILD)/$(1)/views/$(1)_fast.lib: $(BUILD)/$(1)/views.stamp
-	$(call stage_env,$(BUILD)/$(1)) DESIGN_NAME=$(1) SDC_FILE=$(BUILD)/$(1)/views.sdc CORNER=FF $(level_env_$(1)) \
-	  $(PNR) flow/views.tcl > $(BUILD)/$(1)/views_FF.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/views_FF.log; exit 1; }
+	$(call view_corner,$(1),FF,fast)
 
 $(BUILD)/$(1)/views/$(1)_typical.lib: $(BUILD)/$(1)/views.stamp
-	$(call stage_env,$(BUILD)/$(1)) DESIGN_NAME=$(1) SDC_FILE=$(BUILD)/$(1)/views.sdc CORNER=TT $(level_env_$(1)) \
-	  $(PNR) flow/views.tcl > $(BUILD)/$(1)/views_TT.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/views_TT.log; exit 1; }
+	$(call view_corner,$(1),TT,typical)
+endef
+
+# level, corner, corner's name in the views
+define view_corner
+$(call stage_env,$(BUILD)/$(1)) DESIGN_NAME=$(1) SDC_FILE=$(BUILD)/$(1)/views.sdc CORNER=$(2) VIEW_MODE=func $(level_env_$(1)) \
+	  $(PNR) flow/views.tcl > $(BUILD)/$(1)/views_$(2).log 2>&1 || { tail -n 20 $(BUILD)/$(1)/views_$(2).log; exit 1; }
+	$(call stage_env,$(BUILD)/$(1)) DESIGN_NAME=$(1) SDC_FILE=$(BUILD)/$(1)/views_shift.sdc CORNER=$(2) VIEW_MODE=shift $(level_env_$(1)) \
+	  $(PNR) flow/views.tcl > $(BUILD)/$(1)/views_$(2)_shift.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/views_$(2)_shift.log; exit 1; }
+	$(PYTHON3) scripts/scan_view_arcs.py $(BUILD)/$(1)/views_raw/$(1)_$(3)_func.lib $(BUILD)/$(1)/views_raw/$(1)_$(3)_shift.lib \
+	  $(BUILD)/$(1)/views/$(1)_$(3).lib
 endef
 
 $(eval $(call views,rtr_port))
