@@ -92,12 +92,13 @@ handoff: $(handoff_files)
 	@ls -l $(handoff_files)
 
 # every level from the RTL to GDS, the sign-off of each, then the project's own checks; every step runs and the
-# target fails at the end if any did
+# target fails at the end if any did. A release run gives SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 signoff_checks ?= check-reset check-scan check-flat-timing check-ir check-slvt check-utilization check-clocks check-idle-power \
   check-floorplan-port check-floorplan-slice check-crossings-slice
 signoff: handoff
 	@status=0; \
-	$(SIGNOFF) run signoff/rtr_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/rtr_port || status=1; \
-	$(SIGNOFF) run signoff/rtr_slice.toml -j 4 --out $(BUILD)/signoff/rtr_slice || status=1; \
+	$(SIGNOFF) run signoff/rtr_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rtr_port || status=1; \
+	$(SIGNOFF) run signoff/rtr_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rtr_slice || status=1; \
 	for check in $(signoff_checks); do $(MAKE) $$check || status=1; done; \
 	exit $$status
