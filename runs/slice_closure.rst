@@ -40,6 +40,7 @@ D4                                         +7.3        0          +22.5       17
 D5 (commit bf9bec5)                        +4.0        0          +11.6       17,107      side-bank straps
 D6 (trial)                                 -56.3       -0.06      +19.3       16,984      north M8 straps
 D7 (commit 705e856)                        +11.7       0          +22.4       17,362      near-partition holds too
+D8 (commit ef5d680)                        +20.5       0          +11.6       17,234      views with the scan arcs
 =========================================  ==========  =========  ==========  ==========  ===============================
 
 Figures are the flow's own reports at the slow corner on extracted wires (``final.figures``), over both modes.
@@ -77,8 +78,19 @@ Figures are the flow's own reports at the slow corner on extracted wires (``fina
 - **D7.** Both partitions of a lane take the stations' holds a cycle later from one register between them
   (``doc/plan.rst``, RTL freeze; review row 44). All 22 bench runs pass in the four-state simulator, and the 64-seed
   sweep gives 888.4 on seed 1, mean 888.28, 4 seeds below 888 (887.1 at least), ``rx_ready`` never low. Setup met
-  at every stage from the clock tree on. D7 was built in a scratch copy at commit 705e856; sign-off has not read it, so
-  its drop on the north side banks is not yet measured.
+  at every stage from the clock tree on. D7 was built in a scratch copy at commit 705e856. Sign-off's ``ir`` check
+  alone (``--only ir``, 23 minutes) read it at 1.84% on VDD (12.9 mV at VN 3's even side bank by the south edge) and
+  1.68% on VSS (11.8 mV at VN 2's even side bank by the north edge), against 2%: the north M8 pair took the north
+  banks' VSS drop from 15.9 mV to under 11.8 mV.
+- **D8.** The partition's Liberty views carry the scan ports' arcs from ``scan_clk``, taken from a view of each corner
+  written from the shift SDC (``scripts/scan_view_arcs.py``; the functional arcs are byte for byte D7's), and the
+  top's functional SDC holds the partitions' ``scan_out`` pins low by case analysis, as their AND gates with
+  ``scan_mode`` do. The SDC change reran synthesis, which gave 62,910 cells against 62,686. The flow's shift scenes
+  now time the 32 scan inputs into the partitions for hold. The tree stage added 7,294 hold cells (D7: 9,851), the
+  repair on global routes 6,613 (D7: 5,955). An early sign-off run on D8's placed database
+  (``--early build/rtr_slice/place.def``, 11 minutes) passed ``constrained`` (19 of 19 items, 77,265 timed endpoints
+  against D5's 77,201), ``sdc`` and ``exceptions``. D8 was built in ``build/`` at commit ef5d680, the release run's
+  commit.
 
 Clock and hold cells of D5
 --------------------------
