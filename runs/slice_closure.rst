@@ -166,3 +166,28 @@ Failed:
   it. ``make signoff`` runs the partition's whole sign-off ahead of the top's.
 
 Each stands in ``signoff/pending`` with its cause, with the project checks that fail on D5.
+
+Where ``core_clk``'s insertion goes on D8
+-----------------------------------------
+
+A probe of D8's routed database at the slow corner (parasitics from ``final.spef``) gives the trunk's arrivals: the
+root buffer's output at 37.6 ps, each BUFx24 repeater stage 40 to 50 ps of which 30 to 37 ps is the cell, the far taps'
+outputs at 223 to 230 ps and the far partitions' clock pins at 224 to 230 ps. With the partition's own 359.9 ps, a far
+partition's registers sit near 590 ps. The near partitions' pins stand at 239 to 243 ps behind their balancing delay,
+and the centre tap's input at 256 ps behind about 200 ps of delay cells. The top's own tree below the centre tap takes
+about 414 ps to its latest leaves, so the top's registers end near 690 ps, which ``check-clocks`` reads as the
+insertion (688.7 ps) and as most of the skew (121.9 ps). At the tree stage the balance counted the far partitions at
+672.7 ps and the centre at 472 ps before its delay: the estimate, with every clock wire on M5, put the trunk some 80 ps
+slower than it routed, so the centre was delayed to a target that the routed partitions do not reach. Bringing the
+centre back to the partitions' 590 ps would take out the skew that the paths from the partitions into the top now use
+for setup (the worst paths of layout C), so insertion and skew call for a faster partition tree and the centre's delay
+set from routed figures together, not for the delay alone.
+
+Inside the partition the latest ``core_clk`` register is reached through two buffers ahead of the clock mux (48 ps),
+the mux itself (``OA222x2``, 48 ps), two buffers to the regional gate (57 ps), the regional gate, two buffers, an
+entry's clock gate (43 ps) and two more buffers: 365 ps in all. A trial in a scratch copy (not kept) built the
+partition's trees from the muxes' outputs on clocks of their own, so that the tree builder no longer buffers each port
+up to its mux: the mean register latencies went from 359.9 to 328.2 ps (``core_clk``), 316.2 to 296.1 ps (``rx_clk``)
+and 277.8 to 318.6 ps (``tx_clk``, later), and the flow's final slack from -3.1 to +10.6 ps with hold +20.6 ps. The mux,
+now driven from the port, took 74 ps as an RVT cell. A change of the partition's tree needs the partition's whole
+sign-off again and a new top, and was left for after the release run.
