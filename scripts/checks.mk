@@ -88,22 +88,30 @@ check-flat-timing:
 	exit $$status
 
 # clock trees at the slow corner, the partition first, since the top adds
-# its trunk to the partition's own latencies
+# its trunk to the partition's own latencies; a run of each level at the fast
+# corner before gives the note its gates' enable slacks there. The note names
+# the layout by LAYOUT_SOURCE.
 clock_dir := $(checks_dir)/clocks
+LAYOUT_SOURCE ?= the layout in build/ at commit $(shell git rev-parse --short HEAD)
 
 check-clocks:
 	@rm -rf $(clock_dir)
 	@mkdir -p $(clock_dir)
 	@status=0; \
-	$(call check_env,$(clock_dir)) CHECK_OUT=$(clock_dir) $(CLOCK_TARGETS) CHECK_LEVEL=rtr_port \
-	  CHECK_DATABASE=$(PORT_LAYOUT) CHECK_SPEF=$(PORT_PARASITICS) CHECK_SDC=$(CONSTRAINTS)/rtr_port.func.sdc \
-	  $(PNR) scripts/clock_report.tcl > $(clock_dir)/rtr_port.log 2>&1 || status=1; \
-	$(call verdict,$(clock_dir)/rtr_port.log); \
-	$(call check_env,$(clock_dir)) CHECK_OUT=$(clock_dir) $(CLOCK_TARGETS) CHECK_LEVEL=rtr_slice \
-	  CHECK_DATABASE=$(SLICE_LAYOUT) CHECK_SPEF=$(SLICE_PARASITICS) CHECK_SDC=$(CONSTRAINTS)/rtr_slice.func.sdc \
-	  CHECK_PARTITION_VIEWS=$(PORT_VIEWS) CHECK_PARTITION_FIGURES=$(clock_dir)/rtr_port.figures \
-	  $(PNR) scripts/clock_report.tcl > $(clock_dir)/rtr_slice.log 2>&1 || status=1; \
-	$(call verdict,$(clock_dir)/rtr_slice.log); \
+	for corner in FF SS; do \
+	  suffix=; if [ $$corner = FF ]; then suffix=.fast; fi; \
+	  $(call check_env,$(clock_dir)) CHECK_OUT=$(clock_dir) $(CLOCK_TARGETS) CHECK_LEVEL=rtr_port CHECK_CORNER=$$corner \
+	    CHECK_SOURCE='$(LAYOUT_SOURCE)' CHECK_FAST_TAPS=$(clock_dir)/rtr_port.fast.taps \
+	    CHECK_DATABASE=$(PORT_LAYOUT) CHECK_SPEF=$(PORT_PARASITICS) CHECK_SDC=$(CONSTRAINTS)/rtr_port.func.sdc \
+	    $(PNR) scripts/clock_report.tcl > $(clock_dir)/rtr_port$$suffix.log 2>&1 || status=1; \
+	  $(call verdict,$(clock_dir)/rtr_port$$suffix.log); \
+	  $(call check_env,$(clock_dir)) CHECK_OUT=$(clock_dir) $(CLOCK_TARGETS) CHECK_LEVEL=rtr_slice CHECK_CORNER=$$corner \
+	    CHECK_SOURCE='$(LAYOUT_SOURCE)' CHECK_FAST_TAPS=$(clock_dir)/rtr_slice.fast.taps \
+	    CHECK_DATABASE=$(SLICE_LAYOUT) CHECK_SPEF=$(SLICE_PARASITICS) CHECK_SDC=$(CONSTRAINTS)/rtr_slice.func.sdc \
+	    CHECK_PARTITION_VIEWS=$(PORT_VIEWS) CHECK_PARTITION_FIGURES=$(clock_dir)/rtr_port$$suffix.figures \
+	    $(PNR) scripts/clock_report.tcl > $(clock_dir)/rtr_slice$$suffix.log 2>&1 || status=1; \
+	  $(call verdict,$(clock_dir)/rtr_slice$$suffix.log); \
+	done; \
 	ls $(clock_dir)/*.taps.rst 2>/dev/null | sed 's/^/tap note: /'; \
 	exit $$status
 

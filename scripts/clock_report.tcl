@@ -3,7 +3,14 @@ source $scripts_dir/../flow/common.tcl
 source $scripts_dir/check_common.tcl
 
 set level $::env(CHECK_LEVEL)
-set corner SS
+# The slow corner judges insertion and skew and writes the note. A run at the
+# fast corner (CHECK_CORNER=FF) only writes its regional gates' figures,
+# which the slow run's note takes from CHECK_FAST_TAPS.
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
+if {$corner ni {SS FF}} {
+  error "CHECK_CORNER is SS or FF, not $corner"
+}
+set source_text $::env(CHECK_SOURCE)
 set out $::env(CHECK_OUT)
 file mkdir $out
 set core_insertion $::env(CHECK_CORE_INSERTION_PS)
@@ -12,6 +19,7 @@ set region_skew $::env(CHECK_REGION_SKEW_PS)
 set link_insertion $::env(CHECK_LINK_INSERTION_PS)
 set link_skew $::env(CHECK_LINK_SKEW_PS)
 set faults 0
+set judged {}
 
 proc fault {text} {
   global faults
@@ -20,10 +28,16 @@ proc fault {text} {
 }
 
 proc judge {text value limit} {
+  global judged corner
+  if {$corner ne "SS"} {
+    return
+  }
   if {$value > $limit} {
     fault "$text [format %.1f $value] ps, over $limit ps"
+    lappend judged [list $text $value $limit over]
   } else {
     puts "pass: $text [format %.1f $value] ps, at most $limit ps"
+    lappend judged [list $text $value $limit pass]
   }
 }
 
@@ -122,8 +136,69 @@ proc gate_figures {gate} {
   return [list [latency $clock_pin] [get_property $enable_pin slack_max] [get_property $enable_pin slack_min]]
 }
 
+# whether a sink's clock passes the gate, walking up through buffers,
+# inverters and other clock gates to the first other cell or a port
+set behind_cache {}
+proc behind_gate {inst_name gate} {
+  global behind_cache
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set pin_name [expr {[string match fakeram* [[$inst getMaster] getName]] ? "clk" : "CLK"}]
+  set net [[$inst findITerm $pin_name] getNet]
+  set walked {}
+  set answer 0
+  while {$net ne "NULL"} {
+    set key [$net getName]
+    if {[dict exists $behind_cache $gate $key]} {
+      set answer [dict get $behind_cache $gate $key]
+      break
+    }
+    lappend walked $key
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[$cell getName] eq $gate} {
+      set answer 1
+      break
+    }
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  foreach key $walked {
+    dict set behind_cache $gate $key $answer
+  }
+  return $answer
+}
+
+# the sinks of a region split by its gate: {ungated count min max gated count min max}
+proc branch_figures {latencies gate} {
+  set split {0 {} 1 {}}
+  dict for {name time} $latencies {
+    dict lappend split [behind_gate $name $gate] $time
+  }
+  set figures {}
+  foreach side {0 1} {
+    set times [dict get $split $side]
+    if {[llength $times]} {
+      lappend figures [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+    } else {
+      lappend figures 0 {} {}
+    }
+  }
+  return $figures
+}
+
 set rows {}
 set taps {}
+set branches {}
 set figures {}
 
 if {$level eq "rtr_port"} {
@@ -146,6 +221,13 @@ if {$level eq "rtr_port"} {
   lassign [gate_figures u_region_gate.u_icg] tap setup hold
   lappend taps [list partition u_region_gate.u_icg $tap $setup $hold]
   lappend figures gate_latency_ps [format %.1f $tap] gate_setup_slack_ps [format %.1f $setup] gate_hold_slack_ps [format %.1f $hold]
+  lassign [branch_figures [sink_latencies core_clk] u_region_gate.u_icg] free_count free_early free_late gated_count gated_early gated_late
+  if {!$free_count || !$gated_count} {
+    error "the partition's core_clk has $free_count ungated and $gated_count gated sinks"
+  }
+  lappend branches [list partition u_region_gate.u_icg $free_count $free_early $free_late $gated_count $gated_early $gated_late]
+  lappend figures ungated_sinks $free_count ungated_min_ps [format %.1f $free_early] ungated_max_ps [format %.1f $free_late] \
+    gated_sinks $gated_count gated_min_ps [format %.1f $gated_early] gated_max_ps [format %.1f $gated_late]
 } else {
   set file [open $::env(CHECK_PARTITION_FIGURES)]
   set partition [dict create {*}[read $file]]
@@ -169,6 +251,7 @@ if {$level eq "rtr_port"} {
     lappend all_core $early $late
     lassign [gate_figures $gate] tap setup hold
     lappend taps [list $region $gate $tap $setup $hold]
+    lappend branches [concat [list $region $gate] [branch_figures $latencies $gate]]
     set core [dict filter $core script {name time} {expr {![regexp $pattern $name]}}]
   }
 
@@ -195,6 +278,10 @@ if {$level eq "rtr_port"} {
     lappend all_core $early $late
     lappend taps [list $region $name/u_region_gate.u_icg [expr {$pin_latency + [dict get $partition gate_latency_ps]}] \
       [dict get $partition gate_setup_slack_ps] [dict get $partition gate_hold_slack_ps]]
+    lappend branches [list $region $name/u_region_gate.u_icg [dict get $partition ungated_sinks] \
+      [expr {$pin_latency + [dict get $partition ungated_min_ps]}] [expr {$pin_latency + [dict get $partition ungated_max_ps]}] \
+      [dict get $partition gated_sinks] [expr {$pin_latency + [dict get $partition gated_min_ps]}] \
+      [expr {$pin_latency + [dict get $partition gated_max_ps]}]]
     foreach link {rx_clk tx_clk} {
       set pin_latency [latency [get_pins $name/$link]]
       set early [expr {$pin_latency + [dict get $partition ${link}_min_ps]}]
@@ -234,11 +321,40 @@ foreach tap $taps {
   puts [format "%-24s %-36s %8.1f %10.1f %10.1f" $region $gate $latency $setup $hold]
 }
 
-set file [open $out/$level.figures w]
+set file [open $out/$level[expr {$corner eq "SS" ? "" : ".fast"}].figures w]
 foreach {name value} $figures {
   puts $file "$name $value"
 }
 close $file
+
+# The fast run ends with its gates' enable slacks, which the slow run's note reads.
+if {$corner eq "FF"} {
+  set file [open $out/$level.fast.taps w]
+  foreach tap $taps {
+    lassign $tap region gate latency setup hold
+    puts $file [list $gate $setup $hold]
+  }
+  close $file
+  puts "fast corner: enable slacks of [llength $taps] gates written"
+  exit 0
+}
+set fast_taps {}
+set file [open $::env(CHECK_FAST_TAPS)]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 3} {
+    error "unreadable line in $::env(CHECK_FAST_TAPS): $line"
+  }
+  dict set fast_taps [lindex $line 0] [lrange $line 1 2]
+}
+close $file
+foreach tap $taps {
+  if {![dict exists $fast_taps [lindex $tap 1]]} {
+    error "the fast corner's run has no figures of [lindex $tap 1]"
+  }
+}
 
 # hand-off note of the taps
 proc rst_table {file header rows} {
@@ -271,8 +387,10 @@ set file [open $out/$level.taps.rst w]
 puts $file $title
 puts $file [string repeat = [string length $title]]
 puts $file ""
-puts $file "Generated by scripts/clock_report.tcl from $database at the slow corner, with parasitics $parasitics."
-puts $file "Times are late arrivals with the derates of [file tail $::env(CHECK_SDC)], from the clock's port."
+puts $file "Generated by scripts/clock_report.tcl from $database of $source_text,"
+puts $file "with parasitics $parasitics. Times are late arrivals at the slow corner with the derates of"
+puts $file "[file tail $::env(CHECK_SDC)], from the clock's port. The enable slacks are given at the slow and at the fast"
+puts $file "corner, each from a session of its own."
 puts $file ""
 puts $file "Trunk taps"
 puts $file "----------"
@@ -283,10 +401,24 @@ if {$level eq "rtr_slice"} {
   puts $file "A partition's figures come from its own run, and its tap adds the top's latency at its clock pin."
 }
 puts $file ""
-rst_table $file {Region Gate "Tap (ps)" "Enable setup slack (ps)" "Enable hold slack (ps)"} \
+rst_table $file {Region Gate "Tap (ps)" "Setup slack SS (ps)" "Hold slack SS (ps)" "Setup slack FF (ps)" "Hold slack FF (ps)"} \
   [lmap tap $taps {
     lassign $tap region gate latency setup hold
-    list $region "``$gate``" [format %.1f $latency] [format %.1f $setup] [format %.1f $hold]
+    lassign [dict get $fast_taps $gate] fast_setup fast_hold
+    list $region "``$gate``" [format %.1f $latency] [format %.1f $setup] [format %.1f $hold] [format %.1f $fast_setup] \
+      [format %.1f $fast_hold]
+  }]
+puts $file "Ungated branches and gated leaves"
+puts $file "---------------------------------"
+puts $file ""
+puts $file "In each region, the core clock's sinks that hang on the free branch beside the regional gate against those behind it."
+puts $file ""
+rst_table $file {Region "Ungated sinks" "Min (ps)" "Max (ps)" "Gated sinks" "Min (ps)" "Max (ps)"} \
+  [lmap branch $branches {
+    lassign $branch region gate free_count free_early free_late gated_count gated_early gated_late
+    list $region $free_count [expr {$free_count ? [format %.1f $free_early] : "--"}] \
+      [expr {$free_count ? [format %.1f $free_late] : "--"}] $gated_count \
+      [expr {$gated_count ? [format %.1f $gated_early] : "--"}] [expr {$gated_count ? [format %.1f $gated_late] : "--"}]
   }]
 puts $file "Sinks"
 puts $file "-----"
@@ -295,6 +427,14 @@ rst_table $file {Clock Region Sinks "Min (ps)" "Max (ps)" "Skew (ps)"} \
   [lmap row $rows {
     lassign $row clock region count early late
     list "``$clock``" $region $count [format %.1f $early] [format %.1f $late] [format %.1f [expr {$late - $early}]]
+  }]
+puts $file "Against the specification"
+puts $file "-------------------------"
+puts $file ""
+rst_table $file {Figure "Measured (ps)" "Limit (ps)" Result} \
+  [lmap item $judged {
+    lassign $item text value limit verdict
+    list $text [format %.1f $value] $limit $verdict
   }]
 close $file
 
