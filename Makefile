@@ -92,7 +92,8 @@ handoff: $(handoff_files)
 	@ls -l $(handoff_files)
 
 # every level from the RTL to GDS, the sign-off of each, then the project's own checks; every step runs and the
-# target fails at the end if any did. A release run gives SIGNOFF_FLAGS="--release --record".
+# target fails at the end if any did. A record run gives SIGNOFF_FLAGS=--record, which writes the figures to
+# runs/signoff.csv; a release run, at a commit that holds that record, gives SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 signoff_checks ?= check-reset check-scan check-flat-timing check-ir check-slvt check-utilization check-clocks check-idle-power \
   check-floorplan-port check-floorplan-slice check-crossings-slice
