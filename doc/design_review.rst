@@ -456,7 +456,10 @@ eight after them in the sign-off configuration as a further bench, which coverag
      - pass
    * - ``divert``
      - 11
-     - diverted adaptive flits that time out, then the straight path again
+     - diverted adaptive flits that time out, then the straight path again; then, on the drained slice, the body of
+       ``last_credit``: rounds in which ``xneg`` (VN 2) and then ``xpos`` (VN 0) get no downstream credit back while
+       straight flits and host flits for the same port and VN use up the last ones, with the host flits a cycle
+       later in each round
      - pass
    * - ``starve``
      - 12

@@ -1386,6 +1386,32 @@ module rtr_tb;
     reg_expect(REG_MOVES, 32'd0, "MOVES cleared by a write");
   endtask
 
+  // straight flits and the top's allowance contest the last downstream credits of a port and vn. each round starts
+  // at one phase of the core and link clocks and offers the host flits a cycle later than the round before, which
+  // puts the allowance at every point of the run-down. the link sink catches a credit given twice.
+  task automatic contest_last_credit(int port, logic [1:0] vn);
+    for (int round = 0; round < 24; round++) begin
+      at_phase(round / 12 * 4);
+      credit_hold[port][vn] = 1'b1;
+      for (int i = 0; i < 28; i++)
+        link_directed[port].push_back(straight_flit(port, vn));
+      cycles(9 + round % 12);
+      repeat (2)
+        host_directed[vn[1]].push_back(host_flit(port, vn, 1'b0));
+      cycles(50);
+      credit_hold[port][vn] = 1'b0;
+      wait_delivered(2000);
+    end
+  endtask
+
+  // a long timeout keeps waiting flits off the escape vn, whose credits are not withheld
+  task automatic test_last_credit();
+    reg_write(REG_TIMEOUT, 32'd1023);
+    contest_last_credit(1, 2'd2);
+    contest_last_credit(0, 2'd0);
+    reg_write(REG_TIMEOUT, 32'd64);
+  endtask
+
   // a flit that reaches the turn buffer from src and leaves by dest (4 for the host)
   function automatic flit_t fault_flit(int src, int dest, logic [1:0] vn);
     if (src == SRC_HOST && dest == 4)
@@ -2485,10 +2511,10 @@ module rtr_tb;
   endtask
 
   // one process per test, so that no single process grows too long to compile
-  localparam string TESTS[20] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
+  localparam string TESTS[21] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
                                  "turn_one_vn", "ecc", "skip", "divert", "starve", "skip_host", "grant_share",
                                  "host_claims", "station_starve", "write_retry", "grant_return", "lone_latency",
-                                 "vn_fair"};
+                                 "vn_fair", "last_credit"};
   int running = -1;
 
   initial begin
@@ -2533,8 +2559,8 @@ module rtr_tb;
     running = -1;
   end
 
-  // the design description holds twelve runs, so two directed tests of the ring stations follow others on an idle
-  // slice: lone_latency after turn_one_vn, vn_fair after starve
+  // the design description holds twelve runs, so three directed tests follow others on an idle slice: lone_latency
+  // after turn_one_vn, last_credit after divert and vn_fair after starve
   initial begin
     wait (running == 7);
     test_turn_one_vn();
@@ -2560,6 +2586,8 @@ module rtr_tb;
   initial begin
     wait (running == 10);
     test_divert();
+    drain(6000);
+    test_last_credit();
     running = -1;
   end
 
@@ -2616,6 +2644,12 @@ module rtr_tb;
   initial begin
     wait (running == 19);
     test_vn_fair();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 20);
+    test_last_credit();
     running = -1;
   end
 
