@@ -1,0 +1,78 @@
+Clock balance on the trunk's own wires
+======================================
+
+Layout D8 missed ``core_clk`` insertion (688.7 ps against 595 ps) and skew (121.9 ps against 100 ps), and the link
+receive clocks' insertion (364.4 to 365.2 ps against 350 ps), because the top's leaves were balanced to far
+partitions that the estimate put about 80 ps later than they routed (``runs/slice_closure.rst``). This record finds
+why the estimate was late, and gives two trial layouts built on it: D9 with the top's balance alone and D10 with the
+partition's trees as well. Both were built from D8's placed databases in a scratch copy of commit d004110 with these
+changes alone.
+
+Cause
+-----
+
+The flow sets clock wires to M5's resistance (``set_kit_parasitics`` in ``flow/common.tcl``), but the estimate does
+not use that setting. A probe of D8's tree-stage database gave the same arrivals with the clock setting at M5, M6 or
+M2, and moved only when every wire was set to M6:
+
+==============================  ==================  ==================  ===============  =====================
+Wire setting                    ``xneg`` clock pin  ``xpos`` clock pin  centre tap input  top registers, mean
+==============================  ==================  ==================  ===============  =====================
+clock wires M5 (as set)         311.6 ps            299.3 ps            256.1 ps          686.4 ps
+clock wires M6 or M2            311.6 ps            299.3 ps            256.1 ps          686.4 ps
+every wire M6                   243.0 ps            250.9 ps            262.3 ps          692.9 ps
+D8 routed                       224 to 230 ps       239 to 243 ps       256 ps            about 690 ps
+==============================  ==================  ==================  ===============  =====================
+
+Every wire is therefore estimated at the platform's average signal resistance, about 32 ohm/um, where the trunk's 100 um
+runs are routed on M6 and M7 (12 ohm/um). The top's own tree is made of short wires, and its estimate is close
+either way.
+
+Fixes
+-----
+
+- **D9.** The balance at the top measures its groups with every wire at M6's resistance and capacitance, and the
+  kit's setting is restored for repair (``flow/rtr_slice/cts.tcl``). The centre then takes about 125 ps of delay where
+  it took 210.
+- **D10.** As D9, and the partition builds each tree from its clock mux's output, on a clock of its own
+  (``flow/rtr_port/cts.tcl``). From the port the tree builder had buffered each clock up to its mux and balanced those
+  buffers as part of the tree (two BUFx16f, 48 ps ahead of the core clock's mux). The mux now takes the port's wire
+  alone.
+
+Results
+-------
+
+The partition's mean register latencies (``final.latency``) and the top's balance, both estimated at the tree stage:
+
+============================  =========  =========  =========
+Figure                        D8         D9         D10
+============================  =========  =========  =========
+partition ``core_clk``        359.9 ps   359.9 ps   328.2 ps
+partition ``rx_clk``          316.2 ps   316.2 ps   296.1 ps
+partition ``tx_clk``          277.8 ps   277.8 ps   318.6 ps
+far partition, balanced       671.7 ps   602.4 ps   570.0 ps
+centre, balanced              682.1 ps   613.7 ps   563.4 ps
+============================  =========  =========  =========
+
+Flow and ``make check-clocks`` on the routed layouts:
+
+=====================================  =================  =================  =================
+Figure                                 D8                 D9                 D10
+=====================================  =================  =================  =================
+partition final slack, setup / hold    -3.1 / +13.9 ps    as D8              +10.6 / +20.6 ps
+top slack at global route              +14.8 / +5.2 ps    +19.2 / +11.8 ps   +40.2 / +4.5 ps
+top final slack, setup / hold          +20.5 / +11.6 ps   +17.8 / +27.3 ps   +41.5 / +19.8 ps
+top cell area                          17,233.7 um2       17,414.7 um2       17,129.8 um2
+``core_clk`` insertion (595 ps)        688.7 ps           610.1 ps           570.5 ps
+``core_clk`` skew (100 ps)             121.9 ps           49.2 ps            53.7 ps
+``cfg_clk`` insertion (595 ps)         651.3 ps           578.3 ps           567.7 ps
+``rx_clk`` insertion (350 ps)          364.4 to 365.2 ps  364.4 to 365.2 ps  331.8 to 332.5 ps
+``tx_clk`` insertion (350 ps)          314.7 to 315.0 ps  as D8              347.4 to 348.2 ps
+region skew, worst (80 ps)             31.6 ps            29.6 ps            37.5 ps
+hold cells, tree stage + global route  7,294 + 6,613      9,530 + 5,352      9,771 + 1,861
+=====================================  =================  =================  =================
+
+D10 meets every clock target of ``make check-clocks``. The transmit clocks keep 1.8 ps of the 350 ps, since the mux
+now drives the tree's root from the port and the transmit tree is later by 41 ps. D10 still adds 11,632 hold cells.
+The flow's final slack is its own report at the slow corner, not sign-off's. Neither trial has been through
+sign-off, and D10 changes the partition, whose whole sign-off must run again.
