@@ -1109,8 +1109,8 @@ with a 14-cycle loop, just short. The depth also sets the partition's cell count
 
 The workload run (``test=workload``) gave these rates on its slowest port, in flits per 1,000 core cycles, with the
 testbench's seed (1) and over 64 seeds. The rows by depth were measured before the top's ring was restructured (see
-RTL freeze), and the last row on the ring stations at depth 6, with ``tb/workload_seeds.sh`` over the seeds of
-``tests/cases/workload_seeds.txt`` (commit 4238724).
+RTL freeze), and the last two rows on the ring stations at depth 6, with ``tb/workload_seeds.sh`` over the seeds
+of ``tests/cases/workload_seeds.txt`` (commits 4238724 and 9b549d5).
 
 .. list-table::
    :header-rows: 1
@@ -1143,9 +1143,14 @@ RTL freeze), and the last row on the ring stations at depth 6, with ``tb/workloa
      - 888.4
      - 888.25
      - 6 of 64, the least 887.6
+   * - 6, holds a cycle later
+     - 888.4
+     - 888.28
+     - 4 of 64, the least 887.1
 
-The smallest depth that reaches 888 with seed 1 is 5. The depth is 6, for margin over seeds, although 6 of 64 seeds
-still fall below 888 there on the ring stations, and ``rx_ready`` is never low in any of them.
+The last row is the RTL as built, with both partitions of a lane taking the stations' holds a cycle later (commit
+9b549d5). The smallest depth that reaches 888 with seed 1 is 5. The depth is 6, for margin over seeds, although 4 of
+64 seeds still fall below 888 there, and ``rx_ready`` is never low in any of them.
 
 Insertion queue depth
 ^^^^^^^^^^^^^^^^^^^^^

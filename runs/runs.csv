@@ -35,3 +35,5 @@ slice_closure_d5,rtr_slice,final,4.0,0.0,11.6,0,0,17107.2
 slice_closure_d6,rtr_slice,final,-56.3,-56.3,19.3,0,0,16983.9
 slice_closure_d7,rtr_slice,final,11.7,0.0,22.4,0,0,17361.5
 slice_closure_d8,rtr_slice,final,20.5,0.0,11.6,0,0,17233.7
+release_1_0_record,rtr_slice,final,20.5,0.0,11.6,0,0,17233.7
+release_1_0_record,rtr_port,final,-3.1,-3.1,13.9,0,0,6329.8
