@@ -6,7 +6,7 @@ receive clocks' insertion (364.4 to 365.2 ps against 350 ps), because the top's 
 partitions that the estimate put about 80 ps later than they routed (``runs/slice_closure.rst``). This record finds
 why the estimate was late, and gives two trial layouts built on it: D9 with the top's balance alone and D10 with the
 partition's trees as well. Both were built from D8's placed databases in a scratch copy of commit d004110 with these
-changes alone.
+changes alone, and neither is kept (see the end).
 
 Cause
 -----
@@ -74,5 +74,21 @@ hold cells, tree stage + global route  7,294 + 6,613      9,530 + 5,352      9,7
 
 D10 meets every clock target of ``make check-clocks``. The transmit clocks keep 1.8 ps of the 350 ps, since the mux
 now drives the tree's root from the port and the transmit tree is later by 41 ps. D10 still adds 11,632 hold cells.
-The flow's final slack is its own report at the slow corner, not sign-off's. Neither trial has been through
-sign-off, and D10 changes the partition, whose whole sign-off must run again.
+The flow's final slack is its own report at the slow corner, not sign-off's.
+
+The project's other checks on D10: scan shift through all 40 chains, the four-state reset check, SLVT share (0.14% at
+the top), idle power (6.27%), the partition's floorplan and the cut crossings (0.488) pass, and the outline fails as
+before. ``make check-ir`` fails at the top on VSS by a hair, 2.02% against 2% (14.1 mV at the repeaters by the north
+edge at x = 258 um, where D8 read 1.58%), and passes at the partition (0.27%) and in total (0.87%).
+
+The partition's whole sign-off of D10 (``signoff run signoff/rtr_port.toml -j 11``, 29 minutes) failed one item::
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: core_clk, rx_clk, tx_clk
+   SIGNOFF FAIL rtr_port (not signed off): 26 passed; failed: electrical
+
+The clock ports now reach their muxes with no buffer between, which the sign-off rule on port buffers forbids; slack
+(+17.2 ps setup, +3.9 ps hold), DRC, LVS, IR, mutants and the rest passed. A buffer at each clock pin adds its delay
+to every tree of the partition, and the transmit clocks have 1.8 ps left, so the transmit tree must first get back
+what it lost against D8. Neither change is kept in the flow: D8 remains the signed-off layout, and the next layout
+takes both with the port buffers.

@@ -33,24 +33,9 @@ detailed_placement
 # taps need not make up for it. LVT buffers and resized gates took the core
 # clock's insertion from 455 to 341 ps, since two levels of gates sit on the
 # way to a FIFO entry.
-#
-# Each tree is built on a clock of its own at its mux's output. From the
-# port the tree builder buffered each clock up to its mux and balanced
-# those buffers as part of the tree (two BUFx16f ahead of the core clock's
-# mux, 48 ps); the mux now takes the port's wire alone.
-set mux_clocks {}
-foreach clock {core_clk rx_clk tx_clk} {
-  set mux [get_cells [[clock_entry_cell $clock] getName]]
-  dict set mux_clocks $clock [list [get_property [get_clocks $clock] period] \
-    [get_pins -of_objects $mux -filter "direction == output"]]
-}
-delete_clock [all_clocks]
-dict for {clock entry} $mux_clocks {
-  create_clock -name ${clock}_tree -period [lindex $entry 0] [lindex $entry 1]
-}
 set_cts_config -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 50
-delete_clock [all_clocks]
+set_propagated_clock [all_clocks]
 detailed_placement
 
 # port budgets and repair

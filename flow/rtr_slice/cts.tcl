@@ -129,11 +129,6 @@ set partition_insertion [read_latency $::env(PARTITION_LATENCY) core_clk]
 set roots [dict create [get_full_name $core_mux] centre [get_full_name $cfg_mux] cfg]
 proc group_latencies {} {
   global partitions partition_insertion roots core_mux
-  # The trunk's long runs are routed on M6 and M7, and the estimate takes
-  # every wire at the platform's average signal resistance, nearly three
-  # times M6's (layout D8: far partition pins at 311.6 ps estimated, 224 to
-  # 230 ps routed). The clock wire setting does not reach these nets.
-  set_wire_rc -layer M6
   estimate_parasitics -placement
   # pin properties keep arrivals from before the edit until they are invalidated
   sta::arrivals_invalid
@@ -147,7 +142,6 @@ proc group_latencies {} {
     }
   }
   dict set latency cfg [mean_arrival [dict get [clock_groups cfg_clk $roots] cfg]]
-  set_kit_parasitics
   return $latency
 }
 
