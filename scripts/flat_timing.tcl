@@ -81,7 +81,61 @@ dict for {part cells} $leaves {
 # The SDC takes its port delays from the tree's mean arrival, as in
 # sign-off, once the tree is marked as built.
 set ::clock_tree_built 1
+
+# The top is signed off through the partition's Liberty views, which hide
+# the partitions' registers, so its port budgets count from the mean arrival
+# at the top's own registers, and a link clock's, which clocks none of them,
+# from its edge at the port. The flat run keeps that reference, where the
+# helper would take the mean over every register of the flat netlist, 300
+# to 400 ps later. The SDC sources the helper, so the narrower mean is put
+# in after it.
+proc top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set top {}
+  dict for {pin corners} $pins {
+    if {![string match u_port_*/* [sta::get_full_name $pin]]} {
+      dict set top $pin $corners
+    }
+  }
+  if {![dict size $top]} {
+    return [list -clock $name]
+  }
+  set times {}
+  dict for {pin corners} $top {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set nearest ""
+  set nearest_off Inf
+  foreach pin [dict keys $top] {
+    set off 0.0
+    dict for {corner time} [dict get $top $pin] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    if {$off < $nearest_off} {
+      set nearest_off $off
+      set nearest $pin
+    }
+  }
+  puts "port reference of $name: [sta::get_full_name $nearest]"
+  return [list -clock $name -reference_pin $nearest]
+}
+rename source source_file
+proc source {args} {
+  set result [uplevel 1 [list source_file {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+    rename at_mean_arrival {}
+    interp alias {} at_mean_arrival {} top_mean_arrival
+    set ::top_reference 1
+  }
+  return $result
+}
 read_sdc [input FLAT_SDC]
+if {![info exists ::top_reference]} {
+  error "the SDC did not source the sign-off helper, so its port budgets keep the flat mean"
+}
 read_sdc [input FLAT_CROSSINGS_SDC]
 set_propagated_clock [all_clocks]
 

@@ -1,0 +1,1 @@
+source constraints/rtr_slice.flat_shift.sdc

@@ -1,0 +1,1 @@
+source constraints/rtr_slice.shift.sdc
