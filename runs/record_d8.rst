@@ -3,12 +3,12 @@ Record run of layout D8 from a clean checkout
 
 The record run rebuilt layout D8 of ``runs/slice_closure.rst`` from the RTL in an empty ``build/`` of a clean
 checkout of commit d004110, on a new machine, and signed off both levels. Both ended in SIGNOFF PASS. It was started
-as the run of release 1.0, and the clock trees of ``runs/slice_clock_balance.rst`` have since replaced D8's::
+as the run of release 1.0, before the clock trials of ``runs/slice_clock_balance.rst``::
 
    make signoff SIGNOFF_CORES=11 SIGNOFF_FLAGS=--record
 
-Synthesis, layout and views of both levels took 11 minutes (partition flow 4 threads, top flow 4 threads). The rebuilt
-layouts equal D8: the top's final slack (+20.5 ps setup, +11.6 ps hold at the slow corner), cell area (17,233.7 um2),
+The whole target took 4 hours 13 minutes, of which synthesis, layout and views of both levels took 11 (each flow on
+4 threads). The rebuilt layouts equal D8: the top's final slack (+20.5 ps setup, +11.6 ps hold at the slow corner), cell area (17,233.7 um2),
 instance count (221,772) and synthesis count (62,910 cells) are those of D8's build at commit ef5d680, and so are the
 partition's. Checksums of the hand-off files, for comparison with a later build:
 
@@ -124,7 +124,8 @@ ignores the read side's reset                          two route stages (PDR)
 Project checks
 --------------
 
-``make signoff`` then ran the project's checks on the same build. The figures below are those of the same checks run on a copy of that build, whose layouts are byte for byte the same; ``make signoff`` gave @SAME@.
+``make signoff`` then ran the project's checks on the same build (28 minutes), and ended with the status of
+their failures. Each gave the figures below, which the same checks had also given on a copy of the build:
 
 =========================  ======  ==================================================================================
 Check                      Result  Figures
@@ -142,3 +143,6 @@ Check                      Result  Figures
 ``check-floorplan-slice``  fail    outline 753.0 x 123.1 um, 6.12:1 against about 5:1
 ``check-crossings-slice``  pass    0.485 of the free horizontal tracks at x = 446.4 um, against 0.5
 =========================  ======  ==================================================================================
+
+The flat timing check failed on D8 through its own port references and a missing set of shift exceptions, not at the
+partition boundary. Corrected, it passes on this build (``runs/flat_timing_reference.rst``).
