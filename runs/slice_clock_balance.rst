@@ -92,3 +92,9 @@ The clock ports now reach their muxes with no buffer between, which the sign-off
 to every tree of the partition, and the transmit clocks have 1.8 ps left, so the transmit tree must first get back
 what it lost against D8. Neither change is kept in the flow: D8 remains the signed-off layout, and the next layout
 takes both with the port buffers.
+
+A third trial put a BUFx12f at each of the partition's clock pins ahead of its mux, with the rest of D10 unchanged.
+The partition's mean register latencies rose past D8's: ``core_clk`` 377.7 ps, ``rx_clk`` 335.8 ps and ``tx_clk``
+307.4 ps, with the flow's final slack at -12.4 ps. The one buffer cost more than the two that the tree builder had
+put there and balanced with the tree, so the port buffer rule and D10's latencies are not yet met together. The
+top was not rebuilt on this trial.
