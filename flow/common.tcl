@@ -78,8 +78,11 @@ proc set_kit_parasitics {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 
-  # Clock wires are estimated on M5, where the tree is routed, since the
-  # platform's average resistance is nearly three times that of M5.
+  # Clock wires are meant to be estimated on M5, where the trees are routed,
+  # since the platform's average resistance is nearly three times that of
+  # M5. The estimate does not use this setting (a probe of layout D8 gave the
+  # same arrivals with it at M2, M5 or M6); the top's trunk balance sets the
+  # wires itself (flow/rtr_slice/cts.tcl).
   set_wire_rc -clock -layer M5
 }
 

@@ -25,6 +25,32 @@ dict for {mux pins} $scan_loads {
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 place_at_pin [[ord::get_db_block] findInst u_region_gate.u_icg] core_clk
+
+# port buffers and tree roots
+# The core and receive trees are built on clocks of their own at their
+# muxes' outputs: from the port the tree builder buffered each clock up to
+# its mux and balanced those buffers as part of the tree (a BUFx16f and a
+# BUFx4 ahead of the core clock's mux, 42 ps). Their ports meet one buffer
+# beside the mux instead, since a port may meet no logic directly, and the
+# mux, which the tree builder no longer sizes, is taken to LVT as the tree's
+# cells are. The transmit tree stays on its port: built from its mux, it
+# balanced its few free registers against the output gate's leaves 65 ps
+# later (estimate at the tree stage).
+set mux_clocks {}
+foreach clock {core_clk rx_clk} {
+  set mux [get_cells [[clock_entry_cell $clock] getName]]
+  set load [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"]
+  set box [[[ord::get_db_block] findInst [get_full_name $mux]] getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load -buffer_name ${clock}_port_buffer -net_name ${clock}_port \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set inst [[ord::get_db_block] findInst [get_full_name $mux]]
+  regsub {_75t_[RLS]+$} [[$inst getMaster] getName] {_75t_L} lvt
+  $inst swapMaster [[ord::get_db] findMaster $lvt]
+  dict set mux_clocks $clock [list [get_property [get_clocks $clock] period] \
+    [get_pins -of_objects $mux -filter "direction == output"]]
+}
+set tx_period [get_property [get_clocks tx_clk] period]
 detailed_placement
 
 # trees
@@ -32,10 +58,16 @@ detailed_placement
 # free branches. Skew is bounded under the regional budget so that the top's
 # taps need not make up for it. LVT buffers and resized gates took the core
 # clock's insertion from 455 to 341 ps, since two levels of gates sit on the
-# way to a FIFO entry.
-set_cts_config -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# way to a FIFO entry. The BUFx4 is left out of the trees: as a leaf in
+# layout D8 it took 53 ps, the slowest stage on the receive clock's way.
+delete_clock [all_clocks]
+dict for {clock entry} $mux_clocks {
+  create_clock -name ${clock}_tree -period [lindex $entry 0] [lindex $entry 1]
+}
+create_clock -name tx_clk -period $tx_period [get_ports tx_clk]
+set_cts_config -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -max_skew 30 -sink_clustering_size 32 -sink_clustering_max_diameter 50
-set_propagated_clock [all_clocks]
+delete_clock [all_clocks]
 detailed_placement
 
 # port budgets and repair

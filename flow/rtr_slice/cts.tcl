@@ -41,6 +41,13 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]]] {
   }
 }
 set cfg_mux [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects [get_ports cfg_clk]]] 0]]
+# The clock muxes stand outside the trees that the tree builder sizes: they
+# are taken to LVT as the trees' cells are.
+foreach mux [list $core_mux $cfg_mux] {
+  set inst [$block findInst [get_full_name $mux]]
+  regsub {_75t_[RLS]+$} [[$inst getMaster] getName] {_75t_L} lvt
+  $inst swapMaster [[ord::get_db] findMaster $lvt]
+}
 set region_gates [dict create u_ring_gate.u_icg ring u_buffer.u_region_gate.u_icg buffer u_host.u_gate.u_icg host]
 
 # trunk
@@ -129,6 +136,11 @@ set partition_insertion [read_latency $::env(PARTITION_LATENCY) core_clk]
 set roots [dict create [get_full_name $core_mux] centre [get_full_name $cfg_mux] cfg]
 proc group_latencies {} {
   global partitions partition_insertion roots core_mux
+  # The trunk's long runs are routed on M6 and M7, and the estimate takes
+  # every wire at the platform's average signal resistance, nearly three
+  # times M6's (layout D8: far partition pins at 311.6 ps estimated, 224 to
+  # 230 ps routed). The clock wire setting does not reach these nets.
+  set_wire_rc -layer M6
   estimate_parasitics -placement
   # pin properties keep arrivals from before the edit until they are invalidated
   sta::arrivals_invalid
@@ -142,6 +154,7 @@ proc group_latencies {} {
     }
   }
   dict set latency cfg [mean_arrival [dict get [clock_groups cfg_clk $roots] cfg]]
+  set_kit_parasitics
   return $latency
 }
 
