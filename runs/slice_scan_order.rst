@@ -2,9 +2,9 @@ Scan order against shift hold (trial)
 =====================================
 
 Layout D11 meets the clock targets but its repairs add 15,703 hold cells at the top (10,528 at the clock tree stage,
-5,175 on global routes) against a few hundred. This record finds where they go and tries one fix, a chain order by
-clock arrival after the trees stand. None of it is in the flow: the trials ran in a scratch copy of commit 70364f5
-from D11's floorplan on, and the layout of record stays D11.
+5,175 on global routes) against a few hundred. This record finds where they go and tries two fixes, a chain order by
+clock arrival after the trees stand and a stitch that keeps gated and free flops apart. None of it is in the flow:
+the trials ran in a scratch copy of commit 70364f5 from D11's floorplan on, and the layout of record stays D11.
 
 Where the hold cells go
 -----------------------
@@ -56,10 +56,30 @@ window boundary and each segment's fixed last run is a gated-to-free step again.
 scan links through those buffers made it worse (7,571 at the tree stage when the buffers moved with their flop, and a
 wrong chain structure when shared buffers were passed), and were stopped.
 
+Trial: gated and free flops as scan domains of their own
+--------------------------------------------------------
+
+The stitch at placement took the number of clock gates above a flop into its scan domain, so that the top's chains
+run through the free flops, the flops behind one gate and those behind two as separate stretches, with a lockup latch
+between (3 at the top; 567, 5,372 and 16,000 flops). From D11's floorplan on:
+
+==============================================  ==============  ===============
+Figure                                          D11             gated apart
+==============================================  ==============  ===============
+top hold cells, tree stage + global routes      10,528 + 5,175  6,197 + 6,321
+hold chains into a scan input, final            7,056           5,777
+partition hold cells, tree stage + GR           1,576 + 751     1,297 + 985
+top final slack, setup / hold (flow, SS)        +19.1 / +15.6   +16.7 / +32.1 ps
+==============================================  ==============  ===============
+
+It gives about what the arrival order gave (12,518 at the top), without its loss of setup. Where the 5,777 scan links
+that still need delay lie was not measured; the stretch behind two gates holds three quarters of the top's flops, and
+its leaves hang from many entry gates.
+
 Next
 ----
 
-The cause is the stitch: a chain should step from a gated leaf to a free flop only through a lockup latch or in
-falling arrival order. Stitching the free-branch flops and each regional gate's flops as scan domains of their own (the
-stitch already puts a lockup latch between domains) needs no arrival and can be done at placement. The hold cells stay
-in ``signoff/pending``.
+A scan link needs no delay where both flops hang from one leaf buffer. Stitching each chain after the trees stand,
+leaf cluster by leaf cluster in place order, with the clusters in falling arrival where they meet, would leave only the
+steps between clusters; the stitch now runs at placement, and the chains' lengths and ends would have to stay as they
+are for the partition's views and the scan check. The hold cells stay in ``signoff/pending``.
