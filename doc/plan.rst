@@ -896,10 +896,16 @@ before a read of it can be inserted. With ports quiet, ring-awake is low and eve
 Clock trees as built
 ^^^^^^^^^^^^^^^^^^^^
 
-In a partition each clock mux stands at its clock pin and the regional gate beside the core clock's mux. The router
-builds the three trees from the muxes on LVT buffers, with the gated branches balanced against the free ones and a
-skew bound of 30 ps. ``scan_clk`` reaches the three muxes through a buffer beside each. The partition's mean register
-latencies are written by its final stage (``build/rtr_port/final.latency``), and the top reads the core clock's.
+In a partition each clock mux stands at its clock pin and the regional gate beside the core clock's mux. The core
+and receive clocks meet one BUFx6f beside their mux, which is their port buffer, and their trees are built on clocks
+of their own at the muxes' outputs, so that nothing is added ahead of the mux; both muxes are taken to LVT, since the
+tree builder sizes only the cells of the trees it builds. The transmit tree is built from its port, whose two tree
+buffers ahead of the mux serve as its port buffer: built from its mux, it brought the transmit clock's few free
+registers through nine levels of small buffers to the output gate's leaves, 65 ps later. The router builds the
+trees on LVT buffers of x6 and up, with the gated branches balanced against the free ones and a skew bound of 30 ps.
+``scan_clk`` reaches the three muxes through a buffer beside each. The partition's mean register latencies are
+written by its final stage (``build/rtr_port/final.latency``), and the top reads the core clock's. The run record
+``runs/slice_clock_balance.rst`` gives the trials that led here.
 
 At the top the core clock enters one root buffer under the mid north edge. Repeaters run west and east along the north
 channel up to 100 um apart, and each partition's tap buffer stands in the channel over the partition's clock pin. The
@@ -907,8 +913,11 @@ centre's tap buffer feeds the top's clock mux, beside which stand the regional g
 the host. The tree below the mux is built as one, so that its free branches (synchronizers, counters, enable registers)
 arrive with the gated leaves. The groups (each partition as its tap arrival plus its own insertion, the centre, and
 ``cfg_clk``) are then brought to the latest one with delay buffers between a tap and its load, in rounds that stop
-short of the target. The SRAM clock pins hang from their gates inside the centre's tree. Every cell of the clock
-network is kept from repair afterwards.
+short of the target. The groups are measured with every wire at M6's resistance and capacitance, since the trunk's
+long runs are routed on M6 and M7 and the platform's average signal resistance, which the estimate otherwise takes
+for every wire, put a far partition's pin about 80 ps later than it routed. The top's core and ``cfg_clk`` muxes
+are taken to LVT as the partition's are. The SRAM clock pins hang from their gates inside the centre's tree. Every
+cell of the clock network is kept from repair afterwards.
 
 Timing exceptions
 ^^^^^^^^^^^^^^^^^

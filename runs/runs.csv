@@ -39,5 +39,5 @@ release_1_0_record,rtr_slice,final,20.5,0.0,11.6,0,0,17233.7
 release_1_0_record,rtr_port,final,-3.1,-3.1,13.9,0,0,6329.8
 slice_clock_d11,rtr_port,final,7.7,0.0,12.3,0,0,6183.8
 slice_clock_d11,rtr_slice,final,19.1,0.0,15.6,0,0,17520.9
-slice_scan_order_fast,rtr_slice,final,5.2,0.0,24.7,0,0,17199.5
+slice_scan_order_fast,rtr_slice,final,5.2,0.0,24.7,,,17199.5
 slice_scan_domains_gated,rtr_slice,final,16.7,0.0,32.1,0,0,17263.5
