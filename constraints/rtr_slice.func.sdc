@@ -39,23 +39,21 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram7_64x256 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# links, each against its own clock
+# links, each against its own clock's edge at the slice's pin, where the PHY times data and clock together
 foreach port {xpos xneg ypos yneg} {
   set rx_inputs [get_ports "${port}_rx_valid ${port}_rx_flit*"]
   set rx_outputs [get_ports "${port}_rx_ready ${port}_rx_credit* ${port}_rx_up"]
-  set outside [at_mean_arrival ${port}_rx_clk]
-  set_input_delay {*}$outside -max 380 $rx_inputs
-  set_input_delay {*}$outside -min 0 $rx_inputs
-  set_output_delay {*}$outside -max 380 $rx_outputs
-  set_output_delay {*}$outside -min 0 $rx_outputs
+  set_input_delay -clock ${port}_rx_clk -max 380 $rx_inputs
+  set_input_delay -clock ${port}_rx_clk -min 0 $rx_inputs
+  set_output_delay -clock ${port}_rx_clk -max 380 $rx_outputs
+  set_output_delay -clock ${port}_rx_clk -min 0 $rx_outputs
 
   set tx_inputs [get_ports "${port}_tx_ready ${port}_tx_credit*"]
   set tx_outputs [get_ports "${port}_tx_valid ${port}_tx_flit* ${port}_tx_sender_up"]
-  set outside [at_mean_arrival ${port}_tx_clk]
-  set_input_delay {*}$outside -max 380 $tx_inputs
-  set_input_delay {*}$outside -min 0 $tx_inputs
-  set_output_delay {*}$outside -max 380 $tx_outputs
-  set_output_delay {*}$outside -min 0 $tx_outputs
+  set_input_delay -clock ${port}_tx_clk -max 380 $tx_inputs
+  set_input_delay -clock ${port}_tx_clk -min 0 $tx_inputs
+  set_output_delay -clock ${port}_tx_clk -max 380 $tx_outputs
+  set_output_delay -clock ${port}_tx_clk -min 0 $tx_outputs
 }
 
 # host

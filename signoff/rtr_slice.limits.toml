@@ -44,12 +44,14 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
 
-# link ports, each against its own rx_clk or tx_clk
+# link ports, each against its own rx_clk or tx_clk. The PHY sends each link clock with its data and times both at
+# the slice's south edge, so the budgets count from the clock's edge at the slice's pin, not from its registers.
 [[timing.port]]
 name = ["*_rx_valid", "*_rx_flit*", "*_rx_ready", "*_rx_credit*", "*_tx_valid", "*_tx_flit*", "*_tx_ready", "*_tx_credit*"]
 modes = ["func"]
 input_ns = [0.0, 0.38]
 output_ns = [0.0, 0.38]
+against = "pin"
 
 # host port, against core_clk
 [[timing.port]]
