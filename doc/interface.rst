@@ -474,8 +474,8 @@ Host protocol
 
 A transfer happens on a ``core_clk`` edge at which valid and ready are both high. The source keeps valid and its data
 until the transfer. The slice's readies are registered and never depend on valid in the same cycle. Host readies and
-valids are low from the first ``core_clk`` edge of a core reset, and the input readies rise within three ``core_clk``
-cycles after ``core_rst_n`` is released. The input readies do not depend on the host region's clock gate.
+valids fall as soon as ``core_rst_n`` is asserted and stay low during the reset, and the input readies rise within
+three ``core_clk`` cycles after ``core_rst_n`` is released. The input readies do not depend on the host region's clock gate.
 
 An injected flit is ``{C_sideband, C_data}``, with sideband bit 13 (the class bit of the VN) replaced by the channel's
 class, 0 for ``host_in_req`` and 1 for ``host_in_rsp``. Bit 12 (escape) and every other field are kept. The host sets

@@ -620,6 +620,12 @@ applies the rule to its allowance, which is a subset of the downstream's free cr
 in each torus cycle, the condition of the "Cellular Router" thesis, section 6.4.3. A straight flit always continues in
 its dimension, so the straight path needs one credit. Adaptive VNs need one credit in every case.
 
+At a busy port, continuing heads would spend each allowance credit as it arrives, so an entering head would never see
+two. While an entering head waits for port *p* and VN *v*, the top counts the cycles, and from the eighth on it spends
+the allowance of *p* and *v* on no continuing head for 24 of every 32 cycles. The count restarts when an entering head
+is selected for *p* and *v* or none waits. Continuing heads keep 8 of every 32 cycles, so they still move when the
+downstream stays full, which the bubble rule relies on.
+
 Staging grants
 ^^^^^^^^^^^^^^
 
@@ -766,8 +772,11 @@ Resets
 ------
 
 Every clock domain has its own active-low reset (``core_rst_n``, ``cfg_rst_n``, each ``rx_rst_n`` and each
-``tx_rst_n``), asserted asynchronously and released through a two-flop synchronizer in each level that uses it. All
-other registers reset synchronously, because ASAP7 scan flops have no reset pin. No port accepts a transfer while the
+``tx_rst_n``), asserted asynchronously and released through a two-flop synchronizer in each level that uses it. The
+partition's receive and transmit sides, on the link clock and on the core clock, are released through four flops,
+because their data synchronizers have no reset. Each side then starts only when every synchronizer it reads holds a
+value from after the other side's reset, which holds while neither clock of a pair is slower than two periods of the
+other. All other registers reset synchronously, because ASAP7 scan flops have no reset pin. No port accepts a transfer while the
 logic behind it is in reset, and an asynchronous FIFO whose one side is in reset holds the other side empty and not
 ready.
 

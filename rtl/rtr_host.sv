@@ -128,7 +128,7 @@ module rtr_host
       end
     end
 
-    assign in_ready[cls] = in_ready_q;
+    assign in_ready[cls] = in_ready_q && rst_n;
     assign wr_valid[cls] = in_count != '0;
     assign wr_flit[cls] = in_entry[0];
 
@@ -209,7 +209,7 @@ module rtr_host
       end
     end
 
-    assign out_valid[cls] = head_valid;
+    assign out_valid[cls] = head_valid && rst_n;
     assign out_data[cls] = head_flit[DATA_W-1:0];
     assign out_sideband[cls] = head_flit[FLIT_W-1:DATA_W];
 

@@ -76,6 +76,9 @@ module rtr_port
 
   // a core reset also resets both link sides, and each link reset also resets the core-side half
   // of its FIFO. a FIFO then never runs one side against a side in reset.
+  // the link sides release four edges after their reset, because their data synchronizers have no
+  // reset. by then each has sampled the other side in reset, which holds while no clock of the pair
+  // is slower than two periods of the other.
   logic rx_any_rst_n;
   logic tx_any_rst_n;
   logic rst_n;
@@ -93,25 +96,33 @@ module rtr_port
     .rst_n_out (rst_n)
   );
 
-  rtr_reset_sync u_rx_reset (
+  rtr_reset_sync #(
+    .STAGES (4)
+  ) u_rx_reset (
     .clk       (rx_clock),
     .rst_n_in  (rx_any_rst_n),
     .rst_n_out (rx_rst_sync_n)
   );
 
-  rtr_reset_sync u_rx_read_reset (
+  rtr_reset_sync #(
+    .STAGES (4)
+  ) u_rx_read_reset (
     .clk       (clk),
     .rst_n_in  (rx_any_rst_n),
     .rst_n_out (rx_read_rst_n)
   );
 
-  rtr_reset_sync u_tx_reset (
+  rtr_reset_sync #(
+    .STAGES (4)
+  ) u_tx_reset (
     .clk       (tx_clock),
     .rst_n_in  (tx_any_rst_n),
     .rst_n_out (tx_rst_sync_n)
   );
 
-  rtr_reset_sync u_tx_write_reset (
+  rtr_reset_sync #(
+    .STAGES (4)
+  ) u_tx_write_reset (
     .clk       (clk),
     .rst_n_in  (tx_any_rst_n),
     .rst_n_out (tx_write_rst_n)

@@ -1,4 +1,6 @@
-module rtr_reset_sync (
+module rtr_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n_in,
   output logic rst_n_out
@@ -25,6 +27,30 @@ module rtr_reset_sync (
     .QN     (second_qn)
   );
 
-  assign rst_n_out = second_qn;
+  // two more stages, a cleared and a set flop again, release two edges later
+  if (STAGES == 4) begin : g_long
+    logic third_qn;
+    logic fourth_qn;
+
+    DFFASRHQNx1_ASAP7_75t_R u_third (
+      .CLK    (clk),
+      .D      (second_qn),
+      .RESETN (rst_n_in),
+      .SETN   (1'b1),
+      .QN     (third_qn)
+    );
+
+    DFFASRHQNx1_ASAP7_75t_R u_fourth (
+      .CLK    (clk),
+      .D      (third_qn),
+      .RESETN (1'b1),
+      .SETN   (rst_n_in),
+      .QN     (fourth_qn)
+    );
+
+    assign rst_n_out = fourth_qn;
+  end else begin : g_short
+    assign rst_n_out = second_qn;
+  end
 
 endmodule

@@ -48,6 +48,7 @@ module rtr_selector
   logic [NUM_PORTS-1:0][NUM_VNS-1:0]      allow_two;
   logic [NUM_CONSUMERS-1:0]               credit_ok;
   logic [1:0][1:0]                        y_more;
+  logic [NUM_PORTS-1:0][NUM_VNS-1:0]      enter_hold;
 
   function automatic logic [2:0] step(logic [2:0] count, logic up, logic down);
     if (up && !down) begin
@@ -180,9 +181,11 @@ module rtr_selector
         x_port = {1'b0, cand[v][q].port_x};
         y_port = {1'b1, cand[v][q].port_y};
         x_ok = cand[v][q].opt_x && grant_ok[x_port] && credit_ahead[consumer_of(CLASS, 1)] &&
-               (cand[v][q].need_two ? allow_two[x_port][cand[v][q].vn_out] : allow_one[x_port][cand[v][q].vn_out]);
+               (cand[v][q].need_two ? allow_two[x_port][cand[v][q].vn_out] :
+                                      allow_one[x_port][cand[v][q].vn_out] && !enter_hold[x_port][cand[v][q].vn_out]);
         y_ok = cand[v][q].opt_y && grant_ok[y_port] && credit_ahead[consumer_of(CLASS, 0)] &&
-               (cand[v][q].need_two ? allow_two[y_port][cand[v][q].vn_out] : allow_one[y_port][cand[v][q].vn_out]);
+               (cand[v][q].need_two ? allow_two[y_port][cand[v][q].vn_out] :
+                                      allow_one[y_port][cand[v][q].vn_out] && !enter_hold[y_port][cand[v][q].vn_out]);
         pick_y = y_ok && (!x_ok || y_more[cand[v][q].port_x][cand[v][q].port_y]);
         host_ok = cand[v][q].hostbound && credit_ahead[consumer_of(CLASS, HOST_LANE)];
 
@@ -412,6 +415,49 @@ module rtr_selector
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       spend_grant[p] = |spend[p];
+    end
+  end
+
+  // entering heads at a busy port. continuing heads spend each allowance credit as it arrives, so the count
+  // never reaches the two that an entering head needs. while an entering head waits for a port and vn, the
+  // wait count holds continuing heads off that allowance for 24 of every 32 cycles, from the eighth on. the
+  // other 8 keep continuing flits moving, which the bubble rule relies on when the downstream stays full.
+  localparam int ENTER_WAIT = 8;
+
+  logic [NUM_PORTS-1:0][NUM_VNS-1:0]      enter_want;
+  logic [NUM_PORTS-1:0][NUM_VNS-1:0]      enter_spent;
+  logic [NUM_PORTS-1:0][NUM_VNS-1:0][4:0] enter_wait;
+
+  always_comb begin
+    enter_want = '0;
+    for (int v = 0; v < NUM_VNS; v++) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (cand[v][q].valid && cand[v][q].need_two) begin
+          enter_want[{1'b0, cand[v][q].port_x}][cand[v][q].vn_out] |= cand[v][q].opt_x;
+          enter_want[{1'b1, cand[v][q].port_y}][cand[v][q].vn_out] |= cand[v][q].opt_y;
+        end
+      end
+    end
+    enter_spent = '0;
+    for (int v = 0; v < NUM_VNS; v++) begin
+      enter_spent[current[v].dest][current[v].vn_out] |= gate_open && won[v] && !current[v].host && current[v].need_two;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VNS; v++) begin
+        enter_hold[p][v] = enter_wait[p][v] >= 5'(ENTER_WAIT);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VNS; v++) begin
+        if (!rst_n || !enter_want[p][v] || enter_spent[p][v]) begin
+          enter_wait[p][v] <= '0;
+        end else begin
+          enter_wait[p][v] <= enter_wait[p][v] + 1'b1;
+        end
+      end
     end
   end
 
