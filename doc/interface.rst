@@ -459,12 +459,14 @@ The transmit side is the mirror image. ``tx_sender_up`` is high while the transm
 ``port_enable`` is high. A flit on ``tx_flit`` stays there with ``tx_valid`` high until ``tx_ready`` takes it, as long
 as ``tx_up`` is high. One cycle after its synchronized ``tx_up`` falls, the transmitter drops ``tx_valid`` and discards
 the flits it has not yet transferred from its transmit FIFO, together with up to 3 flits already booked for that FIFO.
-The other flits it had committed use the first credits of the next session (see Link handshake in ``doc/plan.rst``). A
-new session starts once the transmitter sees ``tx_up`` high and its transmit FIFO has drained, and credits that arrive
+The other flits it had committed use the first credits of the next session (see Link handshake in ``doc/plan.rst``).
+Flits committed before the link fell are sent as soon as the next session starts, ahead of its first credit, and take
+the first credits that arrive. A new session starts once the transmitter sees ``tx_up`` high and its transmit FIFO has drained, and credits that arrive
 before then are held and counted, not dropped. An upstream that drives a slice's receive port follows the same rules.
 
-``rx_sender_up`` and ``tx_up`` are levels from another clock domain and are synchronized by two flops. A link is up
-when both ends agree, and either end can take it down.
+``rx_sender_up`` and ``tx_up`` are levels from another clock domain and are synchronized by two flops. Once ``tx_up``
+falls, it stays low for at least 4 ``tx_clk`` cycles. A link is up when both ends agree, and either end can take it
+down.
 
 An upstream never holds more than 24 credits of a VN, and once the traffic has drained it holds 24 of every VN
 again.
@@ -592,7 +594,7 @@ cycle after the release keeps it until the handshake.
      - ``MOVES``
      - read-only, write clears
      - 0
-     - 15:0 adaptive-to-escape moves, saturating
+     - 15:0 adaptive-to-escape moves, saturating, counted when a moved flit is read
    * - 0x030 + 4 *p*
      - ``CREDITS_p``
      - read-only

@@ -116,6 +116,9 @@ register with the straight path.
      - 1 core cycle
    * - clock-domain synchronizer
      - 2 flops
+   * - closed regional gate, from the core side's synchronized write pointer showing a flit to the gated registers'
+       first edge
+     - 2 core cycles (the enable register, then the clock gate)
    * - first staging grant after the partition's synchronized core reset is released
      - 5 core cycles, then one grant a cycle
 
@@ -637,8 +640,8 @@ top is surely out of reset. Then every freed staging entry sends one grant. The 
 Adaptive-to-escape move
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Each adaptive queue head counts the cycles in which it is WRITTEN and not selected. When the count reaches
-``ADAPTIVE_TIMEOUT`` (reset value 64) the head is moved. The mark stays until the head leaves. A moved head leaves on
+Each adaptive queue head counts the cycles in which it is WRITTEN and not selected. When the count is at or above
+``ADAPTIVE_TIMEOUT`` (reset value 64) the head is moved, so 0 moves a WRITTEN head at once. The mark stays until the head leaves. A moved head leaves on
 the escape VN of its class by dimension order and needs the escape allowances of an entering flit. A host-bound head
 moves too, and is then ejected on the escape VN of its class. Flits never move from escape to adaptive. When a moved
 head carries the diverted mark, dimension order overrides its kept output, and the top sends a ``divert_clear`` pulse
@@ -842,6 +845,9 @@ Clocks
      - 5.0 ns
      - tester, north edge
      - shift mode, or every domain at once with ``scan_mode`` high
+
+The link ports' budgets, 380 ps in and out, count from the link clock's edge at the slice's pin; the host and register
+ports' count from the clock's mean arrival at the registers.
 
 Link clocks are asynchronous to the core clock and to each other. Every control crossing uses ``rtr_sync`` (two flops)
 on a Gray-coded count, a Gray pointer or a level. ``cfg_clk`` and ``core_clk`` are synchronous, so configuration,
@@ -1070,7 +1076,10 @@ Line rate
 
 A link carries 8 lanes at 34 Gb/s, or 272 Gb/s, which is one 272-bit flit per ``rx_clk`` cycle at 1.0 GHz. The core
 clock runs at 1.125 GHz, so line rate is 1.0 / 1.125 = 8/9 flits per core cycle, or 888.9 flits per 1,000 core cycles.
-The workload target is 888 for the slowest port, with up to a third of flits turning or ejecting.
+The workload target is 888 for the slowest port under uniform traffic, with up to a third of flits turning or ejecting
+and the turning flits of both classes in about equal numbers. The workload run sends two turning flits and one
+ejected flit in every nine from each input, each on a VN picked at random among those with a credit (Y-to-X turns on
+the adaptive VNs only). When every turning flit is of one class, the line rate is not specified.
 
 Receive FIFO depth
 ^^^^^^^^^^^^^^^^^^
