@@ -2510,11 +2510,136 @@ module rtr_tb;
     stop_traffic();
   endtask
 
+  // xpos carries vn 1 straight through at line rate, and its downstream returns one credit in three link cycles. the
+  // vn 1 credits run out, the through flits divert, and the later ones follow them over the ring, each continuing on
+  // one allowance credit. meanwhile the host offers vn 1 flits for xpos about one cycle in twenty, and each of them
+  // enters x and needs two. an allowance that the through flits keep taking one credit at a time must still reach two
+  // for the host flits, while the through traffic goes on.
+  localparam int ENTRY_CYCLES = 12000;
+
+  // the slice holds at most 34 host flits of the class, in its queue and input register, and each needs two credits,
+  // about seven cycles at this rate. 2,000 cycles allows each of them nearly 60, for its read and for the through
+  // flits' share of the port, and still catches a flit held off for good.
+  localparam int ENTRY_WAIT = 2000;
+  localparam int ENTRY_READY_LOW = 2000;
+
+  // half the offers due in the phase
+  localparam int ENTRY_LEFT = ENTRY_CYCLES / 40;
+
+  bit entry_pacing = 1'b0;
+
+  task automatic test_escape_entry();
+    flit_t flit;
+    int unsigned offered[$];
+    int unsigned waiting[$];
+    int unsigned still[$];
+    int unsigned taken[$];
+    int next_offer;
+    int low;
+    int longest_low;
+    int late;
+    int left;
+    int waited;
+    int longest_wait;
+    int through;
+
+    gen_mix[0] = MIX_STRAIGHT;
+    gen_vns[0] = 4'b0010;
+    gen_gap[0] = 0;
+    gen_left[0] = -1;
+    gen_on[0] = 1'b1;
+
+    // one vn 1 credit in three xpos link cycles
+    entry_pacing = 1'b1;
+    fork
+      for (int edges = 0; entry_pacing; edges++) begin
+        credit_hold[0] = (edges % 3 == 0) ? 4'b0000 : 4'b0010;
+        tx_edge(0);
+      end
+    join_none
+
+    through = delivered_from[0][0];
+    next_offer = 0;
+    low = 0;
+    longest_low = 0;
+    late = 0;
+    for (int cycle = 0; cycle < ENTRY_CYCLES; cycle++) begin
+      if (cycle >= next_offer && host_directed[0].size() < 2) begin
+        flit = host_flit(0, 2'd1, 1'b0);
+        host_directed[0].push_back(flit);
+        offered.push_back(flit[31:0]);
+        next_offer = cycle + 10 + random_below(21);
+      end
+      cycles(1);
+
+      // taken by the slice
+      while (offered.size() != 0 && records.exists(offered[0])) begin
+        taken.push_back(offered[0]);
+        waiting.push_back(offered.pop_front());
+      end
+
+      // host flits inside
+      still.delete();
+      foreach (waiting[i]) begin
+        if (records[waiting[i]].delivered)
+          continue;
+        waited = int'(($realtime - records[waiting[i]].sent_ns) / period_ns);
+        if (waited > ENTRY_WAIT) begin
+          late += 1;
+          if (late == 1)
+            error("escape", $sformatf("host flit %0h for xpos on vn 1 still inside %0d cycles after the slice took it",
+                                      waiting[i], ENTRY_WAIT));
+          continue;
+        end
+        still.push_back(waiting[i]);
+      end
+      waiting = still;
+
+      // host_in_req_ready while the host offers
+      if (host_in_valid[0] === 1'b1 && host_in_ready[0] !== 1'b1)
+        low += 1;
+      else
+        low = 0;
+      if (low > longest_low)
+        longest_low = low;
+      if (low == ENTRY_READY_LOW + 1)
+        error("escape", $sformatf("host_in_req_ready low for %0d cycles while the host offered a vn 1 flit",
+                                  ENTRY_READY_LOW));
+    end
+
+    through = delivered_from[0][0] - through;
+    left = 0;
+    longest_wait = 0;
+    foreach (taken[i]) begin
+      if (records[taken[i]].delivered) begin
+        left += 1;
+        waited = int'(records[taken[i]].latency_ns / period_ns);
+      end else begin
+        waited = int'(($realtime - records[taken[i]].sent_ns) / period_ns);
+      end
+      if (waited > longest_wait)
+        longest_wait = waited;
+    end
+    note($sformatf("in %0d cycles of vn 1 through traffic: %0d through flits left xpos, %0d of %0d host flits taken left, longest wait %0d cycles, %0d over %0d, host_in_req_ready low for %0d cycles at most",
+                   ENTRY_CYCLES, through, left, taken.size(), longest_wait, late, ENTRY_WAIT, longest_low));
+    if (through < ENTRY_CYCLES / 8)
+      error("escape", $sformatf("only %0d vn 1 through flits left xpos, so the through traffic did not keep it busy",
+                                through));
+    if (left < ENTRY_LEFT)
+      error("escape", $sformatf("only %0d host flits left xpos during the through traffic, at least %0d are due", left,
+                                ENTRY_LEFT));
+
+    entry_pacing = 1'b0;
+    credit_hold[0] = 4'b0000;
+    stop_traffic();
+    drain(4000);
+  endtask
+
   // one process per test, so that no single process grows too long to compile
-  localparam string TESTS[21] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
+  localparam string TESTS[22] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
                                  "turn_one_vn", "ecc", "skip", "divert", "starve", "skip_host", "grant_share",
                                  "host_claims", "station_starve", "write_retry", "grant_return", "lone_latency",
-                                 "vn_fair", "last_credit"};
+                                 "vn_fair", "last_credit", "escape_entry"};
   int running = -1;
 
   initial begin
@@ -2654,6 +2779,12 @@ module rtr_tb;
   end
 
   initial begin
+    wait (running == 21);
+    test_escape_entry();
+    running = -1;
+  end
+
+  initial begin
     string names[$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2695,6 +2826,7 @@ module rtr_tb;
       "write_retry": declare_check("retry");
       "lone_latency": declare_check("latency");
       "vn_fair": declare_check("fair");
+      "escape_entry": declare_check("escape");
       default: ;
     endcase
     $display("test %s, seed %0d", test_name, seed);
