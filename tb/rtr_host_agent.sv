@@ -26,6 +26,7 @@ module rtr_host_agent (
   bit gen_was_on = 0;
   bit [1:0] offered = '0;
   logic [1:0][271:0] offered_flit;
+  bit [1:0] handing = '0;
 
   initial begin
     in_valid = '0;
@@ -80,7 +81,6 @@ module rtr_host_agent (
 
   always @(negedge clk) begin
     flit_t flit;
-    flit_t forced;
     bit ready;
 
     reset_edges = core_in_reset ? reset_edges + 1 : 0;
@@ -106,21 +106,16 @@ module rtr_host_agent (
 
     generate_flits();
 
-    // injection, one channel per class
+    // injection, one channel per class. the head is taken at the coming rising edge, unless a reset drops ready first
     for (int c = 0; c < 2; c++) begin
       ready = (in_ready[c] === 1'b1);
+      handing[c] = 1'b0;
       if (host_directed[c].size() != 0) begin
         flit = host_directed[c][0];
         in_valid[c] <= 1'b1;
         in_data[c] <= flit[255:0];
         in_sideband[c] <= flit[271:256];
-        if (ready && judge) begin
-          forced = host_directed[c].pop_front();
-          forced[VN_HI] = 1'(c);
-          host_vn_count[vn_of(forced)] += 1;
-          host_in_accepted[c] += 1;
-          sent(SRC_HOST, forced);
-        end
+        handing[c] = ready && judge;
       end else begin
         in_valid[c] <= 1'b0;
       end
@@ -140,6 +135,22 @@ module rtr_host_agent (
         deliver(OUT_HOST_REQ + c, {out_sideband[c], out_data[c]});
       end
     end
+  end
+
+  // a transfer needs ready high and the core out of reset at the edge itself
+  always @(posedge clk) begin
+    flit_t forced;
+    for (int c = 0; c < 2; c++)
+      if (handing[c]) begin
+        handing[c] = 1'b0;
+        if (in_ready[c] === 1'b1 && !core_in_reset) begin
+          forced = host_directed[c].pop_front();
+          forced[VN_HI] = 1'(c);
+          host_vn_count[vn_of(forced)] += 1;
+          host_in_accepted[c] += 1;
+          sent(SRC_HOST, forced);
+        end
+      end
   end
 
 endmodule

@@ -946,6 +946,140 @@ module rtr_tb;
     wait_delivered(1500);
   endtask
 
+  // resets away from clock edges
+
+  // true within 3 ps of an edge of core_clk or of a link clock, where simulators may order a reset change either way
+  function automatic bit near_edge(real at);
+    real half;
+    real phase;
+    half = period_ns / 2.0;
+    phase = at - half * $floor(at / half);
+    if (phase < 0.003 || phase > half - 0.003)
+      return 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      phase = at - ((k < 4) ? RX_PHASE[k] : TX_PHASE[k - 4]);
+      phase -= 0.5 * $floor(phase / 0.5);
+      if (phase < 0.003 || phase > 0.497)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // delay from a rising edge of core_clk to a point at least 40 ps from both rising edges, for a change of the
+  // given width
+  function automatic real inside_cycle(real width);
+    real offset;
+    do
+      offset = real'(40 + random_below(int'((period_ns - width) * 1000.0) - 80)) / 1000.0;
+    while (near_edge($realtime + offset) || near_edge($realtime + offset + width));
+    return offset;
+  endfunction
+
+  localparam int HOST_RESETS = 10;
+
+  function automatic string host_pin(int i);
+    case (i)
+      0: return "host_in_req_ready";
+      1: return "host_in_rsp_ready";
+      2: return "host_out_req_valid";
+      default: return "host_out_rsp_valid";
+    endcase
+  endfunction
+
+  task automatic host_pins_low(int round, string when, ref bit [3:0] reported);
+    logic [3:0] pins;
+    string level;
+    pins = {host_out_valid, host_in_ready};
+    for (int i = 0; i < 4; i++)
+      if (pins[i] !== 1'b0 && !reported[i]) begin
+        if (pins[i] === 1'b1)
+          level = "high";
+        else
+          level = "unknown";
+        error("reset", $sformatf("%s %s while core_rst_n is low, %s (reset %0d of %0d)", host_pin(i), level, when,
+                                 round + 1, HOST_RESETS));
+        reported[i] = 1'b1;
+      end
+  endtask
+
+  // core resets that fall and rise inside a cycle while both host inputs offer flits against high readies. on even
+  // rounds the host stops taking flits a while before, so that both ejection valids are high as the reset falls.
+  task automatic test_host_reset();
+    logic [3:0] pins;
+    logic [3:0] wanted;
+    bit [3:0] reported;
+    int at_fall[4];
+    int into_reset;
+    int length;
+    int tries;
+
+    at_fall = '{default: 0};
+    into_reset = 0;
+    start_traffic(MIX_ANY, 1, 3.0);
+    gen_mix[2] = MIX_EJECT;
+    gen_mix[3] = MIX_EJECT;
+    cycles(300);
+
+    for (int round = 0; round < HOST_RESETS; round++) begin
+      if (round % 2 == 0)
+        host_out_ready_on = '{1'b0, 1'b0};
+      cycles(12);
+
+      // a cycle in which the pins wanted are high at the chosen point
+      wanted = (round % 2 == 0) ? 4'hf : 4'h3;
+      tries = 0;
+      do begin
+        for (int c = 0; c < 2; c++)
+          while (host_directed[c].size() < 3)
+            host_directed[c].push_back(host_flit(random_below(4), 2'(2 * c + random_below(2)), 1'b0));
+        @(posedge core_clk);
+        #(inside_cycle(0.0));
+        pins = {host_out_valid, host_in_ready & host_in_valid};
+        tries += 1;
+      end while ((pins & wanted) !== wanted && tries < 40);
+
+      length = 3 + random_below(8);
+      for (int i = 0; i < 4; i++)
+        if (pins[i] === 1'b1)
+          at_fall[i] += 1;
+      note($sformatf("core reset %0d of %0d for %0d cycles, host pins %04b as it falls", round + 1, HOST_RESETS,
+                     length, pins));
+      core_rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      excuse_all();
+
+      reported = '0;
+      #0.01;
+      host_pins_low(round, "10 ps after it fell", reported);
+      for (int k = 1; k <= length; k++) begin
+        @(posedge core_clk);
+        for (int c = 0; c < 2; c++)
+          if (host_in_valid[c] === 1'b1 && host_in_ready[c] === 1'b1)
+            into_reset += 1;
+        host_pins_low(round, $sformatf("at core_clk edge %0d of the reset", k), reported);
+      end
+
+      #(inside_cycle(0.0));
+      excuse_all();
+      core_rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      expect_corrected = 0;
+      expect_uncorrectable = 0;
+      expect_log_valid = 1'b0;
+      moves_base = moves_seen;
+      host_out_ready_on = '{1'b1, 1'b1};
+      for (int p = 0; p < ports; p++)
+        wait_link_back(p, 600);
+      cycles(150 + random_below(100));
+    end
+
+    note($sformatf("host inputs took %0d flits at core_clk edges inside the resets", into_reset));
+    for (int i = 0; i < 4; i++)
+      if (2 * at_fall[i] < HOST_RESETS)
+        error("reset", $sformatf("%s high as core_rst_n fell in only %0d of %0d resets", host_pin(i), at_fall[i],
+                                 HOST_RESETS));
+  endtask
+
   // register port, including a read and a write of one register in one cycle and a cfg reset in traffic
   task automatic test_axi();
     logic [31:0] value;
@@ -2636,10 +2770,10 @@ module rtr_tb;
   endtask
 
   // one process per test, so that no single process grows too long to compile
-  localparam string TESTS[22] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
+  localparam string TESTS[23] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
                                  "turn_one_vn", "ecc", "skip", "divert", "starve", "skip_host", "grant_share",
                                  "host_claims", "station_starve", "write_retry", "grant_return", "lone_latency",
-                                 "vn_fair", "last_credit", "escape_entry"};
+                                 "vn_fair", "last_credit", "escape_entry", "host_reset"};
   int running = -1;
 
   initial begin
@@ -2781,6 +2915,12 @@ module rtr_tb;
   initial begin
     wait (running == 21);
     test_escape_entry();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 22);
+    test_host_reset();
     running = -1;
   end
 
