@@ -894,6 +894,21 @@ module rtr_tb;
                      waiting.size()));
   endtask
 
+  // the downstream keeps every flit, so the port sends exactly one session's credits of each vn
+  task automatic credit_limit(int port, string after);
+    consume_hold[port] = 1'b1;
+    for (int i = 0; i < 26; i++)
+      for (int v = 0; v < 4; v++)
+        link_directed[port].push_back(straight_flit(port, 2'(v)));
+    cycles(400);
+    for (int v = 0; v < 4; v++)
+      if (down_held[port][v] != LINK_CREDITS)
+        error("credit", $sformatf("after %s, %s sent %0d flits of vn %0d on %0d fresh credits", after, port_name(port),
+                                  down_held[port][v], v, LINK_CREDITS));
+    consume_hold[port] = 1'b0;
+    wait_delivered(1500);
+  endtask
+
   // each transmit side alone in traffic, then on an idle link holding every credit
   task automatic test_reset_tx();
     foreach (tx_stall[p])
@@ -916,17 +931,7 @@ module rtr_tb;
     reset_tx(0, 6);
     wait_link_back(0, 600);
     cycles(100);
-    consume_hold[0] = 1'b1;
-    for (int i = 0; i < 26; i++)
-      for (int v = 0; v < 4; v++)
-        link_directed[0].push_back(straight_flit(0, 2'(v)));
-    cycles(400);
-    for (int v = 0; v < 4; v++)
-      if (down_held[0][v] != LINK_CREDITS)
-        error("credit", $sformatf("after its transmitter reset, xpos sent %0d flits of vn %0d on %0d fresh credits",
-                                  down_held[0][v], v, LINK_CREDITS));
-    consume_hold[0] = 1'b0;
-    wait_delivered(1500);
+    credit_limit(0, "its transmitter reset");
     for (int i = 0; i < 6; i++) begin
       link_directed[0].push_back(straight_flit(0, 2'(i)));
       link_directed[2].push_back(turn_flit(2, 0, 2'd2 * 2'(i % 2)));
@@ -1078,6 +1083,123 @@ module rtr_tb;
       if (2 * at_fall[i] < HOST_RESETS)
         error("reset", $sformatf("%s high as core_rst_n fell in only %0d of %0d resets", host_pin(i), at_fall[i],
                                  HOST_RESETS));
+  endtask
+
+  localparam int CORE_PULSES = 40;
+  localparam int TX_PULSES = 100;
+
+  // core_rst_n low for part of a cycle, between two rising edges of core_clk
+  task automatic core_pulse(real width, int number);
+    @(posedge core_clk);
+    #(inside_cycle(width));
+    note($sformatf("core pulse %0d of %0.3f ns", number + 1, width));
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    excuse_all();
+    #(width);
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    expect_corrected = 0;
+    expect_uncorrectable = 0;
+    expect_log_valid = 1'b0;
+    moves_base = moves_seen;
+  endtask
+
+  // a port's tx_rst_n low for a moment anywhere in its cycle, keeping the flits that it puts at risk
+  task automatic tx_pulse(int port, real width, int number, ref int unsigned at_risk[$]);
+    real offset;
+    tx_edge(port);
+    do
+      offset = real'(random_below(1000)) / 1000.0;
+    while (near_edge($realtime + offset) || near_edge($realtime + offset + width));
+    #(offset);
+    note($sformatf("%s tx pulse %0d of %0.3f ns", port_name(port), number + 1, width));
+    tx_rst_n[port] = 1'b0;
+    tx_in_reset[port] = 1'b1;
+    foreach (outstanding[id])
+      if (records[id].route.outputs[port] && !records[id].may_lose)
+        at_risk.push_back(id);
+    excuse_toward(port);
+    #(width);
+    tx_rst_n[port] = 1'b1;
+    tx_in_reset[port] = 1'b0;
+  endtask
+
+  // every link of the mask seen down, at both ends or at the downstream alone, then up again
+  task automatic links_cycle(bit [3:0] mask, bit both, string what);
+    bit [3:0] rx_down;
+    bit [3:0] tx_down;
+    int waited;
+
+    rx_down = both ? ~mask : 4'hf;
+    tx_down = ~mask;
+    waited = 0;
+    while ((rx_down & tx_down) != 4'hf && waited < 16) begin
+      cycles(1);
+      for (int p = 0; p < ports; p++) begin
+        rx_down[p] |= !rx_link_up[p];
+        tx_down[p] |= !down_up[p];
+      end
+      waited += 1;
+    end
+    for (int p = 0; p < ports; p++)
+      if (mask[p]) begin
+        if (!(rx_down[p] && tx_down[p]))
+          error("reset", $sformatf("%s link stayed up across %s", port_name(p), what));
+        wait_link_back(p, 600);
+      end
+  endtask
+
+  // short core pulses in traffic, then short transmit pulses, each followed by the checks of a full reset
+  task automatic test_reset_pulse();
+    int unsigned at_risk[$];
+    int lost;
+    int port;
+
+    start_traffic(MIX_ANY, 1, 6.0);
+    cycles(300);
+    for (int i = 0; i < CORE_PULSES; i++) begin
+      core_pulse(real'(50 + random_below(131)) / 1000.0, i);
+      links_cycle(4'hf, 1'b1, $sformatf("core pulse %0d", i + 1));
+      cycles(40 + random_below(60));
+    end
+    note($sformatf("%0d core pulses done", CORE_PULSES));
+    drain(4000);
+    check_balance();
+    for (int p = 0; p < ports; p++)
+      staging_capacity(p);
+
+    // slow downstreams keep the transmit FIFOs filled
+    foreach (tx_stall[p])
+      tx_stall[p] = 3;
+    start_traffic(MIX_ANY, 0, 6.0);
+    cycles(200);
+    for (int i = 0; i < TX_PULSES; i++) begin
+      port = random_below(4);
+      tx_pulse(port, real'(50 + random_below(201)) / 1000.0, i, at_risk);
+      links_cycle(4'(1 << port), 1'b0, $sformatf("transmit pulse %0d", i + 1));
+      cycles(20 + random_below(40));
+    end
+    note($sformatf("%0d transmit pulses done", TX_PULSES));
+    foreach (tx_stall[p])
+      tx_stall[p] = 0;
+    drain(4000);
+
+    // a flit at risk may stay inside past later pulses, so only the total is bounded
+    lost = 0;
+    foreach (at_risk[i])
+      if (!records[at_risk[i]].delivered)
+        lost += 1;
+    note($sformatf("%0d of %0d flits put at risk by transmit pulses lost", lost, at_risk.size()));
+    if (lost > TX_PULSES * (TX_FIFO_DEPTH + 1 + 3))
+      error("reset", $sformatf("%0d flits lost in %0d transmit pulses, at most %0d in each may be lost", lost, TX_PULSES,
+                               TX_FIFO_DEPTH + 1 + 3));
+
+    check_balance();
+    for (int p = 0; p < ports; p++) begin
+      staging_capacity(p);
+      credit_limit(p, "transmit pulses");
+    end
   endtask
 
   // register port, including a read and a write of one register in one cycle and a cfg reset in traffic
@@ -1393,24 +1515,26 @@ module rtr_tb;
     wait_delivered(2000);
   endtask
 
-  // xpos takes nothing from its link while ypos turns flits into it. a flit for xpos leaves the turn buffer only
-  // against a staging grant, so the ypos upstream gets back one credit for each place between the turn buffer and
-  // the link: staging queue, transmit FIFO and transmit output register.
-  task automatic staging_capacity();
+  // a port takes nothing from its link while an input of the other dimension turns flits into it. a flit for the
+  // port leaves the turn buffer only against a staging grant, so that upstream gets back one credit for each place
+  // between the turn buffer and the link: staging queue, transmit FIFO and transmit output register.
+  task automatic staging_capacity(int port);
+    int src;
     int credits_before;
     int returned;
 
-    credits_before = up_credits[2][0];
-    tx_stall[0] = 16;
+    src = (port < 2) ? 2 : 0;
+    credits_before = up_credits[src][0];
+    tx_stall[port] = 16;
     for (int i = 0; i < 20; i++)
-      link_directed[2].push_back(turn_flit(2, 0, 2'd0));
+      link_directed[src].push_back(turn_flit(src, port, 2'd0));
     cycles(400);
-    returned = up_credits[2][0] - (credits_before - 20);
-    note($sformatf("xpos link stopped: %0d of 20 turning flits for it left the turn buffer", returned));
+    returned = up_credits[src][0] - (credits_before - 20);
+    note($sformatf("%s link stopped: %0d of 20 turning flits for it left the turn buffer", port_name(port), returned));
     if (returned != STAGING_DEPTH + TX_FIFO_DEPTH + 1)
-      error("staging", $sformatf("%0d turning flits for a stopped xpos link left the turn buffer, expected %0d",
-                                 returned, STAGING_DEPTH + TX_FIFO_DEPTH + 1));
-    tx_stall[0] = 0;
+      error("staging", $sformatf("%0d turning flits for a stopped %s link left the turn buffer, expected %0d",
+                                 returned, port_name(port), STAGING_DEPTH + TX_FIFO_DEPTH + 1));
+    tx_stall[port] = 0;
     wait_delivered(1500);
   endtask
 
@@ -2770,10 +2894,10 @@ module rtr_tb;
   endtask
 
   // one process per test, so that no single process grows too long to compile
-  localparam string TESTS[23] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
+  localparam string TESTS[24] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
                                  "turn_one_vn", "ecc", "skip", "divert", "starve", "skip_host", "grant_share",
                                  "host_claims", "station_starve", "write_retry", "grant_return", "lone_latency",
-                                 "vn_fair", "last_credit", "escape_entry", "host_reset"};
+                                 "vn_fair", "last_credit", "escape_entry", "host_reset", "reset_pulse"};
   int running = -1;
 
   initial begin
@@ -2837,7 +2961,7 @@ module rtr_tb;
   initial begin
     wait (running == 9);
     test_skip();
-    staging_capacity();
+    staging_capacity(0);
     output_turns();
     running = -1;
   end
@@ -2925,6 +3049,12 @@ module rtr_tb;
   end
 
   initial begin
+    wait (running == 23);
+    test_reset_pulse();
+    running = -1;
+  end
+
+  initial begin
     string names[$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2967,6 +3097,7 @@ module rtr_tb;
       "lone_latency": declare_check("latency");
       "vn_fair": declare_check("fair");
       "escape_entry": declare_check("escape");
+      "reset_pulse": declare_check("staging");
       default: ;
     endcase
     $display("test %s, seed %0d", test_name, seed);
