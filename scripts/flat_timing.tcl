@@ -83,12 +83,12 @@ dict for {part cells} $leaves {
 set ::clock_tree_built 1
 
 # The top is signed off through the partition's Liberty views, which hide
-# the partitions' registers, so its port budgets count from the mean arrival
-# at the top's own registers, and a link clock's, which clocks none of them,
-# from its edge at the port. The flat run keeps that reference, where the
-# helper would take the mean over every register of the flat netlist, 300
-# to 400 ps later. The SDC sources the helper, so the narrower mean is put
-# in after it.
+# the partitions' registers, so its host and register budgets count from the
+# mean arrival at the top's own registers. The flat run keeps that
+# reference, where the helper would take the mean over every register of the
+# flat netlist, 300 to 400 ps later. The SDC sources the helper, so the
+# narrower mean is put in after it. The link budgets count from the clock's
+# edge at the pin in the SDC itself.
 proc top_mean_arrival {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   set top {}
@@ -153,6 +153,22 @@ foreach {side check} {max setup min hold} {
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   lappend figures $check $worst $total
   report_checks -path_delay $side -group_path_count 5 -format full_clock -digits 1 >> $report
+}
+
+# link ports alone, for the budget row of the README
+if {$mode eq "func"} {
+  set link_inputs [get_ports {*_rx_valid *_rx_flit* *_tx_ready *_tx_credit*}]
+  set link_outputs [get_ports {*_rx_ready *_rx_credit* *_rx_up *_tx_valid *_tx_flit* *_tx_sender_up}]
+  foreach {side check} {max setup min hold} {
+    foreach {direction ports} [list in [list -from $link_inputs] out [list -to $link_outputs]] {
+      set path [lindex [find_timing_paths {*}$ports -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+      if {$path eq ""} {
+        error "no $check path $direction of the link ports in mode $mode"
+      }
+      puts [format "link ports %-3s %-5s %-5s worst %8.1f ps at %s" $direction $corner $check \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
 }
 
 set faults 0
