@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it, a
 followed. Rows 1 to 11 are the first review's findings and rows 12 to 17 the second review's cases. Rows 18 to 21 were
 found while the specification was written, and rows 22 to 26 in the RTL by the testbench and by placement. After the
 first full pass the top's ring was restructured: rows 27 to 34 are the cases found by reading that change, and rows 35 to
-43 those of a review of the changed plan by a reviewer who had no part in it, and of its testbench runs. Each fix is
+43 those of a review of the changed plan by a reviewer who had no part in it, and of its testbench runs. Rows 45 to 47
+were found after layout D11, with reset pulses and entering flits at a busy port. Each fix is
 stated in ``doc/plan.rst`` and ``doc/interface.rst``. Test names are runs of the testbench (``+test=NAME``), listed
 with their results under Testbench runs, and records of synthesis and placement are kept in ``runs/``. A cover marked
 planned does not exist yet or has not been run.
@@ -392,6 +393,29 @@ planned does not exist yet or has not been run.
        hold rises. ``station_starve`` and ``vn_fair`` still pass, and the 64-seed workload sweep gives 888.4 on seed
        1, mean 888.28, 4 seeds below 888.
      - all 22 runs of both benches in the four-state simulator; ``tb/workload_seeds.sh``
+   * - 45
+     - The host input readies and ejection valids came from registers with a synchronous reset, so they stayed high
+       until the first ``core_clk`` edge of a core reset, and the host could transfer a flit into logic in reset.
+     - minor
+     - Both are ANDed with the top's synchronized core reset in ``rtr_host``, so they fall as soon as ``core_rst_n``
+       is asserted.
+     - ``test=host_reset``, which saw all four high 10 ps after ``core_rst_n`` fell before the fix
+   * - 46
+     - An escape head that enters a dimension needs two allowance credits, but at a busy port continuing heads spent
+       each credit as it arrived, so host injections, X-to-Y escape turns and moved heads could wait without bound.
+     - serious
+     - From the eighth cycle in which an entering head waits for a port and VN, the selector holds continuing heads
+       off that allowance for 24 of every 32 cycles, until an entering head is selected (``enter_wait`` in
+       ``rtr_selector``).
+     - ``test=escape_entry``, in which 2 to 4 of 36 to 38 host flits left during the through traffic before the fix
+   * - 47
+     - The data synchronizers have no reset, so after a reset pulse shorter than a cycle a side left reset reading
+       values from before it: the transmit credit logic saw ``link_ok`` with a stale received count, and the transmit
+       FIFO stale pointers. The RTL's own assertions fired.
+     - minor
+     - The partition's four link-side reset synchronizers release four edges after the reset (``rtr_reset_sync`` with
+       ``STAGES`` of 4), when every synchronizer they read has sampled the other side in reset.
+     - ``test=reset_pulse``, whose first core pulse failed the credit assertion before the fix
 
 Testbench runs
 --------------
@@ -399,8 +423,8 @@ Testbench runs
 Each run below simulates the slice with models of its four link neighbours and the host, at the specified clock
 periods. Every run checks delivery, order per input, VN and output, routes and hop counts, data, the credit rules of
 each link, the reset behaviour of every port, X on the outputs, and at the end the credit balance and the error and
-move counters. All 20 runs pass on the RTL of this revision. The first 12 stand in the design description and the
-eight after them in the sign-off configuration as a further bench, which coverage and mutants run.
+move counters. All 23 runs pass on the RTL of this revision. The first 12 stand in the design description and the
+11 after them in the sign-off configuration as a further bench, which coverage and mutants run.
 
 .. list-table::
    :header-rows: 1
@@ -504,3 +528,19 @@ eight after them in the sign-off configuration as a further bench, which coverag
        for the same ports, so that both VNs wait for the response station's insertion queue on lane 1. Each VN must
        take a quarter of the flits that leave in every window of 150 cycles.
      - pass, VN 3 takes 45 to 47% of each window
+   * - ``escape_entry``
+     - 26
+     - VN 1 through traffic at line rate on ``xpos`` with one downstream credit in three cycles, so that it continues
+       over the ring, against VN 1 host flits entering X at the same port. Each host flit must leave within 2,000
+       cycles and ``host_in_req_ready`` must never stay low longer.
+     - pass, longest wait 44 cycles (four-state simulator, seed 1)
+   * - ``host_reset``
+     - 23
+     - 10 core resets that fall and rise inside a cycle while both host inputs offer and the ejection queues hold
+       flits. The readies and valids must be low 10 ps after ``core_rst_n`` falls and at every edge of the reset.
+     - pass
+   * - ``reset_pulse``
+     - 24
+     - 40 core pulses of 50 to 180 ps and 100 transmit pulses of 50 to 250 ps in traffic, each between clock edges,
+       then drains, credit balance and staging and credit counts on every port
+     - pass
