@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through it, a
 followed. Rows 1 to 11 are the first review's findings and rows 12 to 17 the second review's cases. Rows 18 to 21 were
 found while the specification was written, and rows 22 to 26 in the RTL by the testbench and by placement. After the
 first full pass the top's ring was restructured: rows 27 to 34 are the cases found by reading that change, and rows 35 to
-43 those of a review of the changed plan by a reviewer who had no part in it, and of its testbench runs. Rows 45 to 47
-were found after layout D11, with reset pulses and entering flits at a busy port. Each fix is
+43 those found by a second reading of the changed plan, case by case, and by its testbench runs. Row 44 was
+found in layout timing, and rows 45 to 47 after layout D11, with reset pulses and entering flits at a busy port. Each fix is
 stated in ``doc/plan.rst`` and ``doc/interface.rst``. Test names are runs of the testbench (``+test=NAME``), listed
 with their results under Testbench runs, and records of synthesis and placement are kept in ``runs/``. A cover marked
 planned does not exist yet or has not been run.
