@@ -445,10 +445,10 @@ and the flit unchanged until the transfer. ``rx_ready`` is registered and does n
 while ``rx_up`` is low, and it falls as soon as a receive or core reset is asserted.
 
 Credits are counted per VN. The upstream transmitter starts with no credits and sends a flit of VN *v* only while it
-holds a credit of *v*. Each ``rx_credit[v]`` pulse returns one credit. Several VNs can pulse in one cycle, and one VN
-pulses at most once a cycle. Pulses come only while ``rx_up`` is high, and the first comes in the fifth ``rx_clk``
-cycle of ``rx_up`` high at the earliest. A transmitter holds no credits while its synchronized view of the downstream's
-``rx_up`` is low and ignores credit pulses then.
+holds a credit of *v*, except the flits committed before a link fell (see below). Each ``rx_credit[v]`` pulse returns
+one credit. Several VNs can pulse in one cycle, and one VN pulses at most once a cycle. Pulses come only while ``rx_up``
+is high, and the first comes in the fifth ``rx_clk`` cycle of ``rx_up`` high at the earliest. A transmitter holds no
+credits while its synchronized view of the downstream's ``rx_up`` is low and ignores credit pulses then.
 
 The link comes up by the handshake in ``doc/plan.rst``. The receive side raises ``rx_up`` once the upstream's
 ``tx_sender_up`` (seen at ``rx_sender_up``) is high, the port is enabled and the core side has acknowledged. It then

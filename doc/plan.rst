@@ -594,13 +594,14 @@ Flow control
 Link credits
 ^^^^^^^^^^^^
 
-The upstream sends a flit of VN *v* only with a credit of *v*. The receiving partition keeps, per VN, ``held[v]`` (flits
-read from the receive FIFO whose credit is not yet returned) and ``owed[v]`` (credits to send). A straight decision and
-a ``release_credit[v]`` pulse from the top each return one credit, and both can fall in one cycle. Each return moves one
-count from ``held`` to ``owed``. A Gray-coded running count per VN advances by at most one step a core cycle while
-``owed[v]`` is not zero and the link is up, and crosses to ``rx_clk``. The receive side compares it with the count it
-has sent and pulses ``rx_credit[v]`` once an ``rx_clk`` cycle until they are equal. A return that falls in a busy cycle
-is kept in ``owed[v]`` and goes out a cycle later.
+The upstream sends a flit of VN *v* only with a credit of *v*, except the flits committed before a link fell (see Link
+handshake). The receiving partition keeps, per VN, ``held[v]`` (flits read from the receive FIFO whose credit is not yet
+returned) and ``owed[v]`` (credits to send). A straight decision and a ``release_credit[v]`` pulse from the top each
+return one credit, and both can fall in one cycle. Each return moves one count from ``held`` to ``owed``. A Gray-coded
+running count per VN advances by at most one step a core cycle while ``owed[v]`` is not zero and the link is up, and
+crosses to ``rx_clk``. The receive side compares it with the count it has sent and pulses ``rx_credit[v]`` once an
+``rx_clk`` cycle until they are equal. A return that falls in a busy cycle is kept in ``owed[v]`` and goes out a cycle
+later.
 
 A flit that the host station removes from an inbound slot returns no credit by itself. Its entry is marked SKIPPED,
 and the credit returns when the queue head passes the entry, so entries are always freed in queue order.
