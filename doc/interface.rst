@@ -461,13 +461,13 @@ as ``tx_up`` is high. One cycle after its synchronized ``tx_up`` falls, the tran
 the flits it has not yet transferred from its transmit FIFO, together with up to 3 flits already booked for that FIFO.
 The other flits it had committed use the first credits of the next session (see Link handshake in ``doc/plan.rst``).
 Flits committed before the link fell are sent as soon as the next session starts, ahead of its first credit, and take
-the first credits that arrive. A new session starts once the transmitter sees ``tx_up`` high and its transmit FIFO has
-drained, and credits that arrive before then are held and counted, not dropped. An upstream that drives a slice's
-receive port follows the same rules.
+the first credits that arrive. A new session starts once the transmitter sees ``tx_up`` high, its core has answered the
+last session, however short, and its transmit FIFO has drained, and credits that arrive before then are held and
+counted, not dropped. An upstream that drives a slice's receive port follows the same rules.
 
 ``rx_sender_up`` and ``tx_up`` are levels from another clock domain and are synchronized by two flops. Once ``tx_up``
-falls, it stays low for at least 4 ``tx_clk`` cycles. A link is up when both ends agree, and either end can take it
-down.
+falls, it stays low for at least 4 ``tx_clk`` cycles. It can be high for as little as one cycle. A link is up when both
+ends agree, and either end can take it down.
 
 An upstream never holds more than 24 credits of a VN, and once the traffic has drained it holds 24 of every VN
 again.

@@ -718,8 +718,11 @@ session, so the following rules apply while it is down.
   the first credits of the next session.
 * ``given[v]`` is kept, because it mirrors the top's ``allowance[p][v]``. Only a core reset clears both.
 
-A new session starts only once the transmit side sees ``tx_up``, the core has stopped writing and the transmit FIFO is
-empty. Credits that arrive in that window are held and passed on when the core side comes up, not dropped. The core
+A new session starts only once the transmit side sees ``tx_up``, the core has answered the last session and stopped
+writing, and the transmit FIFO is empty. The transmit side raises a session flag as each session starts and clears it
+when the core's answer arrives. The core raises its answer on seeing the flag and holds it while it writes, so a session
+too short for the core to see still holds back the next one until every flit booked in it has entered the FIFO and been
+discarded. Credits that arrive in that window are held and passed on when the core side comes up, not dropped. The core
 side counts the link as up only after the transmit side does, so a flit written into the transmit FIFO in the new
 session is never discarded. After a core reset nothing is committed, and ``cnt[v]`` starts at zero.
 
@@ -873,8 +876,8 @@ gate.
    * - Region
      - Enable
    * - partition
-     - ring-awake hold, or receive FIFO not empty, or a valid in the gated pipeline, or staging or insertion queue not
-       empty, or a transmit write pending
+     - ring-awake hold, or receive FIFO not empty or its head valid, or a valid in the gated pipeline, or staging or
+       insertion queue not empty, or a transmit write pending
    * - ring (top)
      - ring-awake hold, or the buffer's busy flag (see Ring-awake), or an insertion queue of a top station not empty
    * - buffer (top)

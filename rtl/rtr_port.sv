@@ -139,7 +139,9 @@ module rtr_port
   logic staging_active;
   logic ring_active;
 
-  assign gate_request = ring_awake_hold || rx_pending || route_active || output_active || staging_active || ring_active;
+  // the head can still be read in the cycle the link falls, when the FIFO's own request is already masked
+  assign gate_request = ring_awake_hold || rx_pending || head_valid || route_active || output_active || staging_active ||
+                        ring_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,11 +349,15 @@ module rtr_port
   );
 
   // transmit link state. while the synchronized tx_up is low the transmit FIFO is drained as if
-  // every flit were taken. the link comes back only after the core has finished writing the last
-  // session's flits and the FIFO is empty, so no flit crosses into the next session, and the core
-  // sees the link up only through this state.
+  // every flit were taken. the link comes back only after the core has answered the last session
+  // and finished writing its flits, and the FIFO is empty, so no flit crosses into the next session,
+  // and the core sees the link up only through this state. a session can end before the core sees
+  // it, so tx_session holds until the core's answer arrives, however short the session was.
   logic       tx_up_seen;
   logic       tx_live;
+  logic       tx_start;
+  logic       tx_session;
+  logic       session_core;
   logic       core_sending;
   logic       core_sending_tx;
   logic       core_sending_late;
@@ -374,12 +380,16 @@ module rtr_port
   always_ff @(posedge tx_clock) begin
     if (!tx_rst_sync_n) begin
       tx_live <= 1'b0;
+      tx_session <= 1'b0;
       core_sending_late <= 1'b1;
     end else begin
-      tx_live <= tx_up_seen && (tx_live || (!core_sending_late && !fifo_valid));
+      tx_live <= tx_up_seen && (tx_live || tx_start);
+      tx_session <= tx_start || (tx_session && !core_sending_late);
       core_sending_late <= core_sending_tx;
     end
   end
+
+  assign tx_start = tx_up_seen && !tx_live && !tx_session && !core_sending_late && !fifo_valid;
 
   // credits are ignored while the synchronized tx_up is low. those that arrive before the core has
   // seen the link up wait here, because the core drops every arrival while its view is down.
@@ -401,10 +411,16 @@ module rtr_port
     assert property (@(posedge tx_clock) disable iff (!tx_rst_sync_n) waiting <= 5'(LINK_CREDITS));
   end
 
-  // the core counts as sending until its last booked flit is in the FIFO, and one cycle longer so
-  // that the write pointer crosses to tx_clk before this does
+  // the core counts as sending from the time it sees a session open until its last booked flit is
+  // in the FIFO, and one cycle longer so that the write pointer crosses to tx_clk before this does
   logic link_before;
   logic output_before;
+
+  rtr_sync #(.WIDTH(1)) u_session_sync (
+    .clk (clk),
+    .d   (tx_session),
+    .q   (session_core)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -414,7 +430,7 @@ module rtr_port
     end else begin
       link_before <= tx_link_ok;
       output_before <= output_active;
-      core_sending <= tx_link_ok || link_before || output_active || output_before;
+      core_sending <= session_core || tx_link_ok || link_before || output_active || output_before;
     end
   end
 

@@ -46,7 +46,7 @@ reason = "static levels from the downstream link, the upstream link and the regi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_sending", "tx_live", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_rx_link.ack", "u_rx_link.issued_gray", "u_rx_link.request", "u_tx_credit.received_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray"]
+from = ["core_sending", "tx_live", "tx_session", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_rx_link.ack", "u_rx_link.issued_gray", "u_rx_link.request", "u_tx_credit.received_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray"]
 reason = "Gray-coded FIFO and credit counts and the link's request and acknowledge levels, each bit into a two-flop synchronizer"
 
 [[crossing]]
