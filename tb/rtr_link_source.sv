@@ -102,7 +102,9 @@ module rtr_link_source #(
 
     rx_sender_up <= sender_on[PORT];
     link = (rx_up === 1'b1);
-    up = link && sender_on[PORT];
+    // with send_while_up, an upstream whose port was disabled drops tx_sender_up at once and goes on sending until it
+    // sees rx_up fall, as the slice's own transmitter does
+    up = link && (sender_on[PORT] || send_while_up[PORT] && was_up);
     ready = (rx_ready === 1'b1);
 
     reset_edges = rx_in_reset[PORT] ? reset_edges + 1 : 0;

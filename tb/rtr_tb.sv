@@ -1202,6 +1202,171 @@ module rtr_tb;
     end
   endtask
 
+  // PORT_ENABLE clears and upstream transmitter drops in straight traffic on every port, each timed from a flit that
+  // the port takes, so that the fall of rx_up often meets a flit reaching the head of an empty receive FIFO
+  localparam int LINK_DROPS = 75;
+
+  bit [3:0] enabled_ports = 4'hf;
+  bit watching_falls = 1'b0;
+  int rx_falls[4] = '{default: 0};
+  int falls_on_flit[4] = '{default: 0};
+  int enable_clears = 0;
+  int sender_drops = 0;
+
+  task automatic rx_fall(int port);
+    case (port)
+      0: @(negedge rx_clk[0]);
+      1: @(negedge rx_clk[1]);
+      2: @(negedge rx_clk[2]);
+      default: @(negedge rx_clk[3]);
+    endcase
+  endtask
+
+  // just after the falling edge at which the upstream offers a flit that the port takes at the next rising edge
+  task automatic wait_taken(int port);
+    int edges;
+    edges = 0;
+    do begin
+      rx_fall(port);
+      #0.05;
+      edges += 1;
+    end while (!(rx_valid[port] === 1'b1 && rx_ready[port] === 1'b1) && edges < 200);
+    if (edges >= 200)
+      error("delivery", $sformatf("%s took no flit in 200 link cycles", port_name(port)));
+  endtask
+
+  // falls of rx_up, and those at a rising edge that also took a flit
+  task automatic watch_falls(int port);
+    bit was_up;
+    bit was_taken;
+    was_up = 1'b0;
+    was_taken = 1'b0;
+    while (watching_falls) begin
+      rx_fall(port);
+      #0.05;
+      if (was_up && rx_up[port] !== 1'b1) begin
+        rx_falls[port] += 1;
+        if (was_taken)
+          falls_on_flit[port] += 1;
+      end
+      was_up = (rx_up[port] === 1'b1);
+      was_taken = (rx_valid[port] === 1'b1 && rx_ready[port] === 1'b1);
+    end
+  endtask
+
+  task automatic wait_down(int port, bit both, string what);
+    int waited;
+    waited = 0;
+    while ((rx_link_up[port] || both && down_up[port]) && waited < 24) begin
+      cycles(1);
+      waited += 1;
+    end
+    if (rx_link_up[port] || both && down_up[port])
+      error("link", $sformatf("%s link stayed up across %s", port_name(port), what));
+  endtask
+
+  task automatic link_drops(int port);
+    int gap;
+    int offset;
+    int length;
+    string what;
+
+    for (int i = 0; i < LINK_DROPS; i++) begin
+      gap = 4 + random_below(5);
+      gen_gap[port] = gap;
+      wait_taken(port);
+      wait_taken(port);
+      offset = random_below(5);
+      if (random_below(2) == 0) begin
+        repeat (offset) rx_fall(port);
+        what = $sformatf("port enable clear %0d", i + 1);
+        note($sformatf("%s %s, gap %0d, offset %0d", port_name(port), what, gap, offset));
+        enabled_ports[port] = 1'b0;
+        excuse_recent(port, 40);
+        excuse_toward(port);
+        reg_write(REG_PORT_ENABLE, 32'(enabled_ports));
+        wait_down(port, 1'b1, what);
+        cycles(random_below(5));
+        enabled_ports[port] = 1'b1;
+        reg_write(REG_PORT_ENABLE, 32'(enabled_ports));
+        enable_clears += 1;
+      end else begin
+        // rx_up falls at the third rising edge after rx_sender_up, and the next flit comes gap + 1 falling edges
+        // after the last, so offset 2 has rx_up fall at the edge that takes it
+        repeat (gap - 4 + offset) rx_fall(port);
+        #0.05;
+        what = $sformatf("upstream drop %0d", i + 1);
+        note($sformatf("%s %s, gap %0d, offset %0d", port_name(port), what, gap, offset));
+        sender_on[port] = 1'b0;
+        excuse_recent(port, 40);
+        length = 2 + random_below(5);
+        repeat (length) rx_fall(port);
+        #0.05;
+        sender_on[port] = 1'b1;
+        wait_down(port, 1'b0, what);
+        sender_drops += 1;
+      end
+      wait_link_back(port, 600);
+      cycles(10 + random_below(30));
+    end
+  endtask
+
+  task automatic test_link_drop();
+    int lost;
+    int allowed;
+    int falls;
+    int on_flit;
+
+    foreach (send_while_up[p])
+      send_while_up[p] = 1'b1;
+    start_traffic(MIX_STRAIGHT, 4, 0.0);
+    cycles(200);
+    watching_falls = 1'b1;
+    fork
+      watch_falls(0);
+      watch_falls(1);
+      watch_falls(2);
+      watch_falls(3);
+    join_none
+    fork
+      link_drops(0);
+      link_drops(1);
+      link_drops(2);
+      link_drops(3);
+    join
+    watching_falls = 1'b0;
+    drain(4000);
+
+    falls = 0;
+    on_flit = 0;
+    foreach (rx_falls[p]) begin
+      falls += rx_falls[p];
+      on_flit += falls_on_flit[p];
+    end
+    note($sformatf("%0d port enable clears and %0d upstream drops: rx_up fell %0d times, %0d at an edge that took a flit",
+                   enable_clears, sender_drops, falls, on_flit));
+    if (10 * on_flit < falls)
+      error("link", $sformatf("rx_up fell at an edge that took a flit only %0d times in %0d, so the timing went untested",
+                              on_flit, falls));
+
+    // the receive FIFO is flushed at every fall, and a port enable clear also discards the transmit side's flits
+    lost = 0;
+    foreach (outstanding[id])
+      if (records[id].may_lose)
+        lost += 1;
+    allowed = sender_drops * RX_FIFO_DEPTH + enable_clears * (RX_FIFO_DEPTH + TX_FIFO_DEPTH + 1 + 3);
+    note($sformatf("%0d flits lost across the link drops", lost));
+    if (lost > allowed)
+      error("link", $sformatf("%0d flits lost in %0d port enable clears and %0d upstream drops, at most %0d may be",
+                              lost, enable_clears, sender_drops, allowed));
+
+    foreach (send_while_up[p])
+      send_while_up[p] = 1'b0;
+    check_balance();
+    for (int p = 0; p < ports; p++)
+      credit_limit(p, "link drops");
+  endtask
+
   // register port, including a read and a write of one register in one cycle and a cfg reset in traffic
   task automatic test_axi();
     logic [31:0] value;
@@ -2894,10 +3059,10 @@ module rtr_tb;
   endtask
 
   // one process per test, so that no single process grows too long to compile
-  localparam string TESTS[24] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
+  localparam string TESTS[25] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
                                  "turn_one_vn", "ecc", "skip", "divert", "starve", "skip_host", "grant_share",
                                  "host_claims", "station_starve", "write_retry", "grant_return", "lone_latency",
-                                 "vn_fair", "last_credit", "escape_entry", "host_reset", "reset_pulse"};
+                                 "vn_fair", "last_credit", "escape_entry", "host_reset", "reset_pulse", "link_drop"};
   int running = -1;
 
   initial begin
@@ -3055,6 +3220,12 @@ module rtr_tb;
   end
 
   initial begin
+    wait (running == 24);
+    test_link_drop();
+    running = -1;
+  end
+
+  initial begin
     string names[$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3098,6 +3269,7 @@ module rtr_tb;
       "vn_fair": declare_check("fair");
       "escape_entry": declare_check("escape");
       "reset_pulse": declare_check("staging");
+      "link_drop": declare_check("link");
       default: ;
     endcase
     $display("test %s, seed %0d", test_name, seed);

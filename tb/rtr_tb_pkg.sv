@@ -42,6 +42,7 @@ package rtr_tb_pkg;
   flit_t    link_directed[4][$];
   bit       poke_rx[4] = '{default: 0};
   bit       sender_on[4] = '{default: 1'b1};
+  bit       send_while_up[4] = '{default: 0};
   int       up_credits[4][4] = '{default: '{default: 0}};
   int       credit_returns[4][4] = '{default: '{default: 0}};
   bit       rx_link_up[4] = '{default: 0};
