@@ -108,8 +108,8 @@ files = ["tb/rtr_fault_pkg.sv", "tb/rtr_tb_pkg.sv", "tb/rtr_ref_model.sv", "tb/r
 plusargs = ["+test=links +seed=21", "+test=moves +seed=22"]
 
 # runs of the main testbench beyond the twelve that the design description may hold: the top's ring stations and
-# allowances, then core resets that fall and rise inside a cycle, reset pulses shorter than a cycle, and links taken
-# down in traffic by a port enable or the upstream
+# allowances, then core resets that fall and rise inside a cycle, reset pulses shorter than a cycle, links taken down
+# in traffic by a port enable or the upstream, and link sessions of one cycle while flits wait for the port
 [[extra_bench]]
 top = "rtr_tb"
 files = ["tb/rtr_fault_pkg.sv", "tb/rtr_tb_pkg.sv", "tb/rtr_ref_model.sv", "tb/rtr_scoreboard.sv", "tb/rtr_link_source.sv",
@@ -117,7 +117,8 @@ files = ["tb/rtr_fault_pkg.sv", "tb/rtr_tb_pkg.sv", "tb/rtr_ref_model.sv", "tb/r
 plusargs = ["+test=skip_host +seed=13", "+test=grant_share +seed=14", "+test=host_claims +seed=15",
             "+test=station_starve +seed=16", "+test=write_retry +seed=17", "+test=grant_return +seed=18",
             "+test=lone_latency +seed=19", "+test=vn_fair +seed=20", "+test=escape_entry +seed=26",
-            "+test=host_reset +seed=23", "+test=reset_pulse +seed=24", "+test=link_drop +seed=28"]
+            "+test=host_reset +seed=23", "+test=reset_pulse +seed=24", "+test=short_session +seed=27",
+            "+test=link_drop +seed=28"]
 
 [[coverage.exclude]]
 module = "rtr_regs"

@@ -38,6 +38,7 @@ module rtr_link_sink #(
 
   always @(negedge clk) begin
     bit sender;
+    bit level;
     bit ready;
     bit [3:0] pulse;
     flit_t flit;
@@ -55,9 +56,15 @@ module rtr_link_sink #(
     end
 
     // receive side handshake, down while the transmitter is down and fresh credits when it comes up
-    // a downstream receiver reset drops tx_up, keeping the entries past its receive FIFO
-    if (!judge || !sender || down_reset[PORT]) begin
-      if (up)
+    // a downstream receiver reset drops tx_up, keeping the entries past its receive FIFO, and so does a low level
+    // queued by a test, one level a cycle
+    level = 1'b1;
+    if (down_levels[PORT].size() != 0)
+      level = down_levels[PORT].pop_front();
+    if (!judge || !sender || down_reset[PORT] || !level) begin
+      if (up && !level)
+        note($sformatf("%s tx_up dropped, link down", port_name(PORT)));
+      else if (up)
         note($sformatf("%s %s, link down", port_name(PORT), sender ? "downstream receiver reset" : "tx_sender_up fell"));
       up = 1'b0;
     end else if (!up) begin

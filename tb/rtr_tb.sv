@@ -1367,6 +1367,110 @@ module rtr_tb;
       credit_limit(p, "link drops");
   endtask
 
+  localparam int SHORT_ROUNDS = 10;
+
+  int unsigned short_at_risk[$];
+
+  // a port's CREDITS register once its traffic has drained, never above 24 of a VN and back at 24 of each
+  task automatic idle_credits(int port, string after);
+    logic [31:0] value;
+    bit over;
+    int polls;
+
+    over = 1'b0;
+    polls = 0;
+    do begin
+      reg_read(REG_CREDITS + 12'(4 * port), value);
+      for (int v = 0; v < 4; v++)
+        if (value[8 * v +: 5] > 5'(LINK_CREDITS))
+          over = 1'b1;
+      polls += 1;
+    end while (value !== CREDITS_FULL && !over && polls < 40);
+    if (value !== CREDITS_FULL)
+      error("credit", $sformatf("after %s, %s holds downstream credits %08h with its traffic drained, expected %08h",
+                                after, port_name(port), value, CREDITS_FULL));
+  endtask
+
+  // flits committed behind a slow downstream as tx_up falls for 4 to 20 cycles, rises for a single cycle, too short
+  // for a credit, and falls again for 4 before the link comes back for good
+  task automatic short_session(int port, int round);
+    int turn_src;
+    int low;
+    real phase;
+
+    turn_src = (port < 2) ? 2 + port : port - 2;
+    tx_stall[port] = 12;
+    for (int i = 0; i < 8; i++) begin
+      for (int v = 0; v < 4; v++)
+        link_directed[port].push_back(straight_flit(port, 2'(v)));
+      link_directed[turn_src].push_back(turn_flit(turn_src, port, 2'd2 * 2'(i % 2)));
+      host_directed[i % 2].push_back(host_flit(port, 2'(2 * (i % 2)), 1'b0));
+    end
+    cycles(60 + random_below(60));
+
+    // the script starts at the sink's next falling edge, at a random point of the core cycle
+    tx_edge(port);
+    low = 4 + random_below(17);
+    phase = $realtime + 0.5 - period_ns / 2.0;
+    phase -= period_ns * $floor(phase / period_ns);
+    note($sformatf("%s short session %0d of %0d: tx_up low for %0d cycles, high for 1 and low for 4, %0.3f ns after a core edge",
+                   port_name(port), 4 * round + port + 1, 4 * SHORT_ROUNDS, low, phase));
+    foreach (outstanding[id])
+      if (records[id].route.outputs[port] && !records[id].may_lose)
+        short_at_risk.push_back(id);
+    excuse_toward(port);
+    repeat (low)
+      down_levels[port].push_back(1'b0);
+    down_levels[port].push_back(1'b1);
+    repeat (4)
+      down_levels[port].push_back(1'b0);
+    while (down_levels[port].size() != 0)
+      tx_edge(port);
+
+    // the one-cycle session may lose what was sent toward the port since the first fall
+    foreach (outstanding[id])
+      if (records[id].route.outputs[port] && !records[id].may_lose)
+        short_at_risk.push_back(id);
+    excuse_toward(port);
+    tx_stall[port] = 0;
+  endtask
+
+  // rounds of a short session on every port, each port at its own point. once idle each port must hold 24 credits of
+  // each vn, and a downstream that keeps every flit must get exactly 24 of each.
+  task automatic test_short_session();
+    string what;
+    int lost;
+
+    for (int round = 0; round < SHORT_ROUNDS; round++) begin
+      fork
+        short_session(0, round);
+        short_session(1, round);
+        short_session(2, round);
+        short_session(3, round);
+      join
+      wait_delivered(3000);
+      what = $sformatf("short session round %0d of %0d", round + 1, SHORT_ROUNDS);
+      for (int p = 0; p < ports; p++)
+        idle_credits(p, what);
+      fork
+        credit_limit(0, what);
+        credit_limit(1, what);
+        credit_limit(2, what);
+        credit_limit(3, what);
+      join
+    end
+
+    lost = 0;
+    foreach (short_at_risk[i])
+      if (!records[short_at_risk[i]].delivered)
+        lost += 1;
+    note($sformatf("%0d of %0d flits put at risk by %0d short sessions lost", lost, short_at_risk.size(),
+                   4 * SHORT_ROUNDS));
+    if (lost > 2 * 4 * SHORT_ROUNDS * (TX_FIFO_DEPTH + 1 + 3))
+      error("reset", $sformatf("%0d flits lost in %0d short sessions, at most %0d at each of their %0d falls may be lost",
+                               lost, 4 * SHORT_ROUNDS, TX_FIFO_DEPTH + 1 + 3, 2 * 4 * SHORT_ROUNDS));
+  endtask
+
   // register port, including a read and a write of one register in one cycle and a cfg reset in traffic
   task automatic test_axi();
     logic [31:0] value;
@@ -3059,10 +3163,11 @@ module rtr_tb;
   endtask
 
   // one process per test, so that no single process grows too long to compile
-  localparam string TESTS[25] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
+  localparam string TESTS[26] = '{"workload", "reset_core", "reset_rx", "reset_tx", "axi", "host_refuse", "gates",
                                  "turn_one_vn", "ecc", "skip", "divert", "starve", "skip_host", "grant_share",
                                  "host_claims", "station_starve", "write_retry", "grant_return", "lone_latency",
-                                 "vn_fair", "last_credit", "escape_entry", "host_reset", "reset_pulse", "link_drop"};
+                                 "vn_fair", "last_credit", "escape_entry", "host_reset", "reset_pulse", "link_drop",
+                                 "short_session"};
   int running = -1;
 
   initial begin
@@ -3222,6 +3327,12 @@ module rtr_tb;
   initial begin
     wait (running == 24);
     test_link_drop();
+    running = -1;
+  end
+
+  initial begin
+    wait (running == 25);
+    test_short_session();
     running = -1;
   end
 

@@ -57,6 +57,7 @@ package rtr_tb_pkg;
   int       down_to_issue[4][4] = '{default: '{default: 0}};
   bit       down_up[4] = '{default: 0};
   bit       down_reset[4] = '{default: 0};
+  bit       down_levels[4][$];
 
   // host
   bit       host_gen_on = 0;
