@@ -6,7 +6,8 @@ followed. Rows 1 to 11 are the first review's findings and rows 12 to 17 the sec
 found while the specification was written, and rows 22 to 26 in the RTL by the testbench and by placement. After the
 first full pass the top's ring was restructured: rows 27 to 34 are the cases found by reading that change, and rows 35 to
 43 those found by a second reading of the changed plan, case by case, and by its testbench runs. Row 44 was
-found in layout timing, and rows 45 to 47 after layout D11, with reset pulses and entering flits at a busy port. Each fix is
+found in layout timing, rows 45 to 47 after layout D11, with reset pulses and entering flits at a busy port, and rows
+48 and 49 after layout D12, by probes of short link sessions and of links that fall in traffic. Each fix is
 stated in ``doc/plan.rst`` and ``doc/interface.rst``. Test names are runs of the testbench (``+test=NAME``), listed
 with their results under Testbench runs, and records of synthesis and placement are kept in ``runs/``. A cover marked
 planned does not exist yet or has not been run.
@@ -416,6 +417,24 @@ planned does not exist yet or has not been run.
      - The partition's four link-side reset synchronizers release four edges after the reset (``rtr_reset_sync`` with
        ``STAGES`` of 4), when every synchronizer they read has sampled the other side in reset.
      - ``test=reset_pulse``, whose first core pulse failed the credit assertion before the fix
+   * - 48
+     - A transmit session of one ``tx_clk`` cycle ended before the transmit side could see the core start writing for
+       it, so the next session opened while a flit booked in the short one was still crossing. The core had counted
+       that flit as written while down, the transmitter sent it without a credit, and it then held 25 credits of the
+       VN.
+     - serious
+     - The transmit side raises a session flag as each session starts and clears it when the core's answer arrives.
+       The core's answer includes the synchronized flag, and a new session waits for the flag to clear and the answer
+       to fall. The flag is a level, so the core answers even a session whose ``tx_live`` it never saw.
+     - ``test=short_session``, in which a port held 25 credits of a VN after the first round on every seed before
+       the fix
+   * - 49
+     - In the cycle a partition's receive link falls, ``read_clear`` masks the receive FIFO's term of the gate
+       request while the head is still valid and the route stage may read it. The gate then closed with a valid route
+       stage, and the gate assertion failed. The route stage only held its flit a cycle longer.
+     - minor
+     - The gate request includes ``head_valid``.
+     - ``test=link_drop``, which failed the assertion on all of seeds 1 to 20 and 28 before the fix
 
 Testbench runs
 --------------
@@ -423,8 +442,8 @@ Testbench runs
 Each run below simulates the slice with models of its four link neighbours and the host, at the specified clock
 periods. Every run checks delivery, order per input, VN and output, routes and hop counts, data, the credit rules of
 each link, the reset behaviour of every port, X on the outputs, and at the end the credit balance and the error and
-move counters. All 23 runs pass on the RTL of this revision. The first 12 stand in the design description and the
-11 after them in the sign-off configuration as a further bench, which coverage and mutants run.
+move counters. All 25 runs pass on the RTL of this revision. The first 12 stand in the design description and the
+13 after them in the sign-off configuration as a further bench, which coverage and mutants run.
 
 .. list-table::
    :header-rows: 1
@@ -544,3 +563,15 @@ move counters. All 23 runs pass on the RTL of this revision. The first 12 stand 
      - 40 core pulses of 50 to 180 ps and 100 transmit pulses of 50 to 250 ps in traffic, each between clock edges,
        then drains, credit balance and staging and credit counts on every port
      - pass
+   * - ``short_session``
+     - 27
+     - 10 rounds in which every port, with flits committed behind a slow downstream, sees ``tx_up`` low for 4 to 20
+       cycles, high for one cycle, low for 4 and then high for good. After each round the ``CREDITS`` register must
+       read 24 of every VN once drained, and a downstream that keeps every flit must get exactly 24 of each.
+     - pass, also at core periods of 0.6 and 1.9 ns (seeds 1 and 27)
+   * - ``link_drop``
+     - 28
+     - 300 ``PORT_ENABLE`` clears and upstream drops in straight traffic on every port, each timed from a flit that
+       the port takes so that ``rx_up`` often falls as a flit reaches the head of the receive FIFO; the links must
+       fall and come back, with the flits lost bounded by the flushed FIFOs
+     - pass, 49 of 300 falls at an edge that took a flit, 195 flits lost

@@ -742,12 +742,14 @@ Protocol models
 
 Two Murphi models (``make model``, ``model/README.rst``) check the rules above at the smallest size at which requests
 collide. The link model holds one link with two VNs and two credits over four clock domains in any interleaving, with
-resets of each domain alone. The pipeline model runs the ring of the top's stations (three per lane, both classes'
-columns, the room arbiter, skips a cycle after the ejection, the ring holds), the turn buffers and the staging of two
-ports cycle by cycle with at most two flits inside. It runs once with liveness, and once with contenders at one VN's
-write port, standing for inputs outside the model, for safety and for a bound on refusals. Both models pass, and each
-was seen to fail on a seeded fault: two Gray steps in one cycle, a credit returned at direct ejection, two picks of one
-port on a lane with one grant, a claim left out of the room arbiter's count, and write priority alternating by cycle.
+resets of each domain alone. Its upstream spends its credits directly and has no transmit FIFO, so the transmit side's
+session rules are checked by the testbench alone. The pipeline model runs the ring of the top's stations (three per
+lane, both classes' columns, the room arbiter, skips a cycle after the ejection, the ring holds), the turn buffers and
+the staging of two ports cycle by cycle with at most two flits inside. It runs once with liveness, and once with
+contenders at one VN's write port, standing for inputs outside the model, for safety and for a bound on refusals. Both
+models pass, and each was seen to fail on a seeded fault: two Gray steps in one cycle, a credit returned at direct
+ejection, two picks of one port on a lane with one grant, a claim left out of the room arbiter's count, and write
+priority alternating by cycle.
 
 Writing them settled these rules, which the sections above state:
 
