@@ -1211,6 +1211,9 @@ module rtr_tb;
   int rx_falls[4] = '{default: 0};
   int falls_on_flit[4] = '{default: 0};
   int enable_clears = 0;
+  // forked runs are counted rather than joined, since the sign-off's build of the bench splits long processes and
+  // loses the join
+  int drops_done = 0;
   int sender_drops = 0;
 
   task automatic rx_fall(int port);
@@ -1328,12 +1331,14 @@ module rtr_tb;
       watch_falls(2);
       watch_falls(3);
     join_none
+    drops_done = 0;
     fork
-      link_drops(0);
-      link_drops(1);
-      link_drops(2);
-      link_drops(3);
-    join
+      begin link_drops(0); drops_done += 1; end
+      begin link_drops(1); drops_done += 1; end
+      begin link_drops(2); drops_done += 1; end
+      begin link_drops(3); drops_done += 1; end
+    join_none
+    wait (drops_done == 4);
     watching_falls = 1'b0;
     drain(4000);
 
@@ -1370,6 +1375,9 @@ module rtr_tb;
   localparam int SHORT_ROUNDS = 10;
 
   int unsigned short_at_risk[$];
+  int short_round;
+  int short_done;
+  string short_what;
 
   // a port's CREDITS register once its traffic has drained, never above 24 of a VN and back at 24 of each
   task automatic idle_credits(int port, string after);
@@ -1442,22 +1450,28 @@ module rtr_tb;
     int lost;
 
     for (int round = 0; round < SHORT_ROUNDS; round++) begin
+      short_round = round;
+      short_done = 0;
       fork
-        short_session(0, round);
-        short_session(1, round);
-        short_session(2, round);
-        short_session(3, round);
-      join
+        begin short_session(0, short_round); short_done += 1; end
+        begin short_session(1, short_round); short_done += 1; end
+        begin short_session(2, short_round); short_done += 1; end
+        begin short_session(3, short_round); short_done += 1; end
+      join_none
+      wait (short_done == 4);
       wait_delivered(3000);
       what = $sformatf("short session round %0d of %0d", round + 1, SHORT_ROUNDS);
+      short_what = what;
       for (int p = 0; p < ports; p++)
         idle_credits(p, what);
+      short_done = 0;
       fork
-        credit_limit(0, what);
-        credit_limit(1, what);
-        credit_limit(2, what);
-        credit_limit(3, what);
-      join
+        begin credit_limit(0, short_what); short_done += 1; end
+        begin credit_limit(1, short_what); short_done += 1; end
+        begin credit_limit(2, short_what); short_done += 1; end
+        begin credit_limit(3, short_what); short_done += 1; end
+      join_none
+      wait (short_done == 4);
     end
 
     lost = 0;
