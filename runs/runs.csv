@@ -43,3 +43,5 @@ slice_scan_order_fast,rtr_slice,final,5.2,0.0,24.7,,,17199.5
 slice_scan_domains_gated,rtr_slice,final,16.7,0.0,32.1,0,0,17263.5
 record_d12,rtr_port,final,14.1,0.0,16.1,,0,6233.0
 record_d12,rtr_slice,final,15.4,0.0,27.2,,0,17697.6
+record_d13,rtr_port,final,11.0,0.0,9.7,,0,6212.6
+record_d13,rtr_slice,final,31.5,0.0,15.8,,0,17654.1
